@@ -1,0 +1,393 @@
+Burst transmit engine specification
+===================================
+
+The engine turns queued burst descriptors and a stream of mapped symbols into one
+14-bit complex sample per sample clock for the return-link DAC of a VSAT modulator.
+A host writes descriptors over AHB-Lite. Each descriptor names a start time on the
+network clock, a symbol rate, a carrier frequency with a Doppler rate, a gain and a
+ramp length. When the time counter reaches a start time, the datapath restarts and
+sends the burst's symbols through a root-raised-cosine interpolator, a ramp and gain
+stage and a complex mixer. The block is flat, named ``btx``, on IHP SG13G2.
+
+The customer's targets are in the Requirements (Targets). This document fixes the
+function, the word lengths, the sequencing and the main sizes. Registers, ports and
+the outcome of colliding requests are in the interface document.
+
+Clocks and domains
+------------------
+
+============== ========== =============================================================
+clock          period     contents
+============== ========== =============================================================
+``clk_sample`` 8.68 ns    queue, symbol buffer, slot timer, burst control, datapath
+``clk_fabric`` 20.0 ns    AHB-Lite slave, registers, staging, fabric half of crossings
+============== ========== =============================================================
+
+The two clocks are asynchronous. In the shift mode both run at 40 ns.
+
+Datapath
+--------
+
+Overview
+~~~~~~~~
+
+The sample index n counts samples of the active burst from 0. The datapath is one
+fixed-latency pipeline, so sample n of every burst reaches the DAC port exactly 18
+clocks after the burst's match cycle plus n. The pipeline holds the tail of one
+burst and the head of the next at the same time. Every burst parameter used after
+the restart stage is loaded at its own stage by a delayed copy of the restart pulse.
+
+All word lengths are two's complement unless marked unsigned. A value written Qa.b
+has a sign bit included in a and b fraction bits. Every requantization rounds half
+up and saturates:
+
+* ``round(x, k)`` is ``(x + 2**(k-1)) >> k`` with an arithmetic shift, for k >= 1.
+* ``sat(x, w)`` clamps x to the range of a w-bit signed word, ``satu(x, w)`` to w-bit unsigned.
+
+Phase and symbol strobe
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The symbol-rate word R (32 bits, unsigned) is the symbol rate as a fraction of the
+sample rate times 2**32. It must lie in 2**26 to 2**30 (Fs/64 to Fs/4). The start
+fraction f is a 16-bit unsigned fraction of a sample.
+
+The interpolator phase p is a 32-bit unsigned accumulator:
+
+* p(0) = seed, where seed = (-(R + round(f * R, 16))) mod 2**32.
+* p(n) = (p(n-1) + R) mod 2**32 for n >= 1, and the carry out of that sum is the symbol strobe c(n). c(0) = 0.
+* The interpolation fraction is mu(n) = p(n) >> 16, unsigned Q0.16.
+
+With this seed, symbol 0 enters exactly 1 + f samples after the restart. A fraction
+of 0 gives the first strobe at n = 1 with mu = 0, and a fraction of 2**-16 gives it
+at n = 2. Strobe j (counted from 1) falls at sample
+n(j) = ceil((j * 2**32 - seed) / R).
+
+History
+~~~~~~~
+
+The history holds ``SPAN`` symbols, newest first, for I and Q apart. It is all zero
+at n = 0. At each strobe the next symbol enters at position 0 and the oldest leaves.
+Strobes 1 to L take the burst's L symbols from the symbol buffer. Later strobes take
+zero, so the tail drains. A strobe that finds no symbol in the buffer, or finds the
+discard count of the gap ahead of the burst not yet zero, takes zero and counts an
+underrun (see Symbol accounting).
+
+Pulse shaper
+~~~~~~~~~~~~
+
+The pulse is a root-raised-cosine with roll-off 0.20, made causal by a delay of
+SPAN/2 symbols and truncated to SPAN symbols. Each unit segment k (0 to SPAN-1) of
+its support is a cubic in mu, h(k + mu) = c0[k] + c1[k] mu + c2[k] mu**2 + c3[k] mu**3,
+fitted by least squares on 201 evenly spaced points. The pulse is scaled by 0.5625,
+which keeps the sum of absolute taps near 1 at every span, and the coefficients are
+quantized to Q2.14 in 16 bits: C_m[k] = round(0.5625 * c_m[k] * 2**14). The model
+generates them for every span from 6 to 10 (``model/btx_tables.py``).
+
+Symbols are Q1.11 in 12 bits. Each branch filter m (0 to 3) forms an exact sum and
+requantizes it to Q3.15 in 18 bits:
+
+    v_m = sat(round(sum_k C_m[k] * x[k], 10), 18)
+
+where x[k] is the history symbol at position k. Horner's rule in mu follows:
+
+    a3 = v3
+    a2 = sat(round(a3 * mu, 16) + v2, 18)
+    a1 = sat(round(a2 * mu, 16) + v1, 18)
+    y  = sat(round(a1 * mu, 16) + v0, 16)
+
+The shaper output y is Q1.15 in 16 bits, for I and Q alike.
+
+Ramp and gain
+~~~~~~~~~~~~~
+
+The burst has a duration of N samples, from n = 0 to the sample before the strobe
+that would shift in the (L + SPAN)-th entry, which is when the last symbol leaves
+the history:
+
+    N = ceil(((L + SPAN) * 2**32 - seed) / R)
+
+The ramp length K (8 bits, unsigned) is in samples, and K = 0 means no ramp. For
+K >= 1 the ramp step is S = round(2**24 / K) (unsigned, at most 2**24). The ramp
+factor of sample n is the lesser of an up factor and a down factor:
+
+    index(j) = min(128, round((2j + 1) * S, 18))
+    r_up(n)  = T[index(n)]
+    r_dn(n)  = T[index(N - 1 - n)]
+    r(n)     = min(r_up(n), r_dn(n))        (32768 when K = 0)
+
+T is a table of 129 unsigned Q1.15 entries, T[i] = round(32768 * (1 - cos(pi i / 128)) / 2)
+with T[128] = 32768. The burst gain g is unsigned Q1.15 in 16 bits, so 0x8000 is unity.
+The ramp path forms the product of ramp and gain in parallel with the shaper:
+
+    rg(n) = satu(round(r(n) * g, 15), 16)
+    z(n)  = sat(round(y(n) * rg(n), 15), 16)
+
+NCO
+~~~
+
+The carrier frequency word Fc (32 bits, signed) is the carrier offset as a fraction
+of the sample rate times 2**32. The Doppler rate D (24 bits, signed) steps a 48-bit
+frequency accumulator whose upper 32 bits are the frequency word:
+
+    F(0) = Fc * 2**16,  F(n) = (F(n-1) + D) mod 2**48
+    theta(0) = 0,       theta(n) = (theta(n-1) + (F(n-1) >> 16)) mod 2**32
+
+The NCO phase theta is 32 bits, unsigned. Cosine and sine come from a 16-step CORDIC
+in rotation mode on a 22-bit phase, with a quadrant pre-rotation and rounding shifts.
+The model (``cordic`` in ``model/btx_model.py``) is the exact definition: the phase is
+rounded to 22 bits, its two upper bits pick the quadrant, and each step i adds or
+subtracts round(other, i) and the angle constant A_i = round(atan(2**-i) * 2**22 / (2 pi)).
+The outputs are Q1.15 in 16 bits.
+
+Mixer
+~~~~~
+
+    dac_i(n) = sat(round(z_i(n) * cos(n) - z_q(n) * sin(n), 17), 14)
+    dac_q(n) = sat(round(z_i(n) * sin(n) + z_q(n) * cos(n), 17), 14)
+
+The DAC samples are Q1.13 in 14 bits. ``dac_txen`` is high exactly for the N samples
+of each burst. Outside bursts ``dac_i`` and ``dac_q`` are zero.
+
+Word lengths and accuracy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accuracy target is an error of the fixed-point datapath, against a
+double-precision evaluation of the same cubic pulse, ramp, gain and NCO, at least
+66 dB below the rms output. That is 6 dB below the quantization noise of the 14-bit
+DAC at the signal's rms level. ``model/wordlength.py`` computes the error for the
+chosen word lengths and for each one shortened by two bits. Its results are in the
+table below.
+
+.. include:: wordlength_table.rst
+
+Burst latency
+~~~~~~~~~~~~~
+
+The match cycle M is the cycle in which the time counter equals the start time.
+The restart registers are high during M and load the datapath at the edge that ends
+it. Sample 0 appears at the DAC port in cycle M + 18.
+
+============================================================ ======
+section                                                      cycles
+============================================================ ======
+restart load (history, phase, ramp, NCO, burst parameters)   1
+branch filters                                               3
+Horner, three multiply and add steps, final round and sat    7
+gain                                                         3
+mixer                                                        3
+DAC output register                                          1
+total                                                        18
+============================================================ ======
+
+The bound is 20 clocks, so two cycles are margin. The latency does not depend on
+rate, fraction, span or the gap between bursts.
+
+Descriptors and sequencing
+--------------------------
+
+Descriptor format
+~~~~~~~~~~~~~~~~~
+
+A descriptor is four 64-bit words, written by the host as eight 32-bit staging
+registers (STAGE0 holds bits 31:0 of word 0, STAGE1 bits 63:32 of word 0, and so on).
+
+====== ======= ======== ==================================================
+word   bits    field    meaning
+====== ======= ======== ==================================================
+0      47:0    start    start time, in sample periods, unsigned
+0      63:48   frac     start fraction f, unsigned Q0.16
+1      31:0    rate     symbol-rate word R, unsigned
+1      63:32   freq     carrier frequency word Fc, signed
+2      23:0    doppler  Doppler rate D, signed
+2      39:24   gain     burst gain g, unsigned Q1.15
+2      55:40   length   burst length L in symbols, unsigned
+2      63:56   ramp     ramp length K in samples, unsigned
+3      15:0    tag      reported in LAST_TAG when the burst starts
+3      63:16   reserved written as zero, ignored
+====== ======= ======== ==================================================
+
+A descriptor is invalid if R is below 2**26 or above 2**30, or if L is zero.
+
+Time counter
+~~~~~~~~~~~~
+
+The time counter is 48 bits, unsigned, and counts one per sample clock. Cycle c runs
+from rising edge c to edge c + 1. If ``tref_load`` is high at edge c, the counter
+holds the ``tref_time`` sampled at that edge during cycle c + 2, and counts on from
+there. The counter is 0 in the first cycle after a sample-domain reset.
+A start time is compared with the counter's value in the next cycle, so a load
+takes effect on matches from that next cycle on.
+
+Queue, prefetch and arming
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds up to 64 descriptors in the 256x64 SRAM. While the engine is enabled
+and the queue is not empty, the head is read into a shadow and its derived values
+(seed, duration N, ramp step S, validity) are computed with sequential arithmetic. A
+descriptor leaves the queue, and the pop count advances, when it is read into the
+shadow. The shadow moves to the armed slot when the slot is free.
+
+An armed descriptor with start time s is handled in each cycle by the counter's value
+t in the next cycle:
+
+* t = s: the descriptor matches. If the active burst will have sent its last sample
+  by the end of this cycle, the restart is asserted in the next cycle and the
+  descriptor becomes the active burst. Otherwise the descriptor is late.
+* t > s: the descriptor is late.
+* t < s: it waits.
+
+So a burst may start exactly N samples after the previous one, and any start closer
+than that is late, whatever the counter was loaded with in between. The overlap is
+judged by the active burst's own progress and not by time values.
+
+The queue keeps up with back-to-back bursts of at least 64 samples. A shorter burst
+directly after another can miss its start and be late.
+
+Disabling the engine stops only the taking of new descriptors from the queue head.
+The armed descriptor and the active burst go on.
+
+Symbol accounting
+~~~~~~~~~~~~~~~~~
+
+The mapper's stream has no burst marker, so the engine keeps symbols aligned to
+bursts by counting. Every descriptor that leaves without a full burst (late, invalid
+or flushed) must have its L symbols discarded from the stream, and an underrun must
+have its missing symbols discarded too.
+
+Two discard counts do this. The gap count applies to symbols ahead of the next burst,
+and the burst count collects discards that belong behind the active burst's symbols.
+
+* A descriptor that leaves while a burst is still taking symbols adds L to the burst
+  count. Otherwise it adds L to the gap count.
+* A strobe that finds no symbol, or finds the gap count nonzero, takes zero and adds
+  1 to the burst count. The burst's underrun event is raised once per burst.
+* When the active burst has taken its last symbol, the burst count moves into the gap count.
+* The symbol buffer drops one symbol from its head per cycle while the gap count is
+  nonzero and no burst is taking symbols, and decrements the gap count each time.
+
+Both counts are 23 bits. A descriptor that must add L waits in the shadow or armed
+slot until gap count + burst count + L + (the active burst's symbols not yet taken)
+fits in 23 bits, so no count can wrap. While it waits the queue does not pop, the
+host sees the queue fill, and pushes are refused.
+
+Flush
+~~~~~
+
+A flush cancels the armed descriptor, the shadow and every descriptor in the queue
+when the flush command is taken. They leave in order, each adding its L by the rules
+above. The active burst is not affected. Descriptors pushed after the command are kept.
+
+Events
+~~~~~~
+
+========== ================================================================
+event      raised when
+========== ================================================================
+started    a burst restarts the datapath
+done       a burst's last sample leaves the restart stage
+late       a descriptor is late
+invalid    a descriptor is invalid
+underrun   a burst's first strobe without a symbol
+overflow   the sample side refuses a push into a full queue
+========== ================================================================
+
+Each event type crosses to the fabric domain as a 4-bit Gray count and raises its bit
+in IRQ_STATUS and increments its 8-bit count in the fabric domain.
+
+Crossings
+---------
+
+=================================== ============== =============================================
+crossing                            direction      scheme
+=================================== ============== =============================================
+request toggle (push, command,      fabric to      toggle, ``btx_sync`` of 4 stages
+resync, snapshot)                   sample
+request kind and staged descriptor  fabric to      held until acknowledged, captured on the
+                                    sample         synchronized request event
+acknowledge toggle                  sample to      toggle, ``btx_sync`` of 4 stages
+                                    fabric
+acknowledge result, time snapshot   sample to      held until the next request, captured on
+                                    fabric         the synchronized acknowledge event
+write and pop counts (7 bits)       sample to      Gray code, ``btx_sync`` of 2 stages
+                                    fabric
+event counts (4 bits each)          sample to      Gray code, ``btx_sync`` of 2 stages
+                                    fabric
+engine enabled, burst active,       sample to      level, ``btx_sync`` of 2 stages
+flushing                            fabric
+last tag (16 bits)                  sample to      held, captured on the started count's change
+                                    fabric
+each domain's reset                 both ways      level, ``btx_sync`` of 2 stages
+=================================== ============== =============================================
+
+Toggle synchronizers are two stages longer than the reset-level synchronizers, and
+the synchronized reset clears the receiving half, so a toggle that a reset clears is
+never read as an event.
+
+Requests
+~~~~~~~~
+
+One request is outstanding at a time. The fabric side flips its request toggle with
+the kind and data held. The sample side executes the request on the synchronized
+event and flips its acknowledge toggle, with the result held. A push writes four
+words into the queue's SRAM (or is refused if the sample-side count is full), a
+command sets or clears the engine enable or starts a flush, a snapshot copies the
+time counter, and a resync only answers.
+
+Queue level at the fabric side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric side keeps its own count of accepted pushes and subtracts the synchronized
+Gray pop count. A push is counted when it is accepted, and the pop count lags, so the
+level can read too full but never too empty. A push that the sample side refuses is
+taken back from the count when its acknowledge returns.
+
+After a reset of either domain the fabric side's count is invalid. It then refuses
+pushes and commands until it has sent a resync request and received the acknowledge.
+The sample side answers a resync only after any push it had started has written its
+words. The fabric side then loads its count from the synchronized write count.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released through a
+``btx_reset_sync`` of two stages in its own domain. In the test mode the synchronizer
+is bypassed. Each reset level also reaches the other domain through a ``btx_sync`` of
+two stages, where it clears only that domain's half of every crossing, synchronously.
+Held crossing data has no reset.
+
+A reset of the sample domain alone discards the queue, every buffered symbol, the
+armed and shadow descriptors and any burst in progress, clears the discard counts,
+the time counter and the engine enable, and drops ``sym_ready``. The mapper's stream
+must be reset by the same ``rst_sample_n``, so that it restarts on a burst boundary.
+The fabric side refuses pushes and commands while it sees the sample domain in reset,
+and resynchronizes afterwards.
+
+A reset of the fabric domain alone clears the registers, the interrupt and the event
+counts, and leaves the queue, the engine enable and every queued burst running. A
+push whose request has not reached the sample side when the reset arrives is lost,
+and one that has is completed.
+
+Each reset must be held low for at least 8 cycles of ``clk_fabric`` (160 ns), alone or
+together. That covers two stages into the other domain, the four-stage toggle
+synchronizers it must clear and a push of four SRAM writes in progress.
+
+Modes
+-----
+
+In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode both are
+1, both clocks run at 25 MHz, the reset synchronizers are bypassed, clock gates are
+open, and the memories are disabled so that a shift never writes them. There are eight
+scan chains, seven on ``clk_sample`` and one on ``clk_fabric``.
+
+Sizes and margins
+-----------------
+
+The filter span is planned at 8 symbols and allowed from 6 to 10, and is set from the
+first synthesis to come nearest 33,000 cells as placed. The run records hold the
+counts for each span tried.
+
+The restart path loads every register that the match must reset or seed: the history
+(24 bits per symbol of span), the phase, the ramp counters, the NCO's phase and
+frequency, and the burst parameters. No register in that path drives more than 24
+sinks, counted through buffers and inverters with scan inputs included, so the
+comparator feeds ceil(loads / 20) restart copies, each owning 20 loads at most.
