@@ -133,11 +133,45 @@ frequency accumulator whose upper 32 bits are the frequency word:
     theta(0) = 0,       theta(n) = (theta(n-1) + (F(n-1) >> 16)) mod 2**32
 
 The NCO phase theta is 32 bits, unsigned. Cosine and sine come from a 16-step CORDIC
-in rotation mode on a 22-bit phase, with a quadrant pre-rotation and rounding shifts.
-The model (``cordic`` in ``model/btx_model.py``) is the exact definition: the phase is
-rounded to 22 bits, its two upper bits pick the quadrant, and each step i adds or
-subtracts round(other, i) and the angle constant A_i = round(atan(2**-i) * 2**22 / (2 pi)).
-The outputs are Q1.15 in 16 bits.
+in rotation mode, which ``cordic`` in ``model/btx_model.py`` follows operation for
+operation. The phase is first rounded to 22 bits, in units of 2**-22 turn:
+
+    P = round(theta, 10) mod 2**22
+
+The two upper bits of P (the quadrant q) select the start vector, and the lower 20 bits
+are the start angle z(0), which lies in 0 to 90 degrees. The vector x, y is Q2.18 in
+20 bits and the residual angle z is 22 bits signed. The start value G is the inverse
+of the gain of 16 steps, so the vector ends at unit length:
+
+    G = round(2**18 / prod(sqrt(1 + 2**(-2i)), i = 0..15)) = 159188
+
+== ======= =======
+q  x(0)    y(0)
+== ======= =======
+0  G       0
+1  0       G
+2  -G      0
+3  0       -G
+== ======= =======
+
+Step i, for i = 0 to 15, rotates towards z = 0:
+
+    if z(i) >= 0:  x(i+1) = x(i) - round(y(i), i),  y(i+1) = y(i) + round(x(i), i),  z(i+1) = z(i) - A_i
+    if z(i) < 0:   x(i+1) = x(i) + round(y(i), i),  y(i+1) = y(i) - round(x(i), i),  z(i+1) = z(i) + A_i
+
+where round(v, 0) = v and the angle constant is A_i = round(atan(2**-i) * 2**22 / (2 pi)),
+so A_0 = 2**19 and A_15 = 20. The shifted operand is rounded before its sign is applied,
+which matters at exact halves. The outputs are Q1.15 in 16 bits:
+
+    cos(n) = sat(round(x(16), 3), 16),  sin(n) = sat(round(y(16), 3), 16)
+
+The magnitude of x and y stays near 2**18, half the range of 20 bits, so no step
+overflows. A phase on an axis ends at exactly 2**18, so the cosine of phase 0
+saturates to 32767. The residual angle after 16 steps is below atan(2**-15), and the outputs stay
+within 2 LSB of the exact cosine and sine.
+
+The package ``btx_tables_pkg`` holds A_i as ``cordic_angle(i)`` (22 bits, unsigned)
+and G as ``cordic_start()``.
 
 Mixer
 ~~~~~
@@ -153,8 +187,9 @@ Word lengths and accuracy
 
 The accuracy target is an error of the fixed-point datapath, against a
 double-precision evaluation of the same cubic pulse, ramp, gain and NCO, at least
-66 dB below the rms output. That is 6 dB below the quantization noise of the 14-bit
-DAC at the signal's rms level. ``model/wordlength.py`` computes the error for the
+66 dB below the rms output, which is an error vector of 0.05%. The rounding to the
+14-bit DAC word is part of that error and by itself lies about 76 dB below the rms
+output of these signals. ``model/wordlength.py`` computes the error for the
 chosen word lengths and for each one shortened by two bits. Its results are in the
 table below.
 
