@@ -9,9 +9,8 @@ ramp length. When the time counter reaches a start time, the datapath restarts a
 sends the burst's symbols through a root-raised-cosine interpolator, a ramp and gain
 stage and a complex mixer. The block is flat, named ``btx``, on IHP SG13G2.
 
-The customer's targets are in the Requirements (Targets). This document fixes the
-function, the word lengths, the sequencing and the main sizes. Registers, ports and
-the outcome of colliding requests are in the interface document.
+The targets come from the Requirements (Targets). The registers, the ports and the
+outcome of colliding requests are given in the Interface document.
 
 Clocks and domains
 ------------------
@@ -32,13 +31,13 @@ Overview
 ~~~~~~~~
 
 The sample index n counts samples of the active burst from 0. The datapath is one
-fixed-latency pipeline, so sample n of every burst reaches the DAC port exactly 18
-clocks after the burst's match cycle plus n. The pipeline holds the tail of one
-burst and the head of the next at the same time. Every burst parameter used after
-the restart stage is loaded at its own stage by a delayed copy of the restart pulse.
+pipeline of fixed latency. Sample n of each burst reaches the DAC port 18 + n clocks
+after the burst's match cycle. The pipeline holds the tail of one burst and the head
+of the next at the same time. Each burst parameter used after the restart stage is
+loaded at the stage that uses it, by a delayed copy of the restart pulse.
 
 All word lengths are two's complement unless marked unsigned. A value written Qa.b
-has a sign bit included in a and b fraction bits. Every requantization rounds half
+has a sign bit included in a and b fraction bits. Each requantization rounds half
 up and saturates:
 
 * ``round(x, k)`` is ``(x + 2**(k-1)) >> k`` with an arithmetic shift, for k >= 1.
@@ -68,7 +67,7 @@ History
 The history holds ``SPAN`` symbols, newest first, for I and Q apart. It is all zero
 at n = 0. At each strobe the next symbol enters at position 0 and the oldest leaves.
 Strobes 1 to L take the burst's L symbols from the symbol buffer. Later strobes take
-zero, so the tail drains. A strobe that finds no symbol in the buffer, or finds the
+zero while the tail drains. A strobe that finds no symbol in the buffer, or finds the
 discard count of the gap ahead of the burst not yet zero, takes zero and counts an
 underrun (see Symbol accounting).
 
@@ -79,9 +78,9 @@ The pulse is a root-raised-cosine with roll-off 0.20, made causal by a delay of
 SPAN/2 symbols and truncated to SPAN symbols. Each unit segment k (0 to SPAN-1) of
 its support is a cubic in mu, h(k + mu) = c0[k] + c1[k] mu + c2[k] mu**2 + c3[k] mu**3,
 fitted by least squares on 201 evenly spaced points. The pulse is scaled by 0.5625,
-which keeps the sum of absolute taps near 1 at every span, and the coefficients are
-quantized to Q2.14 in 16 bits: C_m[k] = round(0.5625 * c_m[k] * 2**14). The model
-generates them for every span from 6 to 10 (``model/btx_tables.py``).
+which keeps the sum of absolute taps near 1 at each span. The coefficients are
+quantized to Q2.14 in 16 bits as C_m[k] = round(0.5625 * c_m[k] * 2**14). The model
+generates them for each span from 6 to 10 (``model/btx_tables.py``).
 
 Symbols are Q1.11 in 12 bits. Each branch filter m (0 to 3) forms an exact sum and
 requantizes it to Q3.15 in 18 bits:
@@ -116,7 +115,7 @@ factor of sample n is the lesser of an up factor and a down factor:
     r(n)     = min(r_up(n), r_dn(n))        (32768 when K = 0)
 
 T is a table of 129 unsigned Q1.15 entries, T[i] = round(32768 * (1 - cos(pi i / 128)) / 2)
-with T[128] = 32768. The burst gain g is unsigned Q1.15 in 16 bits, so 0x8000 is unity.
+with T[128] = 32768. The burst gain g is unsigned Q1.15 in 16 bits, with 0x8000 as unity.
 The ramp path forms the product of ramp and gain in parallel with the shaper:
 
     rg(n) = satu(round(r(n) * g, 15), 16)
@@ -214,8 +213,8 @@ DAC output register                                          1
 total                                                        18
 ============================================================ ======
 
-The bound is 20 clocks, so two cycles are margin. The latency does not depend on
-rate, fraction, span or the gap between bursts.
+The bound is 20 clocks, which leaves two cycles of margin. The latency does not
+depend on rate, fraction, span or the gap between bursts.
 
 Descriptors and sequencing
 --------------------------
@@ -250,8 +249,8 @@ The time counter is 48 bits, unsigned, and counts one per sample clock. Cycle c 
 from rising edge c to edge c + 1. If ``tref_load`` is high at edge c, the counter
 holds the ``tref_time`` sampled at that edge during cycle c + 2, and counts on from
 there. The counter is 0 in the first cycle after a sample-domain reset.
-A start time is compared with the counter's value in the next cycle, so a load
-takes effect on matches from that next cycle on.
+A start time is compared with the counter's value in the next cycle, and a load
+therefore takes effect on matches from that next cycle on.
 
 Queue, prefetch and arming
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,9 +270,9 @@ t in the next cycle:
 * t > s: the descriptor is late.
 * t < s: it waits.
 
-So a burst may start exactly N samples after the previous one, and any start closer
+A burst may therefore start N samples after the previous one, and a start closer
 than that is late, whatever the counter was loaded with in between. The overlap is
-judged by the active burst's own progress and not by time values.
+judged by the active burst's progress and not by time values.
 
 The queue keeps up with back-to-back bursts of at least 64 samples. A shorter burst
 directly after another can miss its start and be late.
@@ -284,8 +283,8 @@ The armed descriptor and the active burst go on.
 Symbol accounting
 ~~~~~~~~~~~~~~~~~
 
-The mapper's stream has no burst marker, so the engine keeps symbols aligned to
-bursts by counting. Every descriptor that leaves without a full burst (late, invalid
+The mapper's stream has no burst marker, and the engine keeps symbols aligned to
+bursts by counting. A descriptor that leaves without a full burst (late, invalid
 or flushed) must have its L symbols discarded from the stream, and an underrun must
 have its missing symbols discarded too.
 
@@ -302,13 +301,13 @@ and the burst count collects discards that belong behind the active burst's symb
 
 Both counts are 23 bits. A descriptor that must add L waits in the shadow or armed
 slot until gap count + burst count + L + (the active burst's symbols not yet taken)
-fits in 23 bits, so no count can wrap. While it waits the queue does not pop, the
-host sees the queue fill, and pushes are refused.
+fits in 23 bits, which keeps both counts from wrapping. While it waits the queue does
+not pop, the host sees the queue fill, and pushes are refused.
 
 Flush
 ~~~~~
 
-A flush cancels the armed descriptor, the shadow and every descriptor in the queue
+A flush cancels the armed descriptor, the shadow and all descriptors in the queue
 when the flush command is taken. They leave in order, each adding its L by the rules
 above. The active burst is not affected. Descriptors pushed after the command are kept.
 
@@ -326,8 +325,8 @@ underrun   a burst's first strobe without a symbol
 overflow   the sample side refuses a push into a full queue
 ========== ================================================================
 
-Each event type crosses to the fabric domain as a 4-bit Gray count and raises its bit
-in IRQ_STATUS and increments its 8-bit count in the fabric domain.
+Each event type crosses to the fabric domain as a 4-bit Gray count. There it raises
+its bit in IRQ_STATUS and increments its 8-bit count.
 
 Crossings
 ---------
@@ -355,8 +354,8 @@ each domain's reset                 both ways      level, ``btx_sync`` of 2 stag
 =================================== ============== =============================================
 
 Toggle synchronizers are two stages longer than the reset-level synchronizers, and
-the synchronized reset clears the receiving half, so a toggle that a reset clears is
-never read as an event.
+the synchronized reset clears the receiving half. A toggle that a reset clears is
+therefore not read as an event.
 
 Requests
 ~~~~~~~~
@@ -371,10 +370,10 @@ time counter, and a resync only answers.
 Queue level at the fabric side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric side keeps its own count of accepted pushes and subtracts the synchronized
-Gray pop count. A push is counted when it is accepted, and the pop count lags, so the
-level can read too full but never too empty. A push that the sample side refuses is
-taken back from the count when its acknowledge returns.
+The fabric side keeps a count of accepted pushes and subtracts the synchronized
+Gray pop count. A push is counted when it is accepted, and the pop count lags. The
+level can therefore read too full but not too empty. A push that the sample side
+refuses is taken back from the count when its acknowledge returns.
 
 After a reset of either domain the fabric side's count is invalid. It then refuses
 pushes and commands until it has sent a resync request and received the acknowledge.
@@ -385,12 +384,12 @@ Resets
 ------
 
 Each domain has an active-low reset, asserted asynchronously and released through a
-``btx_reset_sync`` of two stages in its own domain. In the test mode the synchronizer
+``btx_reset_sync`` of two stages in the same domain. In the test mode the synchronizer
 is bypassed. Each reset level also reaches the other domain through a ``btx_sync`` of
-two stages, where it clears only that domain's half of every crossing, synchronously.
+two stages, where it clears only that domain's half of each crossing, synchronously.
 Held crossing data has no reset.
 
-A reset of the sample domain alone discards the queue, every buffered symbol, the
+A reset of the sample domain alone discards the queue, all buffered symbols, the
 armed and shadow descriptors and any burst in progress, clears the discard counts,
 the time counter and the engine enable, and drops ``sym_ready``. The mapper's stream
 must be reset by the same ``rst_sample_n``, so that it restarts on a burst boundary.
@@ -398,13 +397,15 @@ The fabric side refuses pushes and commands while it sees the sample domain in r
 and resynchronizes afterwards.
 
 A reset of the fabric domain alone clears the registers, the interrupt and the event
-counts, and leaves the queue, the engine enable and every queued burst running. A
+counts, and leaves the queue, the engine enable and the queued bursts running. A
 push whose request has not reached the sample side when the reset arrives is lost,
 and one that has is completed.
 
 Each reset must be held low for at least 8 cycles of ``clk_fabric`` (160 ns), alone or
 together. That covers two stages into the other domain, the four-stage toggle
-synchronizers it must clear and a push of four SRAM writes in progress.
+synchronizers it must clear and a push of four SRAM writes in progress. Both clocks
+must run at their functional periods while a reset is held, because each domain
+clears its half of the crossings on its own clock.
 
 Modes
 -----
@@ -412,7 +413,8 @@ Modes
 In the functional mode ``scan_en`` and ``test_mode`` are 0. In the shift mode both are
 1, both clocks run at 25 MHz, the reset synchronizers are bypassed, clock gates are
 open, and the memories are disabled so that a shift never writes them. There are eight
-scan chains, seven on ``clk_sample`` and one on ``clk_fabric``.
+scan chains, seven on ``clk_sample`` and one on ``clk_fabric``. The scan ports and the
+test controls have a budget of 40% of their clock's period in each direction.
 
 Sizes and margins
 -----------------
@@ -421,8 +423,102 @@ The filter span is planned at 8 symbols and allowed from 6 to 10, and is set fro
 first synthesis to come nearest 33,000 cells as placed. The run records hold the
 counts for each span tried.
 
-The restart path loads every register that the match must reset or seed: the history
-(24 bits per symbol of span), the phase, the ramp counters, the NCO's phase and
-frequency, and the burst parameters. No register in that path drives more than 24
-sinks, counted through buffers and inverters with scan inputs included, so the
-comparator feeds ceil(loads / 20) restart copies, each owning 20 loads at most.
+The restart path loads the registers that the match must reset or seed, which are the
+history (24 bits per symbol of span), the phase, the ramp counters, the NCO's phase
+and frequency, and the burst parameters. No register in that path drives more than 24
+sinks, counted through buffers and inverters with scan inputs included. The
+comparator therefore feeds ceil(loads / 20) restart copies, each owning 20 loads at
+most.
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The outline is the die, a rectangle of 1.25:1 width to height, and the core sits
+inside it with the same margin on each side. The starting utilization is 54%, with
+the macros counted, so the core area is
+
+    core area = (cell area + 0.41 mm2) / 0.54
+
+where the cell area includes the scan flops. The 0.41 mm2 covers the five macros. The
+descriptor SRAM is 784.48 x 118.78 um (0.093 mm2), and each of the four symbol banks
+is 416.64 x 191.34 um (0.080 mm2, 0.319 mm2 for all four). An early estimate of 0.6 mm2 of cells
+gives a core of 1.87 mm2, about 1.53 mm by 1.22 mm, of which the macros take 22%. The
+equal margins make the core slightly wider than 1.25:1. The first synthesis replaces
+the estimate, and the outline is fixed at RTL freeze.
+
+Placement
+~~~~~~~~~
+
+We place the units along the data flow, from the mapper pins in the north to the DAC
+pins in the south:
+
+* North band. The four symbol banks form a 2 x 2 block centred under the mapper pins,
+  with the top row in R0 and the bottom row in MX, so that all four pin edges face
+  one horizontal channel. The channel holds the write and capture registers and the
+  bank multiplexer. A vertical gap between the two columns carries the mapper stream
+  down from the north edge and the read data down to the shaper.
+* Southeast. The descriptor SRAM is flush with the south and east core edges, in MX
+  so that its pins face north. The queue control, the crossings and the fabric logic
+  sit above it, next to the AHB pins on the east edge.
+* Centre. The shaper, with its history and branch filters under the bank block and
+  the Horner stages towards the south.
+* South and southwest. Ramp and gain, then the NCO and the mixer, next to the DAC pins
+  on the west half of the south edge and the clock entry.
+* West centre. The slot timer, between the time-reference pins and the shaper, so
+  that the restart copies reach all of the datapath within about 0.8 mm.
+
+Macros keep a 20 um halo. The bank channel is at least 80 um high and has no
+placement blockage, because the capture, address and write-data registers (about 260
+flops) must sit at the SRAM pins. A placement region holds them there. Inside the
+halos the channel keeps 40 um, which is ten rows of 3.78 um, and across the two
+columns of 416.64 um these rows give about 8.3 mm of length. The 260 scan flops, 16.8
+to 18.24 um wide, take about 4.6 mm of it (55%), and the rest holds the bank
+multiplexer and buffers. Other narrow channels between macros and the core edge get
+soft placement blockages.
+
+The column gap is at least the two halos (40 um). The bank block is then
+2 x 416.64 + 40 = 873 um wide and 2 x 191.34 + 80 = 463 um high, or about 913 um by
+503 um with its outer halos. That leaves about 0.31 mm on each side of it in a
+1.53 mm core.
+
+With its halo the descriptor SRAM takes the south edge from about 0.73 mm east of the
+core's west edge. The DAC pins lie west of that point.
+
+The floorplan, macro placement, pin placement and power grid are scripts that find
+macros, ports and units by query.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 follow-pin rails.
+* Horizontal Metal5 straps, which also cross the SRAMs' vertical Metal4 supply pins.
+* Vertical TopMetal1 straps, which are the block's supply pins.
+
+TopMetal2 is not used, and signals route on Metal1 to Metal5. The static drop is at
+most 3% per rail, fed from the TopMetal1 pins where the chip's TopMetal2 straps will
+cross them.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_sample`` enters at the southwest corner and runs on a buffered trunk to the
+centre of its sinks, then through a balanced tree. Insertion delay is at most 2.7 ns
+and skew at most 0.6 ns at the slow corner, in each domain. About 5,900 sinks with the
+kit's fanout limit of 8 need five levels below the trunk, because 8**4 = 4,096 is too
+few.
+
+The worst path from the clock pin to a sink is about 2.4 mm. With sg13g2_buf_8 every
+200 um the wire costs 0.8 ns/mm, and the path with five levels and a clock gate comes
+to about 3.0 ns, over the limit. The trunk and the top two levels therefore use
+sg13g2_buf_16 every 400 to 600 um (about 0.5 ns/mm) on Metal4 and Metal5 with double
+width and double spacing. That brings the path to about 2.3 ns, 0.4 ns under the
+limit. Clock gates sit at the leaves.
+
+The sinks of ``clk_fabric`` sit in the east, so its trunk runs along the south edge.
+
+The DAC output registers are not tapped early and stay within 0.3 ns of the mean
+arrival. The DAC path from the clock pin is then about 3.4 ns, against 4.92 ns
+allowed (8.68 ns less the 3.5 ns output delay and the 0.26 ns setup uncertainty).

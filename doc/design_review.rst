@@ -1,0 +1,215 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone. Each
+finding below was shown with a concrete case worked through the plan, and the plan
+was then fixed as stated. The testbench runs are chosen with ``+test=NAME``, and the
+scripts measure the placed or routed design.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - With 63 descriptors queued, a push is acknowledged. Its acknowledge and the new
+       level cross in separate synchronizers, so a second push one or two fabric
+       cycles later still reads 63, gets OKAY and overwrites a pending entry as the
+       65th.
+     - high
+     - The fabric side counts accepted pushes and subtracts a Gray-coded pop count
+       from the sample side, with FULL at 64, so the level can read too full and
+       not too empty. The sample side also refuses and flags a push into a full
+       queue.
+     - ``queue_full`` run, with pushes back to back at levels 62 to 64 and the phase
+       between the clocks swept. The 65th push gets ERROR and no entry is lost.
+   * - R2
+     - A sample reset alone lands after 500 symbols of a 1,000-symbol burst. It clears
+       the queue and the banks, while the mapper, not reset, goes on with symbols 501
+       to 1,000, and every later burst is 500 symbols off.
+     - high
+     - A sample reset alone discards the queue, the buffered symbols and the burst in
+       progress, and the integration notes require the mapper's stream to be reset
+       by ``rst_sample_n``. The testbench's mapper model is reset in the same way.
+     - ``sample_reset_burst`` run, with a sample reset in mid-burst and new
+       descriptors after it. Each later burst is bit-exact against the model.
+   * - R3
+     - Burst B starts 2,000 samples into a 4,000-sample burst A, or a flush cancels B
+       and C after 200 of B's symbols have arrived. The cut or cancelled symbols are
+       handed to the next burst.
+     - high
+     - A start before the active burst has sent its last sample makes the next
+       descriptor late. Each descriptor that leaves without a full burst (late,
+       invalid or flushed) adds its L to a 23-bit discard count that only adds, and
+       an underrun adds its missing symbols.
+     - ``overlap_flush_underrun`` run, with an overlapping start, a start N
+       samples after the previous one, a flush with part of the symbols delivered
+       and an underrun mid-burst. The next burst is bit-exact.
+   * - R4
+     - With a seed of -f*R, a start fraction of 0 gives the first phase carry a whole
+       symbol period late. Symbol 0 then lands 4 samples late at Fs/4 and 64 samples
+       late at Fs/64, while a fraction of 2**-16 is on time.
+     - high
+     - The seed is chosen so that symbol 0 lands 1 + f samples after the restart for
+       any fraction.
+     - ``fractions`` run, with fractions 0, 2**-16, 0.5 and 1 - 2**-16 at Fs/4 and
+       Fs/64, and ``rates`` run, both bit-exact against the model.
+   * - R5
+     - ``rst_fabric_n`` falls during the second of the four descriptor word writes.
+       With the sample half of the crossing cleared asynchronously, the queue
+       pointers and the SRAM inputs can capture a mix of old and new values. A sample
+       reset can raise a false event and ``irq`` in the same way.
+     - medium
+     - Each reset reaches the other domain through ``btx_sync`` and is asserted there
+       synchronously. Held crossing data is not reset, the receiving half is cleared
+       before reset values leave the data synchronizers, and the minimum reset
+       lengths count these stages.
+     - ``reset_cycles`` run, with each reset alone at its minimum length in each cycle
+       of a push and of a snapshot, and ``resets`` run, with each reset alone in
+       mid-traffic and both together from a random state. No descriptor is lost,
+       duplicated or corrupted, and no event is false.
+   * - R6
+     - Burst A has gain 0x4000, and burst B with gain 0x8000 starts its first sample
+       8 samples after A's last nonzero one. B's gain, loaded at the restart, meets
+       up to 11 of A's samples still ahead of the gain multiply, which leave 6 dB
+       too loud.
+     - medium
+     - Each parameter used after the restart stage is loaded at its own stage by a
+       delayed copy of the restart pulse.
+     - ``param_changes`` run, with back-to-back bursts that differ in gain, ramp, rate
+       and Doppler, and gaps of 0 to 12 samples, bit-exact.
+   * - R7
+     - A 3-cycle ramp and gain section (about 5.4 ns per stage) beside a 1-cycle
+       shaper round (about 3.0 ns) leaves worst slacks 2.4 to 3.6 ns apart, over the
+       1.5 ns stage-balance limit.
+     - high
+     - Each section is cut to one logic depth of about 4 ns per stage. The shaper's
+       round is merged into the last Horner stage and the ramp times gain product is
+       formed in the ramp path, for 18 cycles in all.
+     - Stage balance script (``scripts/stage_balance.py``) on placed and on routed
+       timing. The testbench's latency figure in each run is at most 20 and the
+       same for each burst.
+   * - R8
+     - About 550 restart loads on 24 copies gives each copy 23 loads and one scan
+       input, 24 sinks and no margin. At span 10, with about 600 loads, it is 26.
+     - medium
+     - The comparator feeds ceil(loads / 20) copies, about 28 at span 8, and the
+       fanout count includes scan inputs.
+     - Restart fanout script (``scripts/restart_fanout.py``) on the routed netlist
+       after scan stitching.
+   * - R9
+     - With sg13g2_buf_8 every 200 um (0.8 ns/mm), the 2.4 mm worst clock path with
+       five levels and a clock gate comes to about 3.05 ns with derate, over the
+       2.7 ns insertion limit.
+     - medium
+     - The trunk and the top two levels use sg13g2_buf_16 every 400 to 600 um on
+       Metal4 and Metal5 with double width and spacing (about 2.3 ns). Clock gates
+       sit at the leaves, and the tree builder gets the fanout limit of 8.
+     - Clock report script (``scripts/clock_report.py``) on a trial tree of the placed
+       design and on the routed design.
+   * - R10
+     - DAC output registers tapped early from the tree by more than 0.3 ns break the
+       sign-off rule on port registers and lose setup time into those registers,
+       although the DAC path needs only about 3.4 ns of the 4.9 ns allowed.
+     - medium
+     - No early tap. The DAC registers stay within 0.3 ns of the mean arrival.
+     - Sign-off ``clocks`` check and the DAC port paths in the sign-off timing.
+       Clock report script on the routed design.
+   * - R11
+     - A soft blockage in the bank channel pushes about 260 capture, address and
+       write-data flops 211 to 600 um from the SRAM pins. That adds 43 to 104 fF on
+       the 6.4 ns read outputs and cuts read slack to about 0.5 ns.
+     - medium
+     - The bank channel is at least 80 um high with no blockage, and a placement
+       region keeps these flops at the pins.
+     - Floorplan check (``scripts/check_floorplan.py``) of the channel. SRAM read
+       paths in the placed and routed timing.
+
+One low item was also found. With the platform's default core margin the die was
+not 1.25:1, so the outline is now the die at 1.25:1, with equal margins around the
+core. The floorplan check covers it.
+
+Second review
+-------------
+
+A second review of the plan found six more cases. The plan was fixed for each, and
+each has a directed check in the ``review_cases`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - With 40 descriptors queued, a fabric reset alone clears the fabric side's count
+       of accepted pushes while the queue keeps its entries. The host can then push
+       64 more, and from the 25th on they would overwrite pending entries.
+     - high
+     - After a reset of either domain the fabric side refuses pushes and commands
+       until a resync request has been acknowledged, and then loads its count from
+       the synchronized write count.
+     - ``review_cases``: fill the queue part way, reset the fabric domain alone and
+       push until FULL. FULL comes at 64 pending descriptors and each is sent.
+   * - S2
+     - A descriptor goes late while burst A is still taking symbols. Dropping its L
+       symbols from the buffer head at once would drop A's remaining symbols in
+       their place.
+     - high
+     - Two discard counts. A descriptor that leaves during a burst adds to the burst
+       count, which joins the gap count once the burst has taken its last symbol.
+       The buffer discards only while no burst is taking symbols.
+     - ``review_cases``: a late descriptor in the middle of a long burst, then a
+       further burst. Both bursts are bit-exact.
+   * - S3
+     - A ``tref_load`` moves the counter forward while burst A is half sent. If the
+       overlap were judged from start times, the next descriptor's start would pass
+       the check in the new time base, and it would restart the datapath in the
+       middle of A.
+     - high
+     - The overlap is judged by the active burst's progress. A descriptor restarts
+       only if the active burst will have sent its last sample by then, and is late
+       otherwise.
+     - ``review_cases``: loads forward and backward during a burst, with the next
+       start placed just before and just after the end of the active burst in the
+       new time base. The active burst is not cut.
+   * - S4
+     - A fabric reset clears the request toggle just after a push. If the sample side
+       saw the cleared toggle before its receiving half was cleared, it would
+       read a second request and push the last descriptor twice.
+     - high
+     - Toggle synchronizers are two stages longer than the reset-level synchronizer,
+       and the synchronized reset clears the receiving half before the cleared
+       toggle can arrive.
+     - ``review_cases``: a fabric reset in each cycle after a push request and during
+       its acknowledge. Each descriptor is queued at most once.
+   * - S5
+     - A fabric reset alone clears an engine enable that is held in the fabric domain,
+       so prefetch stops and the queued bursts go late, although such a reset must
+       leave them running.
+     - medium
+     - The engine enable is held in the sample domain and changed only by
+       acknowledged ENABLE and DISABLE commands and by the sample reset.
+     - ``review_cases``: a fabric reset alone with descriptors queued. Each queued
+       burst is sent on time and ENABLED reads 1 after the resync.
+   * - S6
+     - With the mapper stalled, the host fills the queue with 65,535-symbol
+       descriptors and flushes it, again and again. The discard counts grow without
+       bound and wrap at 23 bits, after which the later bursts are misaligned.
+     - medium
+     - A descriptor that must add its L waits in the shadow or armed slot until the
+       counts have room for it. The queue then stops popping, fills, and pushes get
+       ERROR.
+     - ``review_cases``: repeated flushes of full queues with the mapper stalled. The
+       counts do not wrap, pushes are refused at FULL, and after the mapper resumes
+       the next burst is bit-exact.
