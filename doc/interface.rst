@@ -275,7 +275,10 @@ The slave follows AHB-Lite with these rules:
   BUSY get OKAY and have no effect.
 * The data phase is the next cycle. Write data is taken from ``ahb_hwdata`` in the data
   phase, and read data is driven on ``ahb_hrdata`` in it.
-* OKAY has zero wait states (``ahb_hreadyout`` high, ``ahb_hresp`` low).
+* OKAY has zero wait states (``ahb_hreadyout`` high, ``ahb_hresp`` low), with one
+  exception. A write to CTRL while PENDING, RESYNC or SAMPLE_RESET is set gets one wait
+  state, because whether it is refused depends on its data. It then ends with OKAY if no
+  bit is set and with the two-cycle ERROR otherwise.
 * ERROR takes the standard two cycles, first ``ahb_hreadyout`` low with ``ahb_hresp``
   high, then both high. A transfer that gets ERROR has no effect. The master may
   cancel or keep the following transfer, as AHB-Lite allows.
@@ -363,7 +366,7 @@ Registers
    * - 0x040 to 0x05C
      - STAGE0 to STAGE7
      - RW
-     - none
+     - 0
      - Descriptor staging, STAGE(2w) for word w bits 31:0 and STAGE(2w+1) for bits 63:32
    * - 0x060
      - PUSH
@@ -501,9 +504,10 @@ Other registers
 * Each count in EVENTS0 and EVENTS1 is 8 bits and wraps. It grows by the number of
   events that reached the fabric side in a cycle, which can be more than one.
 * STAGE0 to STAGE7 read back as written and keep their values after a push, so a
-  host needs to write only the words that change. They hold crossing data and have
-  no reset, so they keep their values through a fabric reset and are unknown after
-  power-up until written. The field layout is in the
+  host needs to write only the words that change. They hold crossing data, so a
+  fabric reset does not clear them at once. They are cleared in the first cycle after
+  the reset ends, when a push already handed to the sample side has finished, because
+  the reset lasts at least 160 ns. The field layout is in the
   Specification (Descriptor format).
 
 Host sequences
