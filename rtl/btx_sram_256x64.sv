@@ -1,0 +1,52 @@
+// Descriptor store: one 256x64 single-port SRAM macro with registered inputs at its pins.
+module btx_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [63:0] din,
+  output logic [63:0] dout
+);
+
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [7:0]  addr_q;
+  logic [63:0] din_q;
+  logic        macro_enable;
+
+  // PIN REGISTERS
+  always_ff @(posedge clk) begin
+    men_q  <= men;
+    wen_q  <= wen;
+    ren_q  <= ren;
+    addr_q <= addr;
+    din_q  <= din;
+  end
+
+  // The pin registers take scan data during shift, so the enable is forced low after them.
+  assign macro_enable = men_q & ~scan_en;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (macro_enable),
+    .A_WEN      (wen_q),
+    .A_REN      (ren_q),
+    .A_ADDR     (addr_q),
+    .A_DIN      (din_q),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN (64'd0),
+    .A_BIST_BM  (64'd0)
+  );
+
+endmodule

@@ -1,0 +1,233 @@
+// Symbol buffer: mapper stream into four interleaved SRAM banks, prefetch and discard counts.
+module btx_sym_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        sym_valid,
+  input  logic [23:0] sym_data,
+  output logic        sym_ready,
+
+  input  logic        sym_take,
+  output logic [23:0] sym_head,
+  output logic        sym_head_valid,
+
+  input  logic        burst_taking,
+  input  logic        strobe_missed,
+  input  logic        burst_last,
+  input  logic        discard_add,
+  input  logic [15:0] discard_length,
+  output logic [22:0] discard_total,
+  output logic        gap_zero
+);
+
+  localparam logic [11:0] FILL_ONE_FREE = 12'd2047;
+  localparam logic [11:0] FILL_TWO_FREE = 12'd2046;
+
+  logic        ready_q;
+  logic        in_valid_q;
+  logic [23:0] in_data_q;
+  logic        accept;
+  logic [11:0] wr_ptr_q;
+  logic [11:0] rd_ptr_q;
+  logic [11:0] occupancy;
+
+  logic        read_issue;
+  logic        read_credit;
+  logic [2:0]  read_stage_valid_q;
+  logic [1:0]  read_stage_bank_q [3];
+  logic [2:0]  outstanding;
+  logic [3:0][23:0] bank_read;
+  logic [23:0] fifo_in;
+
+  logic [3:0][23:0] fifo_entry;
+  logic [1:0]  fifo_wr_q;
+  logic [1:0]  fifo_rd_q;
+  logic [2:0]  fifo_count_q;
+  logic        fifo_push;
+  logic        fifo_pop;
+
+  logic [23:0] head_q;
+  logic        head_valid_q;
+  logic        head_pop;
+  logic        head_gclk;
+  logic        drop;
+
+  logic [22:0] total_q;
+  logic [22:0] burst_q;
+  logic [22:0] add_length;
+  logic [22:0] total_step;
+
+  // MAPPER STREAM
+  // sym_ready is a register, so it must already leave room for a symbol accepted in
+  // the cycle that it falls.
+  assign accept    = sym_valid & ready_q;
+  assign occupancy = wr_ptr_q - rd_ptr_q + {11'd0, in_valid_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q    <= 1'b0;
+      in_valid_q <= 1'b0;
+    end else begin
+      ready_q    <= accept ? (occupancy <= FILL_TWO_FREE) : (occupancy <= FILL_ONE_FREE);
+      in_valid_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data_q <= sym_data;
+  end
+
+  assign sym_ready = ready_q;
+
+  // BANK ACCESS
+  // A write always wins its bank, and the read waits a cycle.
+  assign outstanding = fifo_count_q + {2'd0, read_stage_valid_q[0]} + {2'd0, read_stage_valid_q[1]} + {2'd0, read_stage_valid_q[2]};
+  assign read_credit = outstanding < 3'd4 | (fifo_pop & outstanding == 3'd4);
+  assign read_issue  = (rd_ptr_q != wr_ptr_q) & read_credit & ~(in_valid_q & wr_ptr_q[1:0] == rd_ptr_q[1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr_q           <= '0;
+      rd_ptr_q           <= '0;
+      read_stage_valid_q <= '0;
+    end else begin
+      if (in_valid_q) begin
+        wr_ptr_q <= wr_ptr_q + 12'd1;
+      end
+      if (read_issue) begin
+        rd_ptr_q <= rd_ptr_q + 12'd1;
+      end
+      read_stage_valid_q <= {read_stage_valid_q[1:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage_bank_q[0] <= rd_ptr_q[1:0];
+    read_stage_bank_q[1] <= read_stage_bank_q[0];
+    read_stage_bank_q[2] <= read_stage_bank_q[1];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    logic        write;
+    logic        read;
+    // Bits 31:24 of every word are written as zero and never read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] dout;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [23:0] bank_capture_q;
+
+    assign write = in_valid_q & (wr_ptr_q[1:0] == 2'(b));
+    assign read  = read_issue & (rd_ptr_q[1:0] == 2'(b));
+
+    btx_sram_512x32 u_bank (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .men    (write | read),
+      .wen    (write),
+      .ren    (read),
+      .addr   (write ? wr_ptr_q[10:2] : rd_ptr_q[10:2]),
+      .din    ({8'd0, in_data_q}),
+      .dout   (dout)
+    );
+
+    // Captured at the macro pins in every cycle, with no logic in front.
+    always_ff @(posedge clk) begin
+      bank_capture_q <= dout[23:0];
+    end
+
+    assign bank_read[b] = bank_capture_q;
+  end
+
+  // PREFETCH FIFO
+  assign fifo_in   = bank_read[read_stage_bank_q[2]];
+  assign fifo_push = read_stage_valid_q[2];
+  assign fifo_pop  = (fifo_count_q != 3'd0) & (~head_valid_q | head_pop);
+
+  for (genvar e = 0; e < 4; e++) begin : gen_fifo
+    logic        gclk;
+    logic [23:0] entry_q;
+
+    btx_clock_gate u_gate (
+      .clk    (clk),
+      .enable (fifo_push & (fifo_wr_q == 2'(e))),
+      .scan_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry_q <= fifo_in;
+    end
+
+    assign fifo_entry[e] = entry_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_wr_q    <= '0;
+      fifo_rd_q    <= '0;
+      fifo_count_q <= '0;
+    end else begin
+      if (fifo_push) begin
+        fifo_wr_q <= fifo_wr_q + 2'd1;
+      end
+      if (fifo_pop) begin
+        fifo_rd_q <= fifo_rd_q + 2'd1;
+      end
+      fifo_count_q <= fifo_count_q + {2'd0, fifo_push} - {2'd0, fifo_pop};
+    end
+  end
+
+  // HEAD
+  // One symbol leaves the head per cycle, to a strobe or as a discard. A discard waits
+  // in the cycle of a new discard length, so that each count takes one addend a cycle.
+  assign drop     = head_valid_q & ~gap_zero & ~burst_taking & ~discard_add;
+  assign head_pop = sym_take | drop;
+
+  btx_clock_gate u_head_gate (
+    .clk    (clk),
+    .enable (fifo_pop),
+    .scan_en(scan_en),
+    .gclk   (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    head_q <= fifo_entry[fifo_rd_q];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= fifo_pop | (head_valid_q & ~head_pop);
+    end
+  end
+
+  assign sym_head       = head_q;
+  assign sym_head_valid = head_valid_q;
+
+  // DISCARD COUNTS
+  // The total is the gap count plus the burst count, and the burst count is zero while
+  // no burst takes symbols, so the gap count is their difference. The burst count then
+  // moves into the gap count by clearing at the burst's last strobe.
+  assign add_length = discard_add ? {7'd0, discard_length} : 23'd0;
+  assign total_step = drop ? 23'h7F_FFFF : add_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_q <= '0;
+      burst_q <= '0;
+    end else begin
+      total_q <= total_q + total_step + {22'd0, strobe_missed};
+      if (!burst_taking || burst_last) begin
+        burst_q <= '0;
+      end else begin
+        burst_q <= burst_q + add_length + {22'd0, strobe_missed};
+      end
+    end
+  end
+
+  assign gap_zero      = total_q == burst_q;
+  assign discard_total = total_q;
+
+endmodule
