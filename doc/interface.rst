@@ -543,8 +543,8 @@ Mapper stream
 A symbol is transferred at a rising edge of ``clk_sample`` at which ``sym_valid`` and
 ``sym_ready`` are both high, and ``sym_data`` is taken at that edge. The engine puts no
 other rule on ``sym_valid``. ``sym_ready`` is registered. It is low while the sample
-domain is in reset and while the buffer is full, and it can drop for one cycle when a
-symbol write meets a read on the same bank. The banks hold 2,048 symbols.
+domain is in reset and while the buffer is full. The banks hold 2,048 symbols, and the
+prefetch registers behind them a few more.
 
 Symbols are used in stream order. Each descriptor, in push order, accounts for its L
 symbols of the stream, whether it is sent, late, invalid or flushed. A burst takes
@@ -644,8 +644,9 @@ Requests that meet
        order is invisible at the ports except as delay, and the queue still keeps up
        with back-to-back bursts of at least 64 samples.
    * - Symbol write and read on one bank
-     - The read wins, the write waits in the skid buffer and ``sym_ready`` may drop
-       for one cycle. No symbol is lost or reordered.
+     - The write wins and the read waits a cycle. A bank is read at most once in 16
+       cycles and the prefetch holds four symbols, so the delay never reaches the
+       shaper. No symbol is lost or reordered.
    * - ``tref_load`` and a match
      - The match uses the counter's next value, so a load at edge c decides the
        matches from cycle c + 2 on, and the old count decides cycle c + 1.

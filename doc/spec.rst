@@ -259,7 +259,9 @@ The queue holds up to 64 descriptors in the 256x64 SRAM. While the engine is ena
 and the queue is not empty, the head is read into a shadow and its derived values
 (seed, duration N, ramp step S, validity) are computed with sequential arithmetic. A
 descriptor leaves the queue, and the pop count advances, when it is read into the
-shadow. The shadow moves to the armed slot when the slot is free.
+shadow. The shadow moves to the armed slot, or leaves without a burst, only when the
+armed slot is empty, so descriptors leave in queue order and their discards apply
+in stream order.
 
 An armed descriptor with start time s is handled in each cycle by the counter's value
 t in the next cycle:
@@ -299,9 +301,11 @@ and the burst count collects discards that belong behind the active burst's symb
 * The symbol buffer drops one symbol from its head per cycle while the gap count is
   nonzero and no burst is taking symbols, and decrements the gap count each time.
 
-Both counts are 23 bits. A descriptor that must add L waits in the shadow or armed
-slot until gap count + burst count + L + (the active burst's symbols not yet taken)
-fits in 23 bits, which keeps both counts from wrapping. While it waits the queue does
+Both counts are 23 bits. The armed descriptor's L is reserved when it is armed, since
+it may still leave late. A descriptor waits in the shadow until gap count + burst
+count + its own L + the armed descriptor's L + the active burst's symbols not yet
+taken fits in 23 bits, which keeps both counts from wrapping. An added length is
+applied in the cycle after it arrives, and the buffer drops no symbol in that cycle. While it waits the queue does
 not pop, the host sees the queue fill, and pushes are refused.
 
 Flush
