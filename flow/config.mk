@@ -1,0 +1,74 @@
+# DESIGN
+export DESIGN_NAME = btx
+export DESIGN_NICKNAME = btx
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= build/flow
+export FLOW_VARIANT ?= base
+
+# SOURCES
+# slang reads every file at once, so packages need no order beyond coming first.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = flow/btx_func.sdc
+export BTX_SDC = $(abspath $(SDC_FILE))
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The clock-gate wrapper instantiates sg13g2_slgcp_1, so only that cell leaves the platform's list.
+# override keeps the platform's later += from putting it back.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# SYNTHESIS
+# Modules are mapped one by one and the netlist is flattened when OpenROAD links it.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# flow/floorplan.py writes the outline and the macro, pin and blockage script from the netlist.
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+-include $(FLOORPLAN_DIR)/btx_floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/btx_floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MACRO_PLACE_HALO = 20 20
+export MAKE_TRACKS = flow/make_tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export TAPCELL_TCL = flow/tapcell.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+# Metal1 carries the rails and cell pins, TopMetal1 the supply straps, and TopMetal2 belongs to the chip.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
