@@ -29,12 +29,33 @@
   "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
   "bench": {
     "top": "btx_tb",
-    "files": ["tb/btx_tb.sv"],
+    "files": [
+      "tb/btx_tb_pkg.sv",
+      "tb/btx_tb_if.sv",
+      "tb/btx_tb_ahb_master.sv",
+      "tb/btx_tb_tests.sv",
+      "tb/btx_tb_mapper.sv",
+      "tb/btx_tb_dac_check.sv",
+      "tb/btx_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bus",
+      "+test=rates",
+      "+test=params",
+      "+test=overlap",
+      "+test=sample_reset",
+      "+test=fabric_reset",
+      "+test=queue_full",
+      "+test=reset_push",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=discard_wrap"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/btx_model.py",

@@ -1,6 +1,6 @@
 // MF-TDMA burst transmit engine, top level.
 module btx #(
-  parameter int SPAN = 8
+  parameter int SPAN = 6
 ) (
   input  logic        clk_sample,
   input  logic        clk_fabric,
