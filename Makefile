@@ -56,3 +56,10 @@ test-check-floorplan:
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# LANDING CHECKS
+.PHONY: ci test
+ci:
+	bash scripts/ci.sh
+
+test: ci

@@ -55,6 +55,7 @@ export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

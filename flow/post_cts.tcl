@@ -7,3 +7,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# SUPPLY CONNECTIONS
+global_connect
