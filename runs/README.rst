@@ -1,0 +1,18 @@
+Run records
+===========
+
+Each run that decided something has a record here. Figures are at the slow corner
+(1.08 V, 125 C) unless a record says otherwise.
+
+===== ======================== ============== ============ ========== ========== ========= ======= ===================
+run   what                     stage reached  WNS (ns)     TNS (ns)   hold (ns)  overflow  DRC     cell area (um2)
+===== ======================== ============== ============ ========== ========== ========= ======= ===================
+r01   span trial               synthesis      not timed    not timed  not timed  not run   not run 1,236,410 (span 6)
+r02   full RTL, span 6         placement      -1.166       -3.57      not timed  not run   not run 986,370 + macros
+r03   clock-tree trial         clock tree     -0.415       not read   +0.030     not run   not run not read
+r04   first global route       global route   -1.31        -4.49      not read   3,866     not run 1,082,266 + macros
+===== ======================== ============== ============ ========== ========== ========= ======= ===================
+
+WNS of r02 is read in the functional mode with placement parasitics and ideal
+clocks; r03 and r04 with propagated clocks after the tree. r03 ran on the span-8
+development placement.

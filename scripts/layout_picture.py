@@ -1,0 +1,50 @@
+"""Renders a DEF (with the kit's LEF views) or a GDS of the block to a small PNG for the run records."""
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("layout", help="DEF or GDS file")
+    parser.add_argument("png", help="output picture")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files for a DEF, technology first")
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    if not os.path.exists(args.layout):
+        sys.exit(f"layout picture: {args.layout} does not exist")
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+
+    options = db.LoadLayoutOptions()
+    if args.layout.endswith(".def"):
+        options.lefdef_config.lef_files = args.lef
+        options.lefdef_config.macro_resolution_mode = 1
+        options.lefdef_config.produce_cell_outlines = True
+
+    index = view.load_layout(args.layout, options, True)
+    view.max_hier()
+    view.zoom_fit()
+
+    # Cell outlines and the Metal5 straps over the macros carry the picture; other layers only add noise.
+    layout = view.cellview(index).layout()
+    for node in view.each_layer():
+        info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
+        name = info.name if info is not None else ""
+        node.visible = name in ("OUTLINE", "") or "Metal5" in name
+
+    height = int(args.width * 0.8)
+    view.save_image(args.png, args.width, height)
+    print(f"layout picture: wrote {args.png}")
+
+
+if __name__ == "__main__":
+    main()
