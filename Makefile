@@ -54,6 +54,152 @@ check-floorplan:
 test-check-floorplan:
 	$(PYTHON) tests/check_floorplan_test.py $(RESULTS)
 
+# PROJECT CHECKS
+# Each check takes its database, netlist or GDS as a variable and fails when it cannot read it.
+# For example: make clock-report CLOCK_ODB=build/flow/results/ihp-sg13g2/btx/base/4_cts.odb
+.PHONY: scan-shift four-state clock-report no-topmetal2 utilization stage-balance restart-fanout \
+        test-scan-shift test-four-state test-clock-report test-no-topmetal2 test-utilization \
+        test-stage-balance test-restart-fanout
+
+CHECK_THREADS ?= 4
+CHECKS_HOME ?= build/checks
+OPENROAD_CHECK = openroad -exit -no_init -threads $(CHECK_THREADS)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+LIB_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+KIT_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SLOW_LIBS = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+FAST_LIBS = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+TYP_LIBS = $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+SRAM_MODELS = $(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/verilog/$(name).v) \
+              $(KIT_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CLOCK_GATE_MODEL = scripts/models/sg13g2_slgcp_1.v
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+TEST_HOME = $(CHECKS_HOME)/test
+
+# SCAN SHIFT
+# SCAN_NETLIST, when given, is simulated in place of a netlist written from SCAN_ODB.
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_NETLIST ?=
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--odb $(SCAN_ODB)) \
+	  --liberty $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --sram-models $(SRAM_MODELS) \
+	  --clock-gate $(CLOCK_GATE_MODEL) --testbench scripts/scan_shift_tb.sv \
+	  --work $(CHECKS_HOME)/scan_shift --threads $(CHECK_THREADS)
+
+test-scan-shift:
+	$(PYTHON) tests/scan_shift_test.py --odb $(SCAN_ODB) --work $(TEST_HOME)/scan_shift
+
+# FOUR-STATE RESET
+DESIGN ?= design.json
+four-state:
+	$(PYTHON) scripts/four_state.py --design $(DESIGN) --cell-liberty $(TYP_LIBS) --sram-models $(SRAM_MODELS) \
+	  --clock-gate $(CLOCK_GATE_MODEL) --testbench scripts/four_state_tb.sv --work $(CHECKS_HOME)/four_state
+
+test-four-state:
+	$(PYTHON) tests/four_state_test.py --design $(DESIGN) --work $(TEST_HOME)/four_state
+
+# CLOCK INSERTION AND SKEW
+# One session for each corner and mode. SPEF files are optional, and without them the wires are
+# estimated from placement.
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+clock-report:
+	mkdir -p $(CHECKS_HOME)/clock_report
+	status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef="$(CLOCK_SPEF_SLOW)"; \
+	  else libs="$(FAST_LIBS)"; spef="$(CLOCK_SPEF_FAST)"; fi; \
+	  for mode in func shift; do \
+	    log=$(CHECKS_HOME)/clock_report/$$corner.$$mode.log; \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=flow/btx_$$mode.sdc CLOCK_LIBS="$$libs" CLOCK_SPEF="$$spef" \
+	      CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_REPORT=$(CHECKS_HOME)/clock_report/$$corner.$$mode.txt \
+	      $(OPENROAD_CHECK) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(clock |clk_|DAC |Error)' $$log || tail -5 $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+test-clock-report:
+	mkdir -p $(TEST_HOME)
+	GOOD_ODB=$(CLOCK_ODB) BAD_ODB=$(TEST_HOME)/dac_early_tap.odb $(OPENROAD_CHECK) tests/cases/dac_early_tap.tcl
+	if $(MAKE) --no-print-directory clock-report CLOCK_ODB=$(TEST_HOME)/dac_early_tap.odb \
+	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/clock_report.log 2>&1; then \
+	  echo "test-clock-report: FAIL, an early-tapped DAC register passed"; exit 1; fi
+	grep -q '^DAC registers.* over 0.3' $(TEST_HOME)/clock_report.log
+	echo "test-clock-report: PASS, the early-tapped DAC register failed the check"
+
+# TOPMETAL2
+GDS ?= $(RESULTS)/6_final.gds
+no-topmetal2:
+	$(KLAYOUT_PYTHON) scripts/no_topmetal2.py --gds $(GDS) --layer-map $(LAYER_MAP)
+
+test-no-topmetal2:
+	$(KLAYOUT_PYTHON) tests/no_topmetal2_test.py --layer-map $(LAYER_MAP) --work $(TEST_HOME)/no_topmetal2
+
+# UTILIZATION
+# The target applies to the floorplan, which ORFS writes as 2_*.odb. Later stages only print.
+UTIL_ODB ?= $(RESULTS)/6_final.odb
+UTIL_STAGE ?= $(if $(filter 2_%,$(notdir $(UTIL_ODB))),floorplan,later)
+utilization:
+	UTIL_ODB=$(UTIL_ODB) UTIL_STAGE=$(UTIL_STAGE) $(OPENROAD_CHECK) scripts/utilization.tcl
+
+UTIL_TEST_ODB ?= $(RESULTS)/2_floorplan.odb
+test-utilization:
+	mkdir -p $(TEST_HOME)
+	GOOD_ODB=$(UTIL_TEST_ODB) BAD_ODB=$(TEST_HOME)/2_floorplan_without_nand2.odb $(OPENROAD_CHECK) tests/cases/utilization_drop_cells.tcl
+	if $(MAKE) --no-print-directory utilization UTIL_ODB=$(TEST_HOME)/2_floorplan_without_nand2.odb \
+	    > $(TEST_HOME)/utilization.log 2>&1; then \
+	  echo "test-utilization: FAIL, a floorplan off its target passed"; exit 1; fi
+	grep -q 'points from 54.0%' $(TEST_HOME)/utilization.log
+	echo "test-utilization: PASS, the floorplan off its target failed the check"
+
+# STAGE BALANCE
+# Ideal clocks before the tree (2_* and 3_* databases), propagated after it.
+BALANCE_ODB ?= $(RESULTS)/6_final.odb
+BALANCE_SPEF ?=
+BALANCE_SDC ?= flow/btx_func.sdc
+BALANCE_LIBS ?= $(SLOW_LIBS)
+BALANCE_TREE ?= $(if $(filter 2_% 3_%,$(notdir $(BALANCE_ODB))),0,1)
+stage-balance:
+	mkdir -p $(CHECKS_HOME)/stage_balance
+	echo 'set ::clock_tree_built $(BALANCE_TREE); source scripts/stage_balance.tcl' > $(CHECKS_HOME)/stage_balance/run.tcl
+	SIGNOFF_MODE=func BALANCE_ODB=$(BALANCE_ODB) BALANCE_SDC=$(BALANCE_SDC) BALANCE_LIBS="$(BALANCE_LIBS)" \
+	  BALANCE_SPEF=$(BALANCE_SPEF) BALANCE_REPORT=$(CHECKS_HOME)/stage_balance/report.txt \
+	  $(OPENROAD_CHECK) $(CHECKS_HOME)/stage_balance/run.tcl
+
+test-stage-balance:
+	mkdir -p $(TEST_HOME)/stage_balance
+	yosys -q -l $(TEST_HOME)/stage_balance/synth.log -p "read_verilog -sv tests/cases/stage_balance/unbalanced.sv; \
+	  synth -flatten -top unbalanced; autoname; dfflibmap -liberty $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  abc -liberty $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib; opt_clean; \
+	  write_verilog -noattr $(TEST_HOME)/stage_balance/unbalanced.v"
+	NETLIST=$(TEST_HOME)/stage_balance/unbalanced.v ODB=$(TEST_HOME)/stage_balance/unbalanced.odb \
+	  $(OPENROAD_CHECK) tests/cases/stage_balance/place.tcl > $(TEST_HOME)/stage_balance/place.log 2>&1
+	if $(MAKE) --no-print-directory stage-balance BALANCE_ODB=$(TEST_HOME)/stage_balance/unbalanced.odb \
+	    BALANCE_SDC=tests/cases/stage_balance/unbalanced.sdc BALANCE_LIBS=$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    BALANCE_TREE=0 CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/stage_balance.log 2>&1; then \
+	  echo "test-stage-balance: FAIL, two unbalanced stages passed"; exit 1; fi
+	grep -q '^alpha_stage1 .* over' $(TEST_HOME)/stage_balance.log || grep -q '^beta_stage1 .* over' $(TEST_HOME)/stage_balance.log
+	echo "test-stage-balance: PASS, the unbalanced stages failed the check"
+
+# RESTART FANOUT
+FANOUT_ODB ?= $(RESULTS)/6_final.odb
+restart-fanout:
+	mkdir -p $(CHECKS_HOME)/restart_fanout
+	FANOUT_ODB=$(FANOUT_ODB) FANOUT_REPORT=$(CHECKS_HOME)/restart_fanout/report.txt \
+	  $(OPENROAD_CHECK) scripts/restart_fanout.tcl
+
+test-restart-fanout:
+	mkdir -p $(TEST_HOME)
+	GOOD_ODB=$(FANOUT_ODB) BAD_ODB=$(TEST_HOME)/restart_overload.odb $(OPENROAD_CHECK) tests/cases/restart_overload.tcl
+	if $(MAKE) --no-print-directory restart-fanout FANOUT_ODB=$(TEST_HOME)/restart_overload.odb \
+	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/restart_fanout.log 2>&1; then \
+	  echo "test-restart-fanout: FAIL, an overloaded restart copy passed"; exit 1; fi
+	grep -q ' over$$' $(TEST_HOME)/restart_fanout.log
+	echo "test-restart-fanout: PASS, the overloaded restart copy failed the check"
+
 clean:
 	rm -rf $(WORK_HOME)
 
