@@ -38,7 +38,7 @@ Plan review
      - A sample reset alone discards the queue, the buffered symbols and the burst in
        progress, and the integration notes require the mapper's stream to be reset
        by ``rst_sample_n``. The testbench's mapper model is reset in the same way.
-     - ``sample_reset_burst`` run, with a sample reset in mid-burst and new
+     - ``sample_reset`` run, with a sample reset in mid-burst and new
        descriptors after it. Each later burst is bit-exact against the model.
    * - R3
      - Burst B starts 2,000 samples into a 4,000-sample burst A, or a flush cancels B
@@ -49,7 +49,7 @@ Plan review
        descriptor late. Each descriptor that leaves without a full burst (late,
        invalid or flushed) adds its L to a 23-bit discard count that only adds, and
        an underrun adds its missing symbols.
-     - ``overlap_flush_underrun`` run, with an overlapping start, a start N
+     - ``overlap`` run, with an overlapping start, a start N
        samples after the previous one, a flush with part of the symbols delivered
        and an underrun mid-burst. The next burst is bit-exact.
    * - R4
@@ -59,8 +59,8 @@ Plan review
      - high
      - The seed is chosen so that symbol 0 lands 1 + f samples after the restart for
        any fraction.
-     - ``fractions`` run, with fractions 0, 2**-16, 0.5 and 1 - 2**-16 at Fs/4 and
-       Fs/64, and ``rates`` run, both bit-exact against the model.
+     - ``rates`` run, with fractions 0, 2**-16, 0.5 and 1 - 2**-16 at Fs/4, Fs/8 and
+       Fs/64, bit-exact against the model.
    * - R5
      - ``rst_fabric_n`` falls during the second of the four descriptor word writes.
        With the sample half of the crossing cleared asynchronously, the queue
@@ -71,9 +71,9 @@ Plan review
        synchronously. Held crossing data is not reset, the receiving half is cleared
        before reset values leave the data synchronizers, and the minimum reset
        lengths count these stages.
-     - ``reset_cycles`` run, with each reset alone at its minimum length in each cycle
-       of a push and of a snapshot, and ``resets`` run, with each reset alone in
-       mid-traffic and both together from a random state. No descriptor is lost,
+     - ``reset_push`` run, with each reset alone and both together at the minimum
+       length, stepped through every cycle of a push and of a snapshot, and
+       ``reset_random`` runs, with random resets in mid-traffic from a random state. No descriptor is lost,
        duplicated or corrupted, and no event is false.
    * - R6
      - Burst A has gain 0x4000, and burst B with gain 0x8000 starts its first sample
@@ -83,7 +83,7 @@ Plan review
      - medium
      - Each parameter used after the restart stage is loaded at its own stage by a
        delayed copy of the restart pulse.
-     - ``param_changes`` run, with back-to-back bursts that differ in gain, ramp, rate
+     - ``params`` run, with back-to-back bursts that differ in gain, ramp, rate
        and Doppler, and gaps of 0 to 12 samples, bit-exact.
    * - R7
      - A 3-cycle ramp and gain section (about 5.4 ns per stage) beside a 1-cycle
@@ -93,7 +93,7 @@ Plan review
      - Each section is cut to one logic depth of about 4 ns per stage. The shaper's
        round is merged into the last Horner stage and the ramp times gain product is
        formed in the ramp path, for 18 cycles in all.
-     - Stage balance script (``scripts/stage_balance.py``) on placed and on routed
+     - Stage balance script (``scripts/stage_balance.tcl``) on placed and on routed
        timing. The testbench's latency figure in each run is at most 20 and the
        same for each burst.
    * - R8
@@ -102,7 +102,7 @@ Plan review
      - medium
      - The comparator feeds ceil(loads / 20) copies, about 28 at span 8, and the
        fanout count includes scan inputs.
-     - Restart fanout script (``scripts/restart_fanout.py``) on the routed netlist
+     - Restart fanout script (``scripts/restart_fanout.tcl``) on the routed netlist
        after scan stitching.
    * - R9
      - With sg13g2_buf_8 every 200 um (0.8 ns/mm), the 2.4 mm worst clock path with
@@ -112,7 +112,7 @@ Plan review
      - The trunk and the top two levels use sg13g2_buf_16 every 400 to 600 um on
        Metal4 and Metal5 with double width and spacing (about 2.3 ns). Clock gates
        sit at the leaves, and the tree builder gets the fanout limit of 8.
-     - Clock report script (``scripts/clock_report.py``) on a trial tree of the placed
+     - Clock report script (``scripts/clock_report.tcl``) on a trial tree of the placed
        design and on the routed design.
    * - R10
      - DAC output registers tapped early from the tree by more than 0.3 ns break the
@@ -140,7 +140,7 @@ Second review
 -------------
 
 A second review of the plan found six more cases. The plan was fixed for each, and
-each has a directed check in the ``review_cases`` run.
+each has a directed check in one of the bench's runs.
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +159,8 @@ each has a directed check in the ``review_cases`` run.
      - After a reset of either domain the fabric side refuses pushes and commands
        until a resync request has been acknowledged, and then loads its count from
        the synchronized write count.
-     - ``review_cases``: fill the queue part way, reset the fabric domain alone and
-       push until FULL. FULL comes at 64 pending descriptors and each is sent.
+     - ``fabric_reset`` run: 40 descriptors queued, a fabric reset alone, then exactly
+       64 pending are accepted and the 65th push gets ERROR.
    * - S2
      - A descriptor goes late while burst A is still taking symbols. Dropping its L
        symbols from the buffer head at once would drop A's remaining symbols in
@@ -169,8 +169,8 @@ each has a directed check in the ``review_cases`` run.
      - Two discard counts. A descriptor that leaves during a burst adds to the burst
        count, which joins the gap count once the burst has taken its last symbol.
        The buffer discards only while no burst is taking symbols.
-     - ``review_cases``: a late descriptor in the middle of a long burst, then a
-       further burst. Both bursts are bit-exact.
+     - ``overlap`` run: a descriptor that goes late inside an active burst, and a
+       flush during a burst. The active and the following bursts are bit-exact.
    * - S3
      - A ``tref_load`` moves the counter forward while burst A is half sent. If the
        overlap were judged from start times, the next descriptor's start would pass
@@ -180,9 +180,9 @@ each has a directed check in the ``review_cases`` run.
      - The overlap is judged by the active burst's progress. A descriptor restarts
        only if the active burst will have sent its last sample by then, and is late
        otherwise.
-     - ``review_cases``: loads forward and backward during a burst, with the next
-       start placed just before and just after the end of the active burst in the
-       new time base. The active burst is not cut.
+     - ``overlap`` run: a load during a burst that puts the next start inside it, and
+       a load past the armed start. That descriptor is late, the active burst is not
+       cut and later bursts are bit-exact.
    * - S4
      - A fabric reset clears the request toggle just after a push. If the sample side
        saw the cleared toggle before its receiving half was cleared, it would
@@ -191,8 +191,8 @@ each has a directed check in the ``review_cases`` run.
      - Toggle synchronizers are two stages longer than the reset-level synchronizer,
        and the synchronized reset clears the receiving half before the cleared
        toggle can arrive.
-     - ``review_cases``: a fabric reset in each cycle after a push request and during
-       its acknowledge. Each descriptor is queued at most once.
+     - ``fabric_reset`` run, a reset just after a push, and ``reset_push`` run, resets
+       stepped through a push. Each descriptor is queued at most once.
    * - S5
      - A fabric reset alone clears an engine enable that is held in the fabric domain,
        so prefetch stops and the queued bursts go late, although such a reset must
@@ -200,16 +200,17 @@ each has a directed check in the ``review_cases`` run.
      - medium
      - The engine enable is held in the sample domain and changed only by
        acknowledged ENABLE and DISABLE commands and by the sample reset.
-     - ``review_cases``: a fabric reset alone with descriptors queued. Each queued
-       burst is sent on time and ENABLED reads 1 after the resync.
+     - ``fabric_reset`` run: a fabric reset alone in mid-burst with descriptors
+       queued. Each queued burst is sent on time and ENABLED reads 1.
    * - S6
-     - With the mapper stalled, the host fills the queue with 65,535-symbol
-       descriptors and flushes it, again and again. The discard counts grow without
-       bound and wrap at 23 bits, after which the later bursts are misaligned.
+     - With the counter ahead of every start, the host pushes 130 descriptors of
+       65,535 symbols. Each leaves late at once and frees its entry, while few
+       symbols arrive. The discard count would need about 8.5 million and wraps at
+       23 bits, after which later bursts are sent with discarded bursts' symbols.
      - medium
-     - A descriptor that must add its L waits in the shadow or armed slot until the
-       counts have room for it. The queue then stops popping, fills, and pushes get
+     - A descriptor that must add its L waits in the shadow until the counts have
+       room for it and for the armed descriptor's L. The queue then stops popping, fills, and pushes get
        ERROR.
-     - ``review_cases``: repeated flushes of full queues with the mapper stalled. The
-       counts do not wrap, pushes are refused at FULL, and after the mapper resumes
-       the next burst is bit-exact.
+     - ``discard_wrap`` run: late descriptors of 65,535 symbols with the mapper
+       stalled. The queue fills and pushes get ERROR, and after a sample reset the
+       bursts are bit-exact.
