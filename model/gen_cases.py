@@ -209,10 +209,11 @@ def case_overlap(case, rng):
         ("K", FS4, 80), ("L", FS8, 90), ("M", FS4, 40), ("P", FS4, 100), ("Q", FS4, 60),
         ("R", FS4, 400), ("S", FS4, 50), ("T", FS8, 80), ("U", FS4, 30), ("V", FS4, 70), ("W", FS4, 40),
     )
-    # then X (invalid) and Y, Z (late) and Z2: discards from a buffer that already holds them
+    # then X (invalid) and Y, Z (late) and Z2: discards from a buffer that already holds them;
+    # then a long invalid one and a burst that starts just after its discard at one symbol a cycle
     for role, rate, length in roles:
         case.add(random_descriptor(rng, rate, length), symbols(rng, length), cut=60 if role == "P" else None)
-    for rate, length in ((FS64 - 1, 300), (FS4, 40), (FS4, 300), (FS8, 30)):
+    for rate, length in ((FS64 - 1, 300), (FS4, 40), (FS4, 300), (FS8, 30), (FS64 - 1, 1600), (FS4, 40)):
         case.add(random_descriptor(rng, rate, length), symbols(rng, length))
 
 
@@ -220,6 +221,9 @@ def case_sample_reset(case, rng):
     for rate, length in ((FS4, 1000), (FS4, 50), (FS4, 50), (FS8, 40), (FS4, 60),
                          (FS4, 40), (FS4, 40), (FS4, 40), (FS4, 30), (FS4, 50)):
         case.add(random_descriptor(rng, rate, length), symbols(rng, length))
+    # a burst at Fs/64 cut by the reset, then the earliest burst after it, with no ramp
+    case.add(random_descriptor(rng, FS64, 12), symbols(rng, 12, "corner"))
+    case.add(random_descriptor(rng, FS4, 20, ramp=0, gain=0x8000), symbols(rng, 20))
 
 
 def case_fabric_reset(case, rng):

@@ -731,6 +731,11 @@ package btx_tb_tests_pkg;
         fail($sformatf("LEVEL %0d after a push with refused commands", status_level()));
       read_expect(REG_CTRL, 0, 32'h7, "refused ENABLE or FLUSH took effect");
       read_expect(REG_STAGE0 + 12'd8, words[95:64], '1, "refused STAGE2 write took effect");
+
+      // A refused SNAPSHOT has no effect, and only an accepted one clears SNAP_VALID (Interface,
+      // AHB-Lite slave and STATUS).
+      if (!status_snap_valid())
+        fail("the refused SNAPSHOT cleared SNAP_VALID");
       command(CTRL_ENABLE, "enable");
       wait_bursts(int'(after(0, start, 0) - now()) + 300, "burst after refused commands");
       fabric_cycles(12);
@@ -872,6 +877,8 @@ package btx_tb_tests_pkg;
     localparam int OV_Y = 22;
     localparam int OV_Z = 23;      // late, its symbols buffered before it is taken
     localparam int OV_Z2 = 24;
+    localparam int OV_LONG = 25;   // invalid, 1,600 symbols buffered before it is taken
+    localparam int OV_NEXT = 26;   // starts just after the discard of OV_LONG
     localparam int OV_PARTIAL = 200;   // symbols of H delivered before the flush
 
     task automatic test_overlap();
@@ -1007,6 +1014,30 @@ package btx_tb_tests_pkg;
         command(CTRL_ENABLE, "enable");
         wait_bursts(int'(after(kept, start, 0) - now()) + 300, "after a discard from a full buffer");
       end
+
+      // DISCARD RATE
+      // The buffer drops one symbol a cycle while the gap count is nonzero (Specification, Symbol
+      // accounting). The engine is enabled 250 cycles more than the discard before the next start,
+      // which leaves over 200 cycles for the enable, the prefetch and the leaving descriptor, while
+      // a discard at four symbols in five cycles would still run 150 cycles into the burst.
+      note("discard rate");
+      begin
+        longint enable_at;
+        command(CTRL_DISABLE, "disable");
+        start = now() + desc_length(OV_LONG) + 4000;
+        push_okay(OV_LONG, start, DROP);
+        push_okay(OV_NEXT, start, SEND);
+        invalid_expected++;
+        enable_at = start - desc_length(OV_LONG) - 250;
+        while (now() < enable_at)
+          @(negedge bus.clk_sample);
+        if (mapper_backlog() != 0)
+          fail("discard rate: symbols still to be buffered before the enable");
+        command(CTRL_ENABLE, "enable");
+        if (now() > enable_at + 120)
+          fail($sformatf("discard rate: the enable took %0d cycles", now() - enable_at));
+        wait_bursts(int'(after(OV_NEXT, start, 0) - now()) + 300, "after the discard at one symbol a cycle");
+      end
       fabric_cycles(12);
       check_events("overlap");
       final_checks("overlap");
@@ -1023,6 +1054,8 @@ package btx_tb_tests_pkg;
     localparam int SR_H = 7;
     localparam int SR_I = 8;       // pushed just before a reset
     localparam int SR_J = 9;
+    localparam int SR_CUT = 10;    // Fs/64, cut by the reset at each cycle of a symbol period
+    localparam int SR_EARLY = 11;  // started as early as the host can after the reset
 
     // The events counted before the reset must stay as they are. A reset long enough for
     // accesses also has a push and a command refused while the fabric side sees it.
@@ -1135,6 +1168,53 @@ package btx_tb_tests_pkg;
       push_first(SR_J, start, "push after the sample reset after a push");
       command(CTRL_ENABLE, "enable");
       wait_bursts(int'(after(SR_J, start, 0) - now()) + 300, "after the sample reset after a push");
+
+      fabric_cycles(12);
+      check_events("sample reset just after a push");
+
+      // EARLIEST BURST AFTER A SAMPLE RESET
+      // The history keeps its symbols through a reset, and the strobes go on at the cut burst's
+      // rate, so a burst that starts within two strobes of the release finds stale symbols there.
+      // Its restart must clear them (Specification, History). The reset is swept over every cycle
+      // of a symbol period at Fs/64, and the next start is 70 cycles after the enable, a few more
+      // than the host and the prefetch need. A descriptor that still misses it is late.
+      note("earliest burst after a sample reset");
+      begin
+        int early = 0;
+        forget_events(0);
+        for (int k = 0; k < 64; k++) begin
+          string what = $sformatf("earliest burst after a sample reset %0d cycles into a symbol", k);
+          transfer_list_t list;
+          longint early_start;
+          start = now() + 400;
+          first = bursts_started;
+          push_okay(SR_CUT, start, SEND);
+          stage(SR_EARLY, 0);
+          wait_started_sample(first, 300 + k, 2000, what);
+          delay_clear_of_edges(1.0);
+          pulse_reset(RESET_SAMPLE);
+          mapper_append(desc_symbol_offset(SR_EARLY), desc_length(SR_EARLY));
+          wait_resync(what);
+          command(CTRL_ENABLE, what);
+          early_start = now() + 70;
+          list[0] = bus_word(REG_STAGE0, 1, early_start[31:0]);
+          list[1] = bus_word(REG_PUSH, 1, 32'h1);
+          ahb.run(list, 2);
+          if (ahb.result_resp[0] || ahb.result_resp[1])
+            fail($sformatf("%s: push got ERROR", what));
+          settle_push(SR_EARLY, early_start, SILENT);
+          expect_burst(desc_expect(SR_EARLY), SR_EARLY, early_start);
+          wait_request_done(what);
+          sample_cycles(int'(after(SR_EARLY, early_start, 0) - now()) + 60);
+          if (burst_queue.size() > 0) begin
+            burst_queue.delete();
+            late_expected++;
+          end else begin
+            early++;
+          end
+        end
+        note($sformatf("earliest burst after a sample reset: %0d of 64 started, the rest late", early));
+      end
       fabric_cycles(12);
       check_events("sample reset");
       final_checks("sample reset");
