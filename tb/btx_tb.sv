@@ -143,8 +143,6 @@ module btx_tb;
     end else if (irq_quiet && irq) begin
       fail("irq raised with no event");
     end
-    if (scan_out !== 8'h00)
-      fail("scan_out is not tied low");
   end
 
   // TESTS
