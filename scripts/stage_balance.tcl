@@ -32,6 +32,16 @@ if {[info exists ::env(BALANCE_SPEF)] && $::env(BALANCE_SPEF) ne ""} {
 # GROUP ENDPOINTS BY STAGE
 # A register belongs to an arithmetic stage when its name carries SECTION_stageN_.
 set pattern {(?:^|[./])([a-z]+)_stage([0-9]+)_}
+
+# Synthesis names a register that drives a unit's output port after the port, and a register of
+# an unpacked array after the wire it drives, so these take the stage that the RTL names.
+set renamed {
+  {/u_branch/v[^a-z_]}                  branch 3
+  {^u_shaper/y_[iq][^a-z_]}             horner 7
+  {^u_ramp_gain/z_[iq][^a-z_]}          gain 3
+  {^u_nco/(cos|sin)_out}                cordic 13
+  {^u_mixer/gen_channel.*gen_level2.*row} mixer 1
+}
 array set worst {}
 array set count {}
 set unknown 0
@@ -40,7 +50,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set name [$inst getName]
-  if {![regexp $pattern $name -> section stage]} {
+  set found [regexp $pattern $name -> section stage]
+  foreach {renamed_pattern renamed_section renamed_stage} $renamed {
+    if {!$found && [regexp $renamed_pattern $name]} {
+      set section $renamed_section
+      set stage $renamed_stage
+      set found 1
+    }
+  }
+  if {!$found} {
     continue
   }
   # Valid flags travel with the stages but carry no arithmetic.
