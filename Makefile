@@ -13,7 +13,7 @@ FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 STDCELL_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-.PHONY: synth floorplan place cts-trial timing check-floorplan test-check-floorplan clean
+.PHONY: synth floorplan place cts route finish cts-trial timing check-floorplan test-check-floorplan clean
 
 # SYNTHESIS
 synth:
@@ -31,6 +31,16 @@ floorplan:
 # PLACEMENT
 place: floorplan
 	$(ORFS) place
+
+# CLOCK TREE, ROUTING AND GDS
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # CLOCK TREE TRIAL
 cts-trial: place

@@ -50,7 +50,7 @@ export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
-export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -60,13 +60,17 @@ export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = flow/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+# The flow's own antenna pass has no margin, so flow/global_route_post.tcl repairs instead.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 # Metal1 carries the rails and cell pins, TopMetal1 the supply straps, and TopMetal2 belongs to the chip.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -14,8 +14,8 @@ MARGIN_UM = (12.0, 20.0)           # range for the equal core margins
 SITE_UM = (0.48, 3.78)             # CoreSite width and row height
 DBU = 1000
 HALO_UM = 20.0
-BANK_CHANNEL_UM = 80.0             # between the two rows of banks, pin edge to pin edge
-BANK_GAP_UM = 40.0                 # between the two columns of banks: the two halos
+BANK_CHANNEL_UM = 100.0            # between the two rows of banks, pin edge to pin edge
+BANK_GAP_UM = 120.0                # between the two columns of banks: two halos and 80 um of rows
 NARROW_UM = 80.0                   # a channel narrower than this gets a soft blockage
 ROW_MIN_UM = 14.0                  # shorter rows are dropped, as in flow/tapcell.tcl
 
