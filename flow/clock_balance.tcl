@@ -103,7 +103,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     }
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkdelay -net_name clkdelay
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkdelay_cell -net_name clkdelay_net
     }
   }
   if {$pass + 1 < $balance_passes} { estimate_parasitics $balance_parasitics }
