@@ -213,6 +213,22 @@ test-restart-fanout:
 clean:
 	rm -rf $(WORK_HOME)
 
+# SIGN-OFF
+# Rebuilds the layout from the sources, runs the sign-off command and then the project's own checks
+# on the routed design with sign-off's extracted parasitics. Every step runs even if one fails.
+SIGNOFF_OUT = build/signoff/btx
+.PHONY: signoff
+signoff: finish
+	status=0; \
+	signoff run signoff/btx.toml -j $(NUM_CORES) || status=1; \
+	for check in scan-shift four-state no-topmetal2 utilization restart-fanout; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) --no-print-directory stage-balance BALANCE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
+	exit $$status
+
 # LANDING CHECKS
 .PHONY: ci test
 ci:
