@@ -11,7 +11,7 @@ r01   span trial               synthesis      not timed    not timed  not timed 
 r02   full RTL, span 6         placement      -1.166       -3.57      not timed  not run   not run 986,370 + macros
 r03   clock-tree trial         clock tree     -0.415       not read   +0.030     not run   not run not read
 r04   first global route       global route   -1.31        -4.49      not read   3,866     not run 1,082,266 + macros
-r05   routed pass, sign-off    GDS            +0.974       0.00       +0.035     0         0       1,046,060 + macros
+r05   routed pass, sign-off    GDS            +0.815       0.00       +0.045     0         0       1,046,060 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal

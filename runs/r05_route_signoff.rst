@@ -44,11 +44,15 @@ utilization, routed              not routed         57.9%
 Clock figures are from ``make clock-report`` on the flow's extraction, with the
 SRAM clock pins counted as sinks.
 
-Sign-off (``signoff run signoff/btx.toml -j 10 --record``, sources of commit 5063720)
-gave SIGNOFF FAIL. Setup and hold pass in both modes at all three corners:
+Sign-off (``signoff run signoff/btx.toml -j 10 --record``, sources of commit 5063720; its figures are in ``runs/signoff.csv``)
+gave SIGNOFF FAIL with 24 checks passed. Setup and hold pass in both modes at all
+three corners, with a worst setup slack of +0.815 ns at the slow corner and a worst
+hold slack of +0.045 ns at the fast corner; DRC with the kit's deck and LVS are clean:
 
 ::
 
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
   PASS  slack        39 of 39 items passed
   PASS  clocks       16 of 16 items passed
   PASS  routing      6 of 6 items passed
@@ -63,6 +67,7 @@ gave SIGNOFF FAIL. Setup and hold pass in both modes at all three corners:
   OPEN  gatesim      0 of 24 items passed
           synth/test=bus: unmapped read: 0x100 reads 0x42545801
   ERROR power, ir    the workload fails on the final netlist: SNAP_VALID not set after the acknowledge
+  SIGNOFF FAIL btx (not signed off): 24 passed; failed: power, ir, electrical; open: gatesim
 
 The project's own checks on this database: scan shift through all eight chains
 (914 to 915 flops on clk_sample, 577 on clk_fabric, 0 wrong bits), restart fanout
