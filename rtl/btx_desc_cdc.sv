@@ -241,9 +241,11 @@ module btx_desc_cdc (
 
   assign snapshot_load = ack_event && request_kind_q == KIND_COMMAND && request_command_q[3];
 
+  // The gate opens during reset as well, so that a simulation whose reset net starts low, with no
+  // falling edge, still clears the register on the first clock.
   btx_clock_gate u_snapshot_gate (
     .clk    (clk_fabric),
-    .enable (snapshot_load),
+    .enable (snapshot_load || !rst_fabric_n),
     .scan_en(scan_en),
     .gclk   (snapshot_clk)
   );
@@ -343,7 +345,7 @@ module btx_desc_cdc (
 
   btx_clock_gate u_tag_gate (
     .clk    (clk_fabric),
-    .enable (tag_load),
+    .enable (tag_load || !rst_fabric_n),
     .scan_en(scan_en),
     .gclk   (tag_clk)
   );

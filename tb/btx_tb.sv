@@ -79,31 +79,63 @@ module btx_tb;
   logic        irq;
   logic [7:0]  scan_out;
 
+  // PORT DRIVES
+  // The tests write these through a virtual interface, and Verilator does not always wake the logic
+  // that reads such a signal, so one process copies them to the ports in the same time step.
+  logic        rst_sample_n_pin;
+  logic        rst_fabric_n_pin;
+  logic        tref_load_pin;
+  logic [47:0] tref_time_pin;
+  logic        hsel_pin;
+  logic [11:0] haddr_pin;
+  logic [1:0]  htrans_pin;
+  logic        hwrite_pin;
+  logic [2:0]  hsize_pin;
+  logic [2:0]  hburst_pin;
+  logic [3:0]  hprot_pin;
+  logic [31:0] hwdata_pin;
+
+  always begin
+    rst_sample_n_pin = bus.rst_sample_n;
+    rst_fabric_n_pin = bus.rst_fabric_n;
+    tref_load_pin = bus.tref_load;
+    tref_time_pin = bus.tref_time;
+    hsel_pin = bus.hsel;
+    haddr_pin = bus.haddr;
+    htrans_pin = bus.htrans;
+    hwrite_pin = bus.hwrite;
+    hsize_pin = bus.hsize;
+    hburst_pin = bus.hburst;
+    hprot_pin = bus.hprot;
+    hwdata_pin = bus.hwdata;
+    @(bus.rst_sample_n or bus.rst_fabric_n or bus.tref_load or bus.tref_time or bus.hsel or bus.haddr or bus.htrans or bus.hwrite or bus.hsize or bus.hburst or bus.hprot or bus.hwdata);
+  end
+
   btx dut (
     .clk_sample    (clk_sample),
     .clk_fabric    (clk_fabric),
-    .rst_sample_n  (bus.rst_sample_n),
-    .rst_fabric_n  (bus.rst_fabric_n),
+    .rst_sample_n  (rst_sample_n_pin),
+    .rst_fabric_n  (rst_fabric_n_pin),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
-    .tref_load     (bus.tref_load),
-    .tref_time     (bus.tref_time),
+    .tref_load     (tref_load_pin),
+    .tref_time     (tref_time_pin),
     .sym_valid     (sym_valid),
     .sym_data      (sym_data),
     .sym_ready     (sym_ready),
     .dac_i         (dac_i),
     .dac_q         (dac_q),
     .dac_txen      (dac_txen),
-    .ahb_hsel      (bus.hsel),
-    .ahb_haddr     (bus.haddr),
-    .ahb_htrans    (bus.htrans),
-    .ahb_hwrite    (bus.hwrite),
-    .ahb_hsize     (bus.hsize),
-    .ahb_hburst    (bus.hburst),
-    .ahb_hprot     (bus.hprot),
-    .ahb_hwdata    (bus.hwdata),
+    .ahb_hsel      (hsel_pin),
+    .ahb_haddr     (haddr_pin),
+    .ahb_htrans    (htrans_pin),
+    .ahb_hwrite    (hwrite_pin),
+    .ahb_hsize     (hsize_pin),
+    .ahb_hburst    (hburst_pin),
+    .ahb_hprot     (hprot_pin),
+    .ahb_hwdata    (hwdata_pin),
     .ahb_hready    (ahb_hreadyout),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -119,7 +151,7 @@ module btx_tb;
 
   btx_tb_mapper u_mapper (
     .clk       (clk_sample),
-    .rst_n     (bus.rst_sample_n),
+    .rst_n     (rst_sample_n_pin),
     .sym_ready (sym_ready),
     .sym_valid (sym_valid),
     .sym_data  (sym_data)
@@ -127,7 +159,7 @@ module btx_tb;
 
   btx_tb_dac_check u_dac_check (
     .clk      (clk_sample),
-    .rst_n    (bus.rst_sample_n),
+    .rst_n    (rst_sample_n_pin),
     .dac_i    (dac_i),
     .dac_q    (dac_q),
     .dac_txen (dac_txen)
