@@ -206,15 +206,21 @@ section                                                      cycles
 ============================================================ ======
 restart load (history, phase, ramp, NCO, burst parameters)   1
 branch filters                                               3
-Horner, three multiply and add steps, final round and sat    7
-gain                                                         3
-mixer                                                        3
+Horner, three multiply and add steps, final round and sat    9
+gain                                                         2
+mixer                                                        2
 DAC output register                                          1
 total                                                        18
 ============================================================ ======
 
 The bound is 20 clocks, which leaves two cycles of margin. The latency does not
 depend on rate, fraction, span or the gap between bursts.
+
+Each Horner step takes three cycles: the Booth rows and carry-save levels, the lower
+part of the sum, then the upper part with saturation. The ramp path forms the ramp
+times gain product in the three cycles before the gain multiply, and the CORDIC
+starts from a copy of the rounded phase delayed by one cycle, so that the carrier
+meets the gained sample at the mixer.
 
 Descriptors and sequencing
 --------------------------

@@ -20,7 +20,7 @@ module btx_mixer (
   localparam int ROWS1 = rows_after(ROWS, LEVELS1);
   localparam int LEVELS2 = levels_to_two(ROWS1);
   localparam int HIGH = WIDTH - SHIFT;
-  localparam int SPLIT = 20;   // bits of the sum added in stage 2
+  localparam int SELECT = 26;  // carry-select boundary of the final sum
 
   // TREE SIZES
 
@@ -102,17 +102,14 @@ module btx_mixer (
 
   logic mixer_stage1_valid_q;
   logic mixer_stage2_valid_q;
-  logic mixer_stage3_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mixer_stage1_valid_q <= 1'b0;
       mixer_stage2_valid_q <= 1'b0;
-      mixer_stage3_valid_q <= 1'b0;
     end else begin
       mixer_stage1_valid_q <= z_valid;
       mixer_stage2_valid_q <= mixer_stage1_valid_q;
-      mixer_stage3_valid_q <= mixer_stage2_valid_q;
     end
   end
 
@@ -129,14 +126,12 @@ module btx_mixer (
     logic [WIDTH-1:0]       second_negative_row;
     logic [WIDTH-1:0]       product_row [ROWS];
     logic [WIDTH-1:0]       mixer_stage1_row_q [ROWS1];
-    logic [WIDTH-1:0]       sum_row [2];
-    logic [SPLIT-SHIFT:0]   low_sum;
-    logic [WIDTH-SPLIT-1:0] mixer_stage2_sum_q;
-    logic [WIDTH-SPLIT-1:0] mixer_stage2_carry_q;
-    logic [SPLIT-SHIFT:0]   mixer_stage2_low_q;
-    logic [WIDTH-SPLIT-1:0] high_sum;
-    logic [HIGH-1:0]        rounded;
-    logic [13:0]            mixer_stage3_result_q;
+    logic [WIDTH-1:0]        sum_row [2];
+    logic [SELECT:0]         low_sum;
+    logic [WIDTH-SELECT-1:0] high_sum;
+    logic [WIDTH-SELECT-1:0] high_carry_sum;
+    logic [HIGH-1:0]         rounded;
+    logic [13:0]             mixer_stage2_result_q;
 
     if (channel == 0) begin : gen_real
       assign first_digit = cos_digit;
@@ -192,7 +187,7 @@ module btx_mixer (
       mixer_stage1_row_q <= gen_level1[LEVELS1].row;
     end
 
-    // Stage 2 carry-save levels and the lower part of the sum
+    // Stage 2 carry-save levels, carry-select sum, round and saturate
     for (genvar level = 0; level <= LEVELS2; level++) begin : gen_level2
       localparam int COUNT = rows_after(ROWS1, level);
       logic [WIDTH-1:0] row [COUNT];
@@ -213,27 +208,20 @@ module btx_mixer (
 
     assign sum_row = gen_level2[LEVELS2].row;
 
-    assign low_sum = (SPLIT - SHIFT + 1)'(({1'b0, sum_row[0][SPLIT-1:0]} + {1'b0, sum_row[1][SPLIT-1:0]}) >> SHIFT);
-
-    always_ff @(posedge clk) begin
-      mixer_stage2_sum_q <= sum_row[0][WIDTH-1:SPLIT];
-      mixer_stage2_carry_q <= sum_row[1][WIDTH-1:SPLIT];
-      mixer_stage2_low_q <= low_sum;
-    end
-
-    // Stage 3 upper sum, round and saturate
-    assign high_sum = mixer_stage2_sum_q + mixer_stage2_carry_q + (WIDTH - SPLIT)'(mixer_stage2_low_q[SPLIT-SHIFT]);
-    assign rounded = {high_sum, mixer_stage2_low_q[SPLIT-SHIFT-1:0]};
+    assign low_sum = {1'b0, sum_row[0][SELECT-1:0]} + {1'b0, sum_row[1][SELECT-1:0]};
+    assign high_sum = sum_row[0][WIDTH-1:SELECT] + sum_row[1][WIDTH-1:SELECT];
+    assign high_carry_sum = (WIDTH - SELECT)'(({sum_row[0][WIDTH-1:SELECT], 1'b1} + {sum_row[1][WIDTH-1:SELECT], 1'b1}) >> 1);
+    assign rounded = {low_sum[SELECT] ? high_carry_sum : high_sum, low_sum[SELECT-1:SHIFT]};
 
     always_ff @(posedge clk) begin
       if (rounded[HIGH-1:13] == '0 || rounded[HIGH-1:13] == '1) begin
-        mixer_stage3_result_q <= rounded[13:0];
+        mixer_stage2_result_q <= rounded[13:0];
       end else begin
-        mixer_stage3_result_q <= {rounded[HIGH-1], {13{~rounded[HIGH-1]}}};
+        mixer_stage2_result_q <= {rounded[HIGH-1], {13{~rounded[HIGH-1]}}};
       end
     end
 
-    assign mixer_result[channel] = mixer_stage3_result_q;
+    assign mixer_result[channel] = mixer_stage2_result_q;
 
   end
 
@@ -249,9 +237,9 @@ module btx_mixer (
       dac_q_q <= '0;
       dac_txen_q <= 1'b0;
     end else begin
-      dac_i_q <= mixer_stage3_valid_q ? mixer_result[0] : 14'd0;
-      dac_q_q <= mixer_stage3_valid_q ? mixer_result[1] : 14'd0;
-      dac_txen_q <= mixer_stage3_valid_q;
+      dac_i_q <= mixer_stage2_valid_q ? mixer_result[0] : 14'd0;
+      dac_q_q <= mixer_stage2_valid_q ? mixer_result[1] : 14'd0;
+      dac_txen_q <= mixer_stage2_valid_q;
     end
   end
 

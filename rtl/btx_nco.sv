@@ -197,6 +197,16 @@ module btx_nco (
     return second_positive ? z + first_step - second_step : z + first_step + second_step;
   endfunction
 
+  // PHASE DELAY
+  // The gained sample reaches the mixer 15 cycles after the match, so the rounded phase waits one
+  // cycle ahead of the CORDIC.
+
+  logic [21:0] phase_delay_q;
+
+  always_ff @(posedge clk) begin
+    phase_delay_q <= theta_q[31:10];
+  end
+
   // STAGE 1: RESIDUALS OF STEPS 1 AND 2
 
   logic [WIDTH:0] z1;
@@ -205,12 +215,12 @@ module btx_nco (
   logic [1:0]     cordic_stage1_direction_q;
   logic [WIDTH:0] cordic_stage1_z_q;
 
-  assign z1 = {1'b0, theta_q[29:10]} - (WIDTH + 1)'(angle(0));
+  assign z1 = {1'b0, phase_delay_q[19:0]} - (WIDTH + 1)'(angle(0));
   assign direction2 = positive(narrow(residual(z1, 1), residual_width(2)), residual_width(2));
 
   always_ff @(posedge clk) begin
-    cordic_stage1_quadrant_q <= theta_q[31:30];
-    cordic_stage1_direction_q <= {theta_q[29], direction2};
+    cordic_stage1_quadrant_q <= phase_delay_q[21:20];
+    cordic_stage1_direction_q <= {phase_delay_q[19], direction2};
     cordic_stage1_z_q <= narrow(pair_residual(z1, 1, direction2), residual_width(3));
   end
 

@@ -26,12 +26,13 @@ module btx_ramp_gain (
   localparam int LOAD_PULSE = 130;
   localparam int RESTART_LOADS = 131;
   localparam int RESTART_COPIES = (RESTART_LOADS + 19) / 20;
-  localparam int INDEX_DELAY = 7;      // index at stage 1, table and product from stage 8
-  localparam int VALID_DELAY = 13;
+  localparam int INDEX_DELAY = 9;      // index at stage 1, table and product from stage 10
+  localparam int VALID_DELAY = 14;
   localparam int WIDTH = 32;           // exact 16 x 16 products with the rounding half
   localparam int DIGITS = 9;           // radix-4 digits of an unsigned 16-bit multiplier
   localparam int ROWS = DIGITS + 2;
-  localparam int SPLIT = 22;           // product sums: bits below are added one stage early
+  localparam int RAMP_SPLIT = 22;      // ramp times gain: bits below are added one stage early
+  localparam int SELECT = 17;          // gain product: carry-select boundary of the final sum
 
   // RESTART COPIES
 
@@ -163,7 +164,7 @@ module btx_ramp_gain (
   end
 
   // RESTART PULSE DELAY
-  // The gain copy ahead of the product is loaded at the edge that ends cycle M+7, so every
+  // The gain copy ahead of the product is loaded at the edge that ends cycle M+9, so every
   // sample meets the gain of its own burst. A burst lasts at least 24 samples, so gain_q
   // still holds this burst's gain at that edge.
 
@@ -284,10 +285,10 @@ module btx_ramp_gain (
     assign ramp_table[entry] = VALUE;
   end
 
-  logic                   gain_copy_clk;
-  logic [DIGITS-1:0][2:0] gain_digit_q;
-  logic [15:0]            ramp;
-  logic [5:0][WIDTH-1:0]  ramp_stage8_row_q;
+  logic                       gain_copy_clk;
+  logic [DIGITS-1:0][2:0]     gain_digit_q;
+  logic [15:0]                ramp;
+  logic [ROWS-1:0][WIDTH-1:0] ramp_stage10_row_q;
 
   btx_clock_gate u_gain_copy_gate (
     .clk    (clk),
@@ -303,80 +304,71 @@ module btx_ramp_gain (
   assign ramp = index_q[INDEX_DELAY][7] ? 16'd32768 : ramp_table[index_q[INDEX_DELAY][6:0]];
 
   always_ff @(posedge clk) begin
-    ramp_stage8_row_q <= level8(level11(product_rows({1'b0, ramp}, gain_digit_q)));
+    ramp_stage10_row_q <= product_rows({1'b0, ramp}, gain_digit_q);
   end
 
-  logic [1:0][WIDTH-1:0] ramp_sum;
-  logic [SPLIT-15:0]     ramp_low;
-  logic [WIDTH-SPLIT-1:0] ramp_stage9_sum_q;
-  logic [WIDTH-SPLIT-1:0] ramp_stage9_carry_q;
-  logic [SPLIT-15:0]     ramp_stage9_low_q;
+  logic [1:0][WIDTH-1:0]       ramp_sum;
+  logic [RAMP_SPLIT-15:0]      ramp_low;
+  logic [WIDTH-RAMP_SPLIT-1:0] ramp_stage11_sum_q;
+  logic [WIDTH-RAMP_SPLIT-1:0] ramp_stage11_carry_q;
+  logic [RAMP_SPLIT-15:0]      ramp_stage11_low_q;
 
-  assign ramp_sum = level4(level6(ramp_stage8_row_q));
-  assign ramp_low = (SPLIT - 14)'(({1'b0, ramp_sum[0][SPLIT-1:0]} + {1'b0, ramp_sum[1][SPLIT-1:0]}) >> 15);
+  assign ramp_sum = level4(level6(level8(level11(ramp_stage10_row_q))));
+  assign ramp_low = (RAMP_SPLIT - 14)'(({1'b0, ramp_sum[0][RAMP_SPLIT-1:0]} + {1'b0, ramp_sum[1][RAMP_SPLIT-1:0]}) >> 15);
 
   always_ff @(posedge clk) begin
-    ramp_stage9_sum_q <= ramp_sum[0][WIDTH-1:SPLIT];
-    ramp_stage9_carry_q <= ramp_sum[1][WIDTH-1:SPLIT];
-    ramp_stage9_low_q <= ramp_low;
+    ramp_stage11_sum_q <= ramp_sum[0][WIDTH-1:RAMP_SPLIT];
+    ramp_stage11_carry_q <= ramp_sum[1][WIDTH-1:RAMP_SPLIT];
+    ramp_stage11_low_q <= ramp_low;
   end
 
-  logic [WIDTH-SPLIT-1:0] ramp_high;
-  logic [WIDTH-16:0]      ramp_gain;
-  logic [15:0]            ramp_stage10_product_q;
+  logic [WIDTH-RAMP_SPLIT-1:0] ramp_high;
+  logic [WIDTH-16:0]           ramp_gain;
+  logic [15:0]                 ramp_product;
+  logic [DIGITS-1:0][2:0]      ramp_stage12_digit_q;
 
-  assign ramp_high = ramp_stage9_sum_q + ramp_stage9_carry_q + (WIDTH - SPLIT)'(ramp_stage9_low_q[SPLIT-15]);
-  assign ramp_gain = {ramp_high, ramp_stage9_low_q[SPLIT-16:0]};
+  assign ramp_high = ramp_stage11_sum_q + ramp_stage11_carry_q + (WIDTH - RAMP_SPLIT)'(ramp_stage11_low_q[RAMP_SPLIT-15]);
+  assign ramp_gain = {ramp_high, ramp_stage11_low_q[RAMP_SPLIT-16:0]};
+
+  assign ramp_product = ramp_gain[WIDTH-16] ? 16'hffff : ramp_gain[15:0];
 
   always_ff @(posedge clk) begin
-    ramp_stage10_product_q <= ramp_gain[WIDTH-16] ? 16'hffff : ramp_gain[15:0];
+    ramp_stage12_digit_q <= booth_digits(ramp_product);
   end
 
   // GAIN
 
-  logic [DIGITS-1:0][2:0] product_digit;
   logic [1:0][15:0]       sample;
   logic [1:0][15:0]       gained;
 
-  assign product_digit = booth_digits(ramp_stage10_product_q);
   assign sample = {y_q, y_i};
 
   for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
-    logic [3:0][WIDTH-1:0] gain_stage1_row_q;
-    logic [1:0][WIDTH-1:0]  gain_sum;
-    logic [SPLIT-15:0]      gain_low;
-    logic [WIDTH-SPLIT-1:0] gain_stage2_sum_q;
-    logic [WIDTH-SPLIT-1:0] gain_stage2_carry_q;
-    logic [SPLIT-15:0]      gain_stage2_low_q;
-    logic [WIDTH-SPLIT-1:0] gain_high;
-    logic [WIDTH-16:0]      rounded;
-    logic [15:0]           gain_stage3_z_q;
+    logic [1:0][WIDTH-1:0]   gain_stage1_row_q;
+    logic [SELECT:0]         gain_low;
+    logic [WIDTH-SELECT-1:0] gain_high;
+    logic [WIDTH-SELECT-1:0] gain_high_carry;
+    logic [WIDTH-16:0]       rounded;
+    logic [15:0]             gain_stage2_z_q;
 
     always_ff @(posedge clk) begin
-      gain_stage1_row_q <= level6(level8(level11(product_rows({sample[rail][15], sample[rail]}, product_digit))));
+      gain_stage1_row_q <= level4(level6(level8(level11(product_rows({sample[rail][15], sample[rail]}, ramp_stage12_digit_q)))));
     end
 
-    assign gain_sum = level4(gain_stage1_row_q);
-    assign gain_low = (SPLIT - 14)'(({1'b0, gain_sum[0][SPLIT-1:0]} + {1'b0, gain_sum[1][SPLIT-1:0]}) >> 15);
-
-    always_ff @(posedge clk) begin
-      gain_stage2_sum_q <= gain_sum[0][WIDTH-1:SPLIT];
-      gain_stage2_carry_q <= gain_sum[1][WIDTH-1:SPLIT];
-      gain_stage2_low_q <= gain_low;
-    end
-
-    assign gain_high = gain_stage2_sum_q + gain_stage2_carry_q + (WIDTH - SPLIT)'(gain_stage2_low_q[SPLIT-15]);
-    assign rounded = {gain_high, gain_stage2_low_q[SPLIT-16:0]};
+    assign gain_low = {1'b0, gain_stage1_row_q[0][SELECT-1:0]} + {1'b0, gain_stage1_row_q[1][SELECT-1:0]};
+    assign gain_high = gain_stage1_row_q[0][WIDTH-1:SELECT] + gain_stage1_row_q[1][WIDTH-1:SELECT];
+    assign gain_high_carry = (WIDTH - SELECT)'(({gain_stage1_row_q[0][WIDTH-1:SELECT], 1'b1} + {gain_stage1_row_q[1][WIDTH-1:SELECT], 1'b1}) >> 1);
+    assign rounded = {gain_low[SELECT] ? gain_high_carry : gain_high, gain_low[SELECT-1:15]};
 
     always_ff @(posedge clk) begin
       if (rounded[WIDTH-16] == rounded[15]) begin
-        gain_stage3_z_q <= rounded[15:0];
+        gain_stage2_z_q <= rounded[15:0];
       end else begin
-        gain_stage3_z_q <= {rounded[WIDTH-16], {15{~rounded[WIDTH-16]}}};
+        gain_stage2_z_q <= {rounded[WIDTH-16], {15{~rounded[WIDTH-16]}}};
       end
     end
 
-    assign gained[rail] = gain_stage3_z_q;
+    assign gained[rail] = gain_stage2_z_q;
   end
 
   assign z_i = gained[0];

@@ -23,11 +23,11 @@ module btx_shaper #(
   localparam int LOAD_RATE = LOAD_MU + 32;                   // rate gate enable
   localparam int RESTART_LOADS = LOAD_RATE + 1;
   localparam int RESTART_COPIES = (RESTART_LOADS + 19) / 20;
-  localparam int MU_DELAY = 8;                               // mu is used up to stage 8
+  localparam int MU_DELAY = 8;                               // mu for step C is recoded in stage 6
   localparam int WIDTH = 35;                                 // exact a * mu + v * 2^16
   localparam int DIGITS = 9;                                 // radix-4 digits of unsigned mu
   localparam int ROWS = DIGITS + 3;
-  localparam int SPLIT = 22;                                 // step A sum: bits below in stage 2
+  localparam int SPLIT = 27;                                 // step sums: bits below in the step's second stage
 
   // RESTART COPIES
 
@@ -263,15 +263,21 @@ module btx_shaper #(
   endfunction
 
   // BRANCH FILTERS AND HORNER STAGES
+  // Each step takes three stages: Booth rows and the 3:2 levels, the lower part of the sum, then
+  // the upper part and saturation. Step A has a Booth recoding of mu ahead of its rows, so its last
+  // 3:2 level moves to the second stage.
 
   logic [DIGITS-1:0][2:0] digits_a;
-  logic [DIGITS-1:0][2:0] digits_b;
-  logic [DIGITS-1:0][2:0] digits_c;
+  logic [DIGITS-1:0][2:0] horner_stage3_digit_q;     // digits of mu for step B
+  logic [DIGITS-1:0][2:0] horner_stage6_digit_q;     // digits of mu for step C
   logic [1:0][15:0]       y;
 
   assign digits_a = booth_digits(mu_delay_q[3]);
-  assign digits_b = booth_digits(mu_delay_q[6]);
-  assign digits_c = booth_digits(mu_delay_q[8]);
+
+  always_ff @(posedge clk) begin
+    horner_stage3_digit_q <= booth_digits(mu_delay_q[5]);
+    horner_stage6_digit_q <= booth_digits(mu_delay_q[8]);
+  end
 
   for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
 
@@ -328,10 +334,10 @@ module btx_shaper #(
     end
 
     // Stage 3: upper part of the sum and saturation give a2
-    logic [WIDTH-SPLIT-1:0] high_a;
-    logic [17:0]            horner_stage3_a2_q;
-    logic [17:0]            horner_stage3_v1_q;
-    logic [17:0]            horner_stage3_v0_q;
+    logic [WIDTH-SPLIT-1:0]     high_a;
+    logic [17:0]                horner_stage3_a2_q;
+    logic [17:0]                horner_stage3_v1_q;
+    logic [17:0]                horner_stage3_v0_q;
 
     assign high_a = horner_stage2_sum_q + horner_stage2_carry_q + (WIDTH - SPLIT)'(horner_stage2_low_q[SPLIT-16]);
 
@@ -341,55 +347,81 @@ module btx_shaper #(
       horner_stage3_v0_q <= horner_stage2_v0_q;
     end
 
-    // Stage 4: a2 * mu + v1, Booth rows and four 3:2 levels
-    logic [2:0][WIDTH-1:0]      rows_b;
-    logic [2:0][WIDTH-1:0]      horner_stage4_row_q;
+    // Stage 4: a2 * mu + v1, Booth rows and five 3:2 levels
+    logic [1:0][WIDTH-1:0]      rows_b;
+    logic [1:0][WIDTH-1:0]      horner_stage4_row_q;
     logic [17:0]                horner_stage4_v0_q;
 
-    assign rows_b = tree_to_three(step_rows(horner_stage3_a2_q, digits_b, horner_stage3_v1_q));
+    assign rows_b = last_level(tree_to_three(step_rows(horner_stage3_a2_q, horner_stage3_digit_q, horner_stage3_v1_q)));
 
     always_ff @(posedge clk) begin
       horner_stage4_row_q <= rows_b;
       horner_stage4_v0_q <= horner_stage3_v0_q;
     end
 
-    // Stage 5: last level, sum and saturation give a1
-    logic [1:0][WIDTH-1:0]      sum_b;
-    logic [18:0]                total_b;
-    logic [17:0]                horner_stage5_a1_q;
+    // Stage 5: lower part of the sum
+    logic [SPLIT-16:0]          low_b;
+    logic [WIDTH-SPLIT-1:0]     horner_stage5_sum_q;
+    logic [WIDTH-SPLIT-1:0]     horner_stage5_carry_q;
+    logic [SPLIT-16:0]          horner_stage5_low_q;
     logic [17:0]                horner_stage5_v0_q;
 
-    assign sum_b = last_level(horner_stage4_row_q);
-    assign total_b = 19'((sum_b[0] + sum_b[1]) >> 16);
+    assign low_b = (SPLIT - 15)'(({1'b0, horner_stage4_row_q[0][SPLIT-1:0]} + {1'b0, horner_stage4_row_q[1][SPLIT-1:0]}) >> 16);
 
     always_ff @(posedge clk) begin
-      horner_stage5_a1_q <= saturate18(total_b);
+      horner_stage5_sum_q <= horner_stage4_row_q[0][WIDTH-1:SPLIT];
+      horner_stage5_carry_q <= horner_stage4_row_q[1][WIDTH-1:SPLIT];
+      horner_stage5_low_q <= low_b;
       horner_stage5_v0_q <= horner_stage4_v0_q;
     end
 
-    // Stage 6: a1 * mu + v0, Booth rows and four 3:2 levels
-    logic [2:0][WIDTH-1:0]      rows_c;
-    logic [2:0][WIDTH-1:0]      horner_stage6_row_q;
+    // Stage 6: upper part of the sum and saturation give a1
+    logic [WIDTH-SPLIT-1:0]     high_b;
+    logic [17:0]                horner_stage6_a1_q;
+    logic [17:0]                horner_stage6_v0_q;
 
-    assign rows_c = tree_to_three(step_rows(horner_stage5_a1_q, digits_c, horner_stage5_v0_q));
-
-    always_ff @(posedge clk) begin
-      horner_stage6_row_q <= rows_c;
-    end
-
-    // Stage 7: last level, sum and saturation give y
-    logic [1:0][WIDTH-1:0]      sum_c;
-    logic [18:0]                total_c;
-    logic [15:0]                horner_stage7_y_q;
-
-    assign sum_c = last_level(horner_stage6_row_q);
-    assign total_c = 19'((sum_c[0] + sum_c[1]) >> 16);
+    assign high_b = horner_stage5_sum_q + horner_stage5_carry_q + (WIDTH - SPLIT)'(horner_stage5_low_q[SPLIT-16]);
 
     always_ff @(posedge clk) begin
-      horner_stage7_y_q <= saturate16(total_c);
+      horner_stage6_a1_q <= saturate18({high_b, horner_stage5_low_q[SPLIT-17:0]});
+      horner_stage6_v0_q <= horner_stage5_v0_q;
     end
 
-    assign y[rail] = horner_stage7_y_q;
+    // Stage 7: a1 * mu + v0, Booth rows and five 3:2 levels
+    logic [1:0][WIDTH-1:0]      rows_c;
+    logic [1:0][WIDTH-1:0]      horner_stage7_row_q;
+
+    assign rows_c = last_level(tree_to_three(step_rows(horner_stage6_a1_q, horner_stage6_digit_q, horner_stage6_v0_q)));
+
+    always_ff @(posedge clk) begin
+      horner_stage7_row_q <= rows_c;
+    end
+
+    // Stage 8: lower part of the sum
+    logic [SPLIT-16:0]          low_c;
+    logic [WIDTH-SPLIT-1:0]     horner_stage8_sum_q;
+    logic [WIDTH-SPLIT-1:0]     horner_stage8_carry_q;
+    logic [SPLIT-16:0]          horner_stage8_low_q;
+
+    assign low_c = (SPLIT - 15)'(({1'b0, horner_stage7_row_q[0][SPLIT-1:0]} + {1'b0, horner_stage7_row_q[1][SPLIT-1:0]}) >> 16);
+
+    always_ff @(posedge clk) begin
+      horner_stage8_sum_q <= horner_stage7_row_q[0][WIDTH-1:SPLIT];
+      horner_stage8_carry_q <= horner_stage7_row_q[1][WIDTH-1:SPLIT];
+      horner_stage8_low_q <= low_c;
+    end
+
+    // Stage 9: upper part of the sum and saturation give y
+    logic [WIDTH-SPLIT-1:0]     high_c;
+    logic [15:0]                horner_stage9_y_q;
+
+    assign high_c = horner_stage8_sum_q + horner_stage8_carry_q + (WIDTH - SPLIT)'(horner_stage8_low_q[SPLIT-16]);
+
+    always_ff @(posedge clk) begin
+      horner_stage9_y_q <= saturate16({high_c, horner_stage8_low_q[SPLIT-17:0]});
+    end
+
+    assign y[rail] = horner_stage9_y_q;
   end
 
   assign y_i = y[0];

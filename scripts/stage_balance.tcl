@@ -36,9 +36,9 @@ set pattern {(?:^|[./])([a-z]+)_stage([0-9]+)_}
 # Synthesis names a register that drives a unit's output port after the port, and a register of
 # an unpacked array after the wire it drives, so these take the stage that the RTL names.
 set renamed {
-  {/u_branch/v[^a-z_]}                  branch 3
-  {^u_shaper/y_[iq][^a-z_]}             horner 7
-  {^u_ramp_gain/z_[iq][^a-z_]}          gain 3
+  {[./]u_branch/v[^a-z_]}               branch 3
+  {^u_shaper/y_[iq][^a-z_]}             horner 9
+  {^u_ramp_gain/z_[iq][^a-z_]}          gain 2
   {^u_nco/(cos|sin)_out}                cordic 13
   {^u_mixer/gen_channel.*gen_level2.*row} mixer 1
 }
