@@ -92,7 +92,9 @@ Plan review
      - high
      - Each section is cut to one logic depth of about 4 ns per stage. The shaper's
        round is merged into the last Horner stage and the ramp times gain product is
-       formed in the ramp path, for 18 cycles in all.
+       formed in the ramp path. After run r05 one register moved from the mixer and
+       one from the gain into Horner's sums, so Horner takes nine cycles (three a
+       step), gain and mixer two each, for 18 cycles in all.
      - Stage balance script (``scripts/stage_balance.tcl``) on placed and on routed
        timing. The testbench's latency figure in each run is at most 20 and the
        same for each burst.

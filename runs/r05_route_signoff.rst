@@ -82,3 +82,40 @@ start-up, where the interface gives 0. Registers without a reset that the host c
 read before they are written are the likely cause; the RTL and the bench are not
 changed yet. Power and IR drop were therefore not measured by sign-off. The flow's
 own analysis gives 1.32% on VDD and 0.86% on VSS, against 3%.
+
+Gate-level runs after the bench fix
+-----------------------------------
+
+The two failures turned out to be unrelated. On the flat netlist Verilator never
+re-evaluated logic that depends only on a signal the tests write through their
+virtual interface. The address decode ``~|ahb_haddr[11:7]`` was computed once at
+start-up and stayed 1, so 0x100 read the ID. The generated model shows the net
+assigned only in its start-up routine::
+
+  vlSelfRef.btx_tb__DOT__dut__DOT__n_so267 = (1U & (~ (IData)((0U != (0x0f80U
+      & (IData)(vlSymsp->TOP__btx_tb__DOT__bus.haddr))))));   // __Slow.cpp only
+
+The bench now copies every driven signal to the ports in one process of the top
+module, which wakes on each of them. The RTL start-up miss came from the two
+registers on gated clocks with an asynchronous reset (snapshot and last tag). From
+a two-state random start the synchronized fabric reset can already be low, so it
+never falls and the gated clock never runs. Their clock gates now also open while
+the reset is asserted.
+
+``signoff run --only gatesim,power,ir`` on r05's databases with the new bench (the
+final netlist still has the old snapshot gates):
+
+.. code-block:: text
+
+  FAIL  gatesim      24 of 25 items passed
+          fail pending/*: nothing fails under the pending row btx:gatesim: remove the row
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VSS: 0.041083 % (at most 3), 0.493 mV
+          drop/VDD: 0.08975 % (at most 3), 1.08 mV
+  figures: power_mw=63.792
+
+Every run passes on both netlists, from three random starts and from all ones. The
+only failure is the stale pending row, which was then removed with the power and IR
+rows. The workload draws 63.8 mW at the typical corner, 19.2 mW of it in the clock
+network.
