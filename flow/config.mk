@@ -54,6 +54,11 @@ export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Repair keeps slew 40% and capacitance 20% inside the limits at every stage, because on the long
+# parallel Metal5 runs along the bank channel sign-off found 1.5 times the flow's estimated slew.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
+export PRE_GLOBAL_PLACE_TCL = flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/detail_place_post.tcl
 
@@ -65,6 +70,10 @@ export PRE_CTS_TCL = flow/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# Setup margin of the functional pass after the tree, which lifts the weak arithmetic stages.
+# The strongest stages sit about 3.3 ns above zero at this point, so 2.2 ns leaves the spread
+# of 1.1 ns that routing and extraction can widen.
+export BTX_STAGE_MARGIN = 2.2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl

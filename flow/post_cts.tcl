@@ -1,3 +1,52 @@
+# TREE FANOUT
+# Under a small gated tree whose clusters lie close together the tree builder adds no middle level,
+# so one root can drive more leaf buffers than the kit's fanout limit of 8. Such loads are split by
+# position into even groups, each behind a new sg13g2_buf_8. A second pass catches a root that
+# then has more than 8 groups.
+set block [ord::get_db_block]
+set fanout_limit 8
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split 0
+foreach pass {0 1} {
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^(clkbuf_|clk_(sample|fabric)_trunk_)} [$inst getName]] && ![string match sg13g2_slgcp_* $cell]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm] }
+      }
+      if {[llength $loads] <= $fanout_limit} continue
+      set loads [lmap entry [lsort -integer -index 0 $loads] { lindex $entry 1 }]
+      set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+      set size [expr {int(ceil([llength $loads] / double($groups)))}]
+      for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split]
+        set inner [odb::dbNet_create $block clknet_split_$split]
+        $inner setSigType [$net getSigType]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          $iterm disconnect
+          $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr split
+      }
+      puts "post_cts: [$inst getName] drove [llength $loads] loads, now $groups split buffers"
+    }
+  }
+}
+
 # TREE BALANCE
 # Gated branches are balanced on the propagated tree before the constraints are read again, so that
 # the port budgets count from the final mean arrival.
@@ -13,6 +62,22 @@ source $::env(BTX_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# STAGE BALANCE
+# Repair at zero margin leaves the weak arithmetic stages at their first slack, and the stage
+# balance asks for every stage within 1.5 ns of the worst. A setup pass in the functional mode,
+# with the test controls held as sign-off holds them, raises the data paths towards the margin.
+# With the scan enable free its unbuffered paths would keep the worst slack and take every pass.
+set ::SIGNOFF_MODE func
+source $::env(BTX_SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(BTX_STAGE_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+source $::env(BTX_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

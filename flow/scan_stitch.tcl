@@ -234,3 +234,46 @@ for {set index 0} {$index < 8} {incr index} {
   btx_drive_output [$block findBTerm "scan_out\[$index\]"] $previous
   puts "scan_stitch: chain $index on $domain, [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
+
+# PORT BUFFERS
+# buffer_ports ran before the chains existed, when most scan inputs drove nothing and the outputs
+# were tied, so it left those ports bare. Each scan port that does not yet meet a lone buffer gets
+# one beside its pin, and detailed placement legalises it.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+proc btx_buffer_port {bterm master} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [btx_is_repeater [[lindex $iterms 0] getInst]]} { return 0 }
+
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName]]} {
+    incr buffered [btx_buffer_port $bterm $port_buffer]
+  }
+}
+puts "scan_stitch: $buffered scan ports buffered"
