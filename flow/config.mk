@@ -71,9 +71,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 # Setup margin of the functional pass after the tree, which lifts the weak arithmetic stages.
-# The strongest stages sit about 3.3 ns above zero at this point, so 2.2 ns leaves the spread
-# of 1.1 ns that routing and extraction can widen.
-export BTX_STAGE_MARGIN = 2.2
+# The strongest stage ends near 3.5 ns after routing, and the branch filters lose about 0.7 ns
+# between this point and sign-off's extraction (run r06), so they start from 2.8 ns.
+export BTX_STAGE_MARGIN = 2.8
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl

@@ -2,6 +2,8 @@
 # The gated branches were balanced on placement estimates, and the global routes slow the free tree
 # more than the short gated branches. They are balanced again on the routes, which are then made
 # afresh, because insert_buffer stops in an incremental global route.
+foreach inst $::btx_clock_cells { $inst setDoNotTouch 0 }
+foreach net $::btx_clock_nets { $net setDoNotTouch 0 }
 estimate_parasitics -global_routing
 set balance_parasitics -global_routing
 set balance_passes 1

@@ -57,6 +57,26 @@ puts "global_route_pre: $diodes antenna diodes at the SRAMs"
 detailed_placement
 check_placement -verbose
 
+# CLOCK TREE
+# Repair after global routing keeps the slew and capacitance margins, and on the trunk nets it cloned
+# trunk buffers, which gave the fabric reset synchronizer an early branch of its own (run r06). The
+# tree's buffers and nets are kept as built until flow/global_route_post.tcl balances it again.
+set ::btx_clock_cells {}
+set ::btx_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_(sample|fabric)_trunk_|clkbuf_|clkdelay_cell)} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend ::btx_clock_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+        lappend ::btx_clock_nets [$iterm getNet]
+      }
+    }
+  }
+}
+puts "global_route_pre: [llength $::btx_clock_cells] clock buffers kept from repair"
+
 # SUPPLY CONNECTIONS
 # Clock, repair and hold buffers from the earlier stages and the diodes get their supply pins here.
 global_connect

@@ -16,25 +16,6 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 50.0 -spacing 21.8 -offset 12.0
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
-# METAL5 STRAPS
-# pdngen takes horizontal Metal5 in the rails' grid for a missing connection and stops (PDN-0179), so
-# the straps have a grid of their own and join the rails through the TopMetal1 straps.
-# Each strap is centred on a rail of its own net, with seven rows to the other net's strap, so the
-# via stacks from the rails to TopMetal1 never meet a strap of the other net. The first is ground.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core_bottom [[$block getCoreArea] yMin]
-set first_row [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] 0]
-set row_height [[$first_row getSite] getHeight]
-set ground_rail [lindex [$first_row getOrigin] 1]
-if {[$first_row getOrient] ne "R0"} { incr ground_rail $row_height }
-set strap_offset [expr {($ground_rail - $core_bottom + 2 * $row_height) / double($dbu)}]
-
-define_pdn_grid -name strap_grid -voltage_domains CORE
-add_pdn_stripe -grid strap_grid -layer Metal5 -width 2.0 -pitch 52.92 -spacing 24.46 -offset $strap_offset
-add_pdn_stripe -grid strap_grid -layer TopMetal1 -width 3.2 -pitch 50.0 -spacing 21.8 -offset 12.0
-add_pdn_connect -grid strap_grid -layers {Metal5 TopMetal1}
-
 # SRAM GRID
 # The SRAMs' supply pins run upright on Metal4, so horizontal Metal5 straps cross them and reach
 # the TopMetal1 straps above.
