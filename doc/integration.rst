@@ -48,8 +48,8 @@ Supplies
 --------
 
 The supply pins are the vertical TopMetal1 straps of VDD and VSS. Inside, the grid has
-Metal1 follow-pin rails and horizontal Metal5 straps, which also cross the SRAMs'
-vertical Metal4 supply pins. The chip's TopMetal2 straps cross the TopMetal1 pins and
+Metal1 follow-pin rails and, over the SRAMs, horizontal Metal5 straps that cross
+their vertical Metal4 supply pins. The chip's TopMetal2 straps cross the TopMetal1 pins and
 feed them through TopVia2 at the crossings. The block never uses TopMetal2, so that
 layer over the block belongs to the chip. Block signals route on Metal1 to Metal5.
 

@@ -504,8 +504,14 @@ Power grid
 ~~~~~~~~~~
 
 * Metal1 follow-pin rails.
-* Horizontal Metal5 straps, which also cross the SRAMs' vertical Metal4 supply pins.
+* Horizontal Metal5 straps over the SRAMs, which cross their vertical Metal4 supply pins.
 * Vertical TopMetal1 straps, which are the block's supply pins.
+
+The plan also had Metal5 straps across the rest of the core. They were built in run
+r06 and taken out again, because pdngen ended one of them inside a TopMetal1 strap
+at an SRAM's halo and left overlapping TopVia1 arrays. The rails reach TopMetal1
+through their own via stacks, and the drop without those straps is below 0.1% (runs
+r05 and r06).
 
 TopMetal2 is not used, and signals route on Metal1 to Metal5. The static drop is at
 most 3% per rail, fed from the TopMetal1 pins where the chip's TopMetal2 straps will
@@ -523,9 +529,11 @@ few.
 The worst path from the clock pin to a sink is about 2.4 mm. With sg13g2_buf_8 every
 200 um the wire costs 0.8 ns/mm, and the path with five levels and a clock gate comes
 to about 3.0 ns, over the limit. The trunk and the top two levels therefore use
-sg13g2_buf_16 every 400 to 600 um (about 0.5 ns/mm) on Metal4 and Metal5 with double
-width and double spacing. That brings the path to about 2.3 ns, 0.4 ns under the
-limit. Clock gates sit at the leaves.
+sg13g2_buf_16 every 400 to 600 um (about 0.5 ns/mm) with double width and double
+spacing. That brings the path to about 2.3 ns, 0.4 ns under the limit. Clock gates
+sit at the leaves. The rule is set on the trunk nets and the two levels below each
+tap just before global routing, on Metal2 to Metal5, because no way was found to hold
+these nets alone to Metal4 and Metal5.
 
 The sinks of ``clk_fabric`` sit in the east, so its trunk runs along the south edge.
 

@@ -209,6 +209,12 @@ module btx_ramp_gain (
     return digits;
   endfunction
 
+  // The top digit of an unsigned value is {0, 0, bit 15}, the sign of the digit below it, so a
+  // register holds only the lower digits and this adds the top one back.
+  function automatic logic [DIGITS-1:0][2:0] with_top_digit(logic [DIGITS-2:0][2:0] lower);
+    return {{2'b00, lower[DIGITS-2][2]}, lower};
+  endfunction
+
   // Rows of a * b + 2^14 for a 17-bit signed multiplicand and the digits of an unsigned b,
   // each sign bit inverted, with the sign extensions folded into the constant row.
   function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(logic [16:0] a, logic [DIGITS-1:0][2:0] digits);
@@ -286,7 +292,8 @@ module btx_ramp_gain (
   end
 
   logic                       gain_copy_clk;
-  logic [DIGITS-1:0][2:0]     gain_digit_q;
+  logic [DIGITS-1:0][2:0]     gain_digits;
+  logic [DIGITS-2:0][2:0]     gain_digit_q;
   logic [15:0]                ramp;
   logic [ROWS-1:0][WIDTH-1:0] ramp_stage10_row_q;
 
@@ -297,14 +304,16 @@ module btx_ramp_gain (
     .gclk   (gain_copy_clk)
   );
 
+  assign gain_digits = booth_digits(gain_q);
+
   always_ff @(posedge gain_copy_clk) begin
-    gain_digit_q <= booth_digits(gain_q);
+    gain_digit_q <= gain_digits[DIGITS-2:0];
   end
 
   assign ramp = index_q[INDEX_DELAY][7] ? 16'd32768 : ramp_table[index_q[INDEX_DELAY][6:0]];
 
   always_ff @(posedge clk) begin
-    ramp_stage10_row_q <= product_rows({1'b0, ramp}, gain_digit_q);
+    ramp_stage10_row_q <= product_rows({1'b0, ramp}, with_top_digit(gain_digit_q));
   end
 
   logic [1:0][WIDTH-1:0]       ramp_sum;
@@ -325,15 +334,18 @@ module btx_ramp_gain (
   logic [WIDTH-RAMP_SPLIT-1:0] ramp_high;
   logic [WIDTH-16:0]           ramp_gain;
   logic [15:0]                 ramp_product;
-  logic [DIGITS-1:0][2:0]      ramp_stage12_digit_q;
+  logic [DIGITS-1:0][2:0]      product_digits;
+  logic [DIGITS-2:0][2:0]      ramp_stage12_digit_q;
 
   assign ramp_high = ramp_stage11_sum_q + ramp_stage11_carry_q + (WIDTH - RAMP_SPLIT)'(ramp_stage11_low_q[RAMP_SPLIT-15]);
   assign ramp_gain = {ramp_high, ramp_stage11_low_q[RAMP_SPLIT-16:0]};
 
   assign ramp_product = ramp_gain[WIDTH-16] ? 16'hffff : ramp_gain[15:0];
 
+  assign product_digits = booth_digits(ramp_product);
+
   always_ff @(posedge clk) begin
-    ramp_stage12_digit_q <= booth_digits(ramp_product);
+    ramp_stage12_digit_q <= product_digits[DIGITS-2:0];
   end
 
   // GAIN
@@ -352,7 +364,7 @@ module btx_ramp_gain (
     logic [15:0]             gain_stage2_z_q;
 
     always_ff @(posedge clk) begin
-      gain_stage1_row_q <= level4(level6(level8(level11(product_rows({sample[rail][15], sample[rail]}, ramp_stage12_digit_q)))));
+      gain_stage1_row_q <= level4(level6(level8(level11(product_rows({sample[rail][15], sample[rail]}, with_top_digit(ramp_stage12_digit_q))))));
     end
 
     assign gain_low = {1'b0, gain_stage1_row_q[0][SELECT-1:0]} + {1'b0, gain_stage1_row_q[1][SELECT-1:0]};

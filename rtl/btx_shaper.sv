@@ -178,6 +178,12 @@ module btx_shaper #(
     return digits;
   endfunction
 
+  // The top digit of an unsigned value is {0, 0, bit 15}, the sign of the digit below it, so a
+  // register holds only the lower digits and this adds the top one back.
+  function automatic logic [DIGITS-1:0][2:0] with_top_digit(logic [DIGITS-2:0][2:0] lower);
+    return {{2'b00, lower[DIGITS-2][2]}, lower};
+  endfunction
+
   // Rows of a * mu + v * 2^16 + 2^15, with every sign bit inverted; the sign extensions fold
   // into the constant row.
   function automatic logic [ROWS-1:0][WIDTH-1:0] step_rows(logic [17:0] a, logic [DIGITS-1:0][2:0] digits, logic [17:0] v);
@@ -268,16 +274,34 @@ module btx_shaper #(
   // 3:2 level moves to the second stage.
 
   logic [DIGITS-1:0][2:0] digits_a;
-  logic [DIGITS-1:0][2:0] horner_stage3_digit_q;     // digits of mu for step B
-  logic [DIGITS-1:0][2:0] horner_stage6_digit_q;     // digits of mu for step C
+  logic [DIGITS-1:0][2:0] digits_b;
+  logic [DIGITS-1:0][2:0] digits_c;
+  logic [DIGITS-1:0][2:0] next_digits_b;
+  logic [DIGITS-1:0][2:0] next_digits_c;
+  logic [DIGITS-2:0][1:0] horner_stage3_magnitude_q;  // double and single of mu for step B
+  logic [DIGITS-2:0][2:0] horner_stage6_digit_q;      // lower digits of mu for step C
   logic [1:0][15:0]       y;
 
   assign digits_a = booth_digits(mu_delay_q[3]);
+  assign next_digits_b = booth_digits(mu_delay_q[5]);
+  assign next_digits_c = booth_digits(mu_delay_q[8]);
 
+  // A digit's sign is an odd bit of mu, which mu_delay_q[6] already holds in step B.
   always_ff @(posedge clk) begin
-    horner_stage3_digit_q <= booth_digits(mu_delay_q[5]);
-    horner_stage6_digit_q <= booth_digits(mu_delay_q[8]);
+    for (int digit = 0; digit < DIGITS - 1; digit++) begin
+      horner_stage3_magnitude_q[digit] <= next_digits_b[digit][1:0];
+      horner_stage6_digit_q[digit] <= next_digits_c[digit];
+    end
   end
+
+  always_comb begin
+    for (int digit = 0; digit < DIGITS - 1; digit++) begin
+      digits_b[digit] = {mu_delay_q[6][2 * digit + 1], horner_stage3_magnitude_q[digit]};
+    end
+    digits_b[DIGITS-1] = {2'b00, mu_delay_q[6][15]};
+  end
+
+  assign digits_c = with_top_digit(horner_stage6_digit_q);
 
   for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
 
@@ -352,7 +376,7 @@ module btx_shaper #(
     logic [1:0][WIDTH-1:0]      horner_stage4_row_q;
     logic [17:0]                horner_stage4_v0_q;
 
-    assign rows_b = last_level(tree_to_three(step_rows(horner_stage3_a2_q, horner_stage3_digit_q, horner_stage3_v1_q)));
+    assign rows_b = last_level(tree_to_three(step_rows(horner_stage3_a2_q, digits_b, horner_stage3_v1_q)));
 
     always_ff @(posedge clk) begin
       horner_stage4_row_q <= rows_b;
@@ -391,7 +415,7 @@ module btx_shaper #(
     logic [1:0][WIDTH-1:0]      rows_c;
     logic [1:0][WIDTH-1:0]      horner_stage7_row_q;
 
-    assign rows_c = last_level(tree_to_three(step_rows(horner_stage6_a1_q, horner_stage6_digit_q, horner_stage6_v0_q)));
+    assign rows_c = last_level(tree_to_three(step_rows(horner_stage6_a1_q, digits_c, horner_stage6_v0_q)));
 
     always_ff @(posedge clk) begin
       horner_stage7_row_q <= rows_c;
