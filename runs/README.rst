@@ -12,6 +12,10 @@ r02   full RTL, span 6         placement      -1.166       -3.57      not timed 
 r03   clock-tree trial         clock tree     -0.415       not read   +0.030     not run   not run not read
 r04   first global route       global route   -1.31        -4.49      not read   3,866     not run 1,082,266 + macros
 r05   routed pass, sign-off    GDS            +0.815       0.00       +0.045     0         0       1,046,060 + macros
+r06a  new RTL, r05's flow      GDS            -0.605       -2.16      +0.046     0         0       1,049,400 + macros
+r06   make signoff, new flow   GDS            +0.508       0.00       +0.033     0         28      1,065,241 + macros
+r07   Booth RTL pending        stopped, tree  not timed    not timed  not timed  not run   not run not read
+r08   make signoff, RTL freeze GDS            +0.609       0.00       -0.010     0         0       1,076,699 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -20,3 +24,9 @@ development placement. r05's slack is sign-off's: setup at the slow corner with
 maximum RC, hold at the fast corner with minimum RC, and its DRC count is the kit's
 deck. Placing the same flow's r05 database gave +0.529 ns on clk_sample before the
 tree, with ideal clocks.
+
+r06a took the rebalanced RTL through r05's flow, and its setup miss at the branch
+filters led to the functional repair pass of r06 (both in the r06 record). r07 ran
+r08's flow on the RTL before the Booth change and was stopped in its tree stage
+when that change was made. Slack figures of
+r06a to r08 are sign-off's, as for r05.

@@ -9,6 +9,13 @@ of the corrected bench.
 
 .. image:: img/r06_final.png
 
+Run r06a took the same RTL through r05's flow first. It missed setup by 0.605 ns at
+the branch filters (``u_shaper/gen_history[2].history_q[0]`` to
+``branch_stage1_row_q[126]``), failed electrical on 2 slew pins, the clock root with 16
+loads and 9 bare scan ports, and had 2 clock pins at 153 ps against 150. Its branch filter's last gate drove 1.4 mm of wire to a
+register placed beside the symbol FIFO, and repair at zero margin never touched the
+path while it had slack after the tree.
+
 Changes that decided this run, against r05:
 
 - One register moved from the mixer and one from the gain into Horner's sums.
