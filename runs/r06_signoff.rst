@@ -55,7 +55,7 @@ figure                          r05              r06
 =============================== ================ ================
 setup, func, slow               +0.815 ns        +0.508 ns
 hold, worst                     +0.045 ns        +0.033 ns
-electrical misses               26 items         0
+electrical misses (pins)        26               0
 gate-level runs                 0 of 24          24 of 24
 power, workload, typical        not measured     66.3 mW
 IR drop, VDD                    not measured     0.073%
@@ -77,8 +77,10 @@ again for the next run, since the drop without it was 0.09% in r05.
 
 The clk_fabric skew grew because its earliest sinks, the fabric reset
 synchronizer beside the clock pin, now arrive at 1.22 ns against a mean of 1.72 ns.
-In r05 they were the latest. Only gated branches were balanced. The next run also
-delays a free leaf buffer whose registers lead the mean by more than 0.25 ns.
+In r05 they were the latest. Repair after global routing, with its new slew
+margin, had cloned the trunk buffer that drives them
+(``clone_1_clk_fabric_trunk_517539``). The next runs keep the tree's buffers and
+nets from repair until the balance after global routing.
 
 The stage balance after routing (slow corner, sign-off's parasitics):
 

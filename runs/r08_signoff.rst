@@ -46,7 +46,7 @@ figure                          r05              r06              r08
 =============================== ================ ================ ================
 setup, func, slow               +0.815 ns        +0.508 ns        +0.609 ns
 hold, worst                     +0.045 ns        +0.033 ns        -0.010 ns
-electrical misses               26 items         0                0
+electrical misses (pins)        26               0                0
 gate-level runs                 0 of 24          24 of 24         24 of 24
 power, workload, typical        not measured     66.3 mW          66.6 mW
 IR drop, worst rail             not measured     0.073%           0.100%
