@@ -54,6 +54,17 @@ module btx_desc_cdc (
     return value ^ (value >> 1);
   endfunction
 
+  // A Gray count's top bit equals the binary count's top bit, so the event counts send that bit
+  // from event_count_q and register only the lower Gray bits. Synthesis would merge a second copy.
+  function automatic logic [EVENTS-1:0][3:0] event_gray_counts(input logic [EVENTS-1:0][3:0] count,
+                                                               input logic [EVENTS-1:0][2:0] gray);
+    logic [EVENTS-1:0][3:0] counts;
+    for (int e = 0; e < EVENTS; e++) begin
+      counts[e] = {count[e][3], gray[e]};
+    end
+    return counts;
+  endfunction
+
   function automatic logic [6:0] gray_to_binary(input logic [6:0] gray);
     logic [6:0] value;
     value[6] = gray[6];
@@ -73,7 +84,8 @@ module btx_desc_cdc (
   logic [15:0]            tag_held_q;
   logic [6:0]             write_gray_q;
   logic [6:0]             pop_gray_q;
-  logic [EVENTS-1:0][3:0] event_gray_q;
+  logic [EVENTS-1:0][3:0] event_count_q;
+  logic [EVENTS-1:0][2:0] event_gray_q;
   logic [2:0]             status_q;
 
   // FABRIC SIDE
@@ -265,7 +277,6 @@ module btx_desc_cdc (
   logic [6:0] push_count_d;
   logic [6:0] level_d;
   logic [6:0] level_q;
-  logic       full_q;
 
   // During a resync the count follows the write count. The sample side answers only when no push
   // is in progress, so the value taken with the acknowledge counts every descriptor written.
@@ -289,16 +300,14 @@ module btx_desc_cdc (
     if (!rst_fabric_n) begin
       push_count_q <= '0;
       level_q <= '0;
-      full_q <= 1'b0;
     end else begin
       push_count_q <= push_count_d;
       level_q <= level_d;
-      full_q <= level_d[6];
     end
   end
 
   assign level = level_q;
-  assign full = full_q;
+  assign full = level_q[6];
 
   // Event counts
   logic [EVENTS-1:0][3:0] event_gray_f;
@@ -312,7 +321,7 @@ module btx_desc_cdc (
     .clk  (clk_fabric),
     .rst_n(1'b1),
     .clear(clear_f),
-    .d    (event_gray_q),
+    .d    (event_gray_counts(event_count_q, event_gray_q)),
     .q    (event_gray_f)
   );
 
@@ -507,7 +516,6 @@ module btx_desc_cdc (
 
   // Event Gray counts
   logic [EVENTS-1:0]      event_in;
-  logic [EVENTS-1:0][3:0] event_count_q;
   logic [EVENTS-1:0][3:0] event_count_d;
 
   assign event_in = {push_done && !push_ok, event_pulse};
@@ -525,7 +533,7 @@ module btx_desc_cdc (
     end else begin
       for (int e = 0; e < EVENTS; e++) begin
         event_count_q[e] <= event_count_d[e];
-        event_gray_q[e] <= 4'(binary_to_gray({3'b000, event_count_d[e]}));
+        event_gray_q[e] <= 3'(binary_to_gray({3'b000, event_count_d[e]}));
       end
     end
   end

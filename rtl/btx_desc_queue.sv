@@ -63,6 +63,8 @@ module btx_desc_queue #(
 
   logic        shadow_busy_q;
   logic [2:0]  read_word_q;
+  // Kept as written, because a re-encoded copy leaves sign-off's RTL comparison without a partner.
+  (* fsm_encoding = "none" *)
   logic [3:0]  words_loaded_q;
   logic        shadow_cancel_q;
   logic        shadow_valid_q;
@@ -73,7 +75,7 @@ module btx_desc_queue #(
   logic        read_issue;
   logic        read_last;
   logic [2:0]  read_stage_valid_q;
-  logic [1:0]  read_stage_word_q [3];
+  logic [2:0][1:0] read_stage_word_q;
   logic [63:0] read_capture_q;
   logic [3:0]  word_load;
 

@@ -213,7 +213,10 @@ module btx_nco (
   logic           direction2;
   logic [1:0]     cordic_stage1_quadrant_q;
   logic [1:0]     cordic_stage1_direction_q;
-  logic [WIDTH:0] cordic_stage1_z_q;
+
+  // Each residual register holds z at its own width, so that no register repeats a sign bit, and
+  // is signed so that a cast to WIDTH + 1 bits sign-extends it.
+  logic signed [residual_width(3)-1:0] cordic_stage1_z_q;
 
   assign z1 = {1'b0, phase_delay_q[19:0]} - (WIDTH + 1)'(angle(0));
   assign direction2 = positive(narrow(residual(z1, 1), residual_width(2)), residual_width(2));
@@ -221,7 +224,7 @@ module btx_nco (
   always_ff @(posedge clk) begin
     cordic_stage1_quadrant_q <= phase_delay_q[21:20];
     cordic_stage1_direction_q <= {phase_delay_q[19], direction2};
-    cordic_stage1_z_q <= narrow(pair_residual(z1, 1, direction2), residual_width(3));
+    cordic_stage1_z_q <= (residual_width(3))'(pair_residual(z1, 1, direction2));
   end
 
   // STAGE 2: RESIDUALS OF STEPS 3 AND 4
@@ -229,22 +232,24 @@ module btx_nco (
   logic           direction4;
   logic [1:0]     cordic_stage2_quadrant_q;
   logic [3:0]     cordic_stage2_direction_q;
-  logic [WIDTH:0] cordic_stage2_z_q;
+  logic signed [residual_width(5)-1:0] cordic_stage2_z_q;
 
-  assign direction4 = positive(narrow(residual(cordic_stage1_z_q, 3), residual_width(4)), residual_width(4));
+  assign direction4 = positive(narrow(residual((WIDTH + 1)'(cordic_stage1_z_q), 3), residual_width(4)), residual_width(4));
 
   always_ff @(posedge clk) begin
     cordic_stage2_quadrant_q <= cordic_stage1_quadrant_q;
-    cordic_stage2_direction_q <= {cordic_stage1_direction_q, positive(cordic_stage1_z_q, residual_width(3)), direction4};
-    cordic_stage2_z_q <= narrow(pair_residual(cordic_stage1_z_q, 3, direction4), residual_width(5));
+    cordic_stage2_direction_q <= {cordic_stage1_direction_q, positive((WIDTH + 1)'(cordic_stage1_z_q), residual_width(3)), direction4};
+    cordic_stage2_z_q <= (residual_width(5))'(pair_residual((WIDTH + 1)'(cordic_stage1_z_q), 3, direction4));
   end
 
   // STAGE 3: START TABLE, STEP 5
 
-  logic [2*WIDTH-1:0] start_table [64];
-  logic [2*WIDTH-1:0] start;
-  logic [2*WIDTH-1:0] cordic_stage3_vector_q;
-  logic [WIDTH:0]     cordic_stage3_z_q;
+  logic [2*WIDTH-1:0]    start_table [64];
+  logic [2*WIDTH-1:0]    start;
+  logic [2*WIDTH-1:0]    start_rotated;
+  logic [1:0][WIDTH-2:0] cordic_stage3_vector_q;   // x and y without bit 19
+  logic [2*WIDTH-1:0]    stage3_vector;
+  logic signed [residual_width(6)-1:0] cordic_stage3_z_q;
 
   for (genvar entry = 0; entry < 64; entry++) begin : gen_start
     localparam logic [2*WIDTH-1:0] VALUE = start_vector(entry);
@@ -253,89 +258,96 @@ module btx_nco (
 
   assign start = start_table[{cordic_stage2_quadrant_q, cordic_stage2_direction_q}];
 
+  assign start_rotated = rotate(start, 5, positive((WIDTH + 1)'(cordic_stage2_z_q), residual_width(5)));
+
+  // After step 5 every table entry has x and y below 2^18 in magnitude, so bit 19 of each repeats
+  // bit 18. Bit 19 is rebuilt from bit 18 rather than registered, because synthesis merges the two.
   always_ff @(posedge clk) begin
-    cordic_stage3_vector_q <= rotate(start, 5, positive(cordic_stage2_z_q, residual_width(5)));
-    cordic_stage3_z_q <= narrow(residual(cordic_stage2_z_q, 5), residual_width(6));
+    cordic_stage3_vector_q <= {start_rotated[2*WIDTH-2:WIDTH], start_rotated[WIDTH-2:0]};
+    cordic_stage3_z_q <= (residual_width(6))'(residual((WIDTH + 1)'(cordic_stage2_z_q), 5));
   end
+
+  assign stage3_vector = {cordic_stage3_vector_q[1][WIDTH-2], cordic_stage3_vector_q[1],
+                          cordic_stage3_vector_q[0][WIDTH-2], cordic_stage3_vector_q[0]};
 
   // STAGE 4: STEP 6
 
   logic [2*WIDTH-1:0] cordic_stage4_vector_q;
-  logic [WIDTH:0]     cordic_stage4_z_q;
+  logic signed [residual_width(7)-1:0] cordic_stage4_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage4_vector_q <= rotate(cordic_stage3_vector_q, 6, positive(cordic_stage3_z_q, residual_width(6)));
-    cordic_stage4_z_q <= narrow(residual(cordic_stage3_z_q, 6), residual_width(7));
+    cordic_stage4_vector_q <= rotate(stage3_vector, 6, positive((WIDTH + 1)'(cordic_stage3_z_q), residual_width(6)));
+    cordic_stage4_z_q <= (residual_width(7))'(residual((WIDTH + 1)'(cordic_stage3_z_q), 6));
   end
 
   // STAGE 5: STEP 7
 
   logic [2*WIDTH-1:0] cordic_stage5_vector_q;
-  logic [WIDTH:0]     cordic_stage5_z_q;
+  logic signed [residual_width(8)-1:0] cordic_stage5_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage5_vector_q <= rotate(cordic_stage4_vector_q, 7, positive(cordic_stage4_z_q, residual_width(7)));
-    cordic_stage5_z_q <= narrow(residual(cordic_stage4_z_q, 7), residual_width(8));
+    cordic_stage5_vector_q <= rotate(cordic_stage4_vector_q, 7, positive((WIDTH + 1)'(cordic_stage4_z_q), residual_width(7)));
+    cordic_stage5_z_q <= (residual_width(8))'(residual((WIDTH + 1)'(cordic_stage4_z_q), 7));
   end
 
   // STAGE 6: STEP 8
 
   logic [2*WIDTH-1:0] cordic_stage6_vector_q;
-  logic [WIDTH:0]     cordic_stage6_z_q;
+  logic signed [residual_width(9)-1:0] cordic_stage6_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage6_vector_q <= rotate(cordic_stage5_vector_q, 8, positive(cordic_stage5_z_q, residual_width(8)));
-    cordic_stage6_z_q <= narrow(residual(cordic_stage5_z_q, 8), residual_width(9));
+    cordic_stage6_vector_q <= rotate(cordic_stage5_vector_q, 8, positive((WIDTH + 1)'(cordic_stage5_z_q), residual_width(8)));
+    cordic_stage6_z_q <= (residual_width(9))'(residual((WIDTH + 1)'(cordic_stage5_z_q), 8));
   end
 
   // STAGE 7: STEP 9
 
   logic [2*WIDTH-1:0] cordic_stage7_vector_q;
-  logic [WIDTH:0]     cordic_stage7_z_q;
+  logic signed [residual_width(10)-1:0] cordic_stage7_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage7_vector_q <= rotate(cordic_stage6_vector_q, 9, positive(cordic_stage6_z_q, residual_width(9)));
-    cordic_stage7_z_q <= narrow(residual(cordic_stage6_z_q, 9), residual_width(10));
+    cordic_stage7_vector_q <= rotate(cordic_stage6_vector_q, 9, positive((WIDTH + 1)'(cordic_stage6_z_q), residual_width(9)));
+    cordic_stage7_z_q <= (residual_width(10))'(residual((WIDTH + 1)'(cordic_stage6_z_q), 9));
   end
 
   // STAGE 8: STEP 10
 
   logic [2*WIDTH-1:0] cordic_stage8_vector_q;
-  logic [WIDTH:0]     cordic_stage8_z_q;
+  logic signed [residual_width(11)-1:0] cordic_stage8_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage8_vector_q <= rotate(cordic_stage7_vector_q, 10, positive(cordic_stage7_z_q, residual_width(10)));
-    cordic_stage8_z_q <= narrow(residual(cordic_stage7_z_q, 10), residual_width(11));
+    cordic_stage8_vector_q <= rotate(cordic_stage7_vector_q, 10, positive((WIDTH + 1)'(cordic_stage7_z_q), residual_width(10)));
+    cordic_stage8_z_q <= (residual_width(11))'(residual((WIDTH + 1)'(cordic_stage7_z_q), 10));
   end
 
   // STAGE 9: STEP 11
 
   logic [2*WIDTH-1:0] cordic_stage9_vector_q;
-  logic [WIDTH:0]     cordic_stage9_z_q;
+  logic signed [residual_width(12)-1:0] cordic_stage9_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage9_vector_q <= rotate(cordic_stage8_vector_q, 11, positive(cordic_stage8_z_q, residual_width(11)));
-    cordic_stage9_z_q <= narrow(residual(cordic_stage8_z_q, 11), residual_width(12));
+    cordic_stage9_vector_q <= rotate(cordic_stage8_vector_q, 11, positive((WIDTH + 1)'(cordic_stage8_z_q), residual_width(11)));
+    cordic_stage9_z_q <= (residual_width(12))'(residual((WIDTH + 1)'(cordic_stage8_z_q), 11));
   end
 
   // STAGE 10: STEP 12
 
   logic [2*WIDTH-1:0] cordic_stage10_vector_q;
-  logic [WIDTH:0]     cordic_stage10_z_q;
+  logic signed [residual_width(13)-1:0] cordic_stage10_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage10_vector_q <= rotate(cordic_stage9_vector_q, 12, positive(cordic_stage9_z_q, residual_width(12)));
-    cordic_stage10_z_q <= narrow(residual(cordic_stage9_z_q, 12), residual_width(13));
+    cordic_stage10_vector_q <= rotate(cordic_stage9_vector_q, 12, positive((WIDTH + 1)'(cordic_stage9_z_q), residual_width(12)));
+    cordic_stage10_z_q <= (residual_width(13))'(residual((WIDTH + 1)'(cordic_stage9_z_q), 12));
   end
 
   // STAGE 11: STEP 13
 
   logic [2*WIDTH-1:0] cordic_stage11_vector_q;
-  logic [WIDTH:0]     cordic_stage11_z_q;
+  logic signed [residual_width(14)-1:0] cordic_stage11_z_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage11_vector_q <= rotate(cordic_stage10_vector_q, 13, positive(cordic_stage10_z_q, residual_width(13)));
-    cordic_stage11_z_q <= narrow(residual(cordic_stage10_z_q, 13), residual_width(14));
+    cordic_stage11_vector_q <= rotate(cordic_stage10_vector_q, 13, positive((WIDTH + 1)'(cordic_stage10_z_q), residual_width(13)));
+    cordic_stage11_z_q <= (residual_width(14))'(residual((WIDTH + 1)'(cordic_stage10_z_q), 13));
   end
 
   // STAGE 12: STEP 14
@@ -344,8 +356,8 @@ module btx_nco (
   logic               cordic_stage12_direction_q;
 
   always_ff @(posedge clk) begin
-    cordic_stage12_vector_q <= rotate(cordic_stage11_vector_q, 14, positive(cordic_stage11_z_q, residual_width(14)));
-    cordic_stage12_direction_q <= positive(residual(cordic_stage11_z_q, 14), residual_width(15));
+    cordic_stage12_vector_q <= rotate(cordic_stage11_vector_q, 14, positive((WIDTH + 1)'(cordic_stage11_z_q), residual_width(14)));
+    cordic_stage12_direction_q <= positive(residual((WIDTH + 1)'(cordic_stage11_z_q), 14), residual_width(15));
   end
 
   // STAGE 13: STEP 15, ROUND AND SATURATE

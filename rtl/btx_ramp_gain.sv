@@ -180,7 +180,7 @@ module btx_ramp_gain (
 
   // INDEX DELAY
 
-  logic [7:0] index_q [1:INDEX_DELAY];
+  logic [INDEX_DELAY:1][7:0] index_q;
 
   always_ff @(posedge clk) begin
     index_q[1] <= flat_q || level_q[33:25] != '0 ? 8'd128 : {1'b0, level_q[24:18]};
@@ -356,18 +356,24 @@ module btx_ramp_gain (
   assign sample = {y_q, y_i};
 
   for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
-    logic [1:0][WIDTH-1:0]   gain_stage1_row_q;
-    logic [SELECT:0]         gain_low;
+    logic [1:0][WIDTH-1:2]   gain_stage1_row_q;
+    logic [1:0][WIDTH-1:0]   gain_rows;
+    logic [SELECT:2]         gain_low;
     logic [WIDTH-SELECT-1:0] gain_high;
     logic [WIDTH-SELECT-1:0] gain_high_carry;
     logic [WIDTH-16:0]       rounded;
     logic [15:0]             gain_stage2_z_q;
 
+    assign gain_rows = level4(level6(level8(level11(product_rows({sample[rail][15], sample[rail]}, with_top_digit(ramp_stage12_digit_q))))));
+
+    // Bits 1 and 0 are not registered. The carry row is 0 there, so the sum row's two low bits
+    // carry into nothing that the rounding keeps.
     always_ff @(posedge clk) begin
-      gain_stage1_row_q <= level4(level6(level8(level11(product_rows({sample[rail][15], sample[rail]}, with_top_digit(ramp_stage12_digit_q))))));
+      gain_stage1_row_q[0] <= gain_rows[0][WIDTH-1:2];
+      gain_stage1_row_q[1] <= gain_rows[1][WIDTH-1:2];
     end
 
-    assign gain_low = {1'b0, gain_stage1_row_q[0][SELECT-1:0]} + {1'b0, gain_stage1_row_q[1][SELECT-1:0]};
+    assign gain_low = {1'b0, gain_stage1_row_q[0][SELECT-1:2]} + {1'b0, gain_stage1_row_q[1][SELECT-1:2]};
     assign gain_high = gain_stage1_row_q[0][WIDTH-1:SELECT] + gain_stage1_row_q[1][WIDTH-1:SELECT];
     assign gain_high_carry = (WIDTH - SELECT)'(({gain_stage1_row_q[0][WIDTH-1:SELECT], 1'b1} + {gain_stage1_row_q[1][WIDTH-1:SELECT], 1'b1}) >> 1);
     assign rounded = {gain_low[SELECT] ? gain_high_carry : gain_high, gain_low[SELECT-1:15]};

@@ -149,7 +149,7 @@ module btx_shaper #(
 
   // MU DELAY
 
-  logic [15:0] mu_delay_q [1:MU_DELAY];
+  logic [MU_DELAY:1][15:0] mu_delay_q;
 
   always_ff @(posedge clk) begin
     mu_delay_q[1] <= mu_q;
@@ -182,6 +182,16 @@ module btx_shaper #(
   // register holds only the lower digits and this adds the top one back.
   function automatic logic [DIGITS-1:0][2:0] with_top_digit(logic [DIGITS-2:0][2:0] lower);
     return {{2'b00, lower[DIGITS-2][2]}, lower};
+  endfunction
+
+  // Step B's digits: each sign from an odd bit of mu, each magnitude from its register
+  function automatic logic [DIGITS-1:0][2:0] step_b_digits(logic [15:0] mu, logic [DIGITS-2:0][1:0] magnitude);
+    logic [DIGITS-1:0][2:0] digits;
+    for (int digit = 0; digit < DIGITS - 1; digit++) begin
+      digits[digit] = {mu[2 * digit + 1], magnitude[digit]};
+    end
+    digits[DIGITS-1] = {2'b00, mu[15]};
+    return digits;
   endfunction
 
   // Rows of a * mu + v * 2^16 + 2^15, with every sign bit inverted; the sign extensions fold
@@ -273,35 +283,26 @@ module btx_shaper #(
   // the upper part and saturation. Step A has a Booth recoding of mu ahead of its rows, so its last
   // 3:2 level moves to the second stage.
 
-  logic [DIGITS-1:0][2:0] digits_a;
-  logic [DIGITS-1:0][2:0] digits_b;
-  logic [DIGITS-1:0][2:0] digits_c;
   logic [DIGITS-1:0][2:0] next_digits_b;
   logic [DIGITS-1:0][2:0] next_digits_c;
-  logic [DIGITS-2:0][1:0] horner_stage3_magnitude_q;  // double and single of mu for step B
+  logic [2*DIGITS-3:1]    horner_stage3_magnitude_q;  // double and single of mu for step B
   logic [DIGITS-2:0][2:0] horner_stage6_digit_q;      // lower digits of mu for step C
   logic [1:0][15:0]       y;
 
-  assign digits_a = booth_digits(mu_delay_q[3]);
   assign next_digits_b = booth_digits(mu_delay_q[5]);
   assign next_digits_c = booth_digits(mu_delay_q[8]);
 
-  // A digit's sign is an odd bit of mu, which mu_delay_q[6] already holds in step B.
+  // In step B mu_delay_q[6] already holds each digit's sign (an odd bit of mu) and the single of
+  // digit 0 (bit 0 of mu). The magnitudes leave that single out, because synthesis would merge it.
   always_ff @(posedge clk) begin
+    horner_stage3_magnitude_q[1] <= next_digits_b[0][1];
+    for (int digit = 1; digit < DIGITS - 1; digit++) begin
+      horner_stage3_magnitude_q[2 * digit +: 2] <= next_digits_b[digit][1:0];
+    end
     for (int digit = 0; digit < DIGITS - 1; digit++) begin
-      horner_stage3_magnitude_q[digit] <= next_digits_b[digit][1:0];
       horner_stage6_digit_q[digit] <= next_digits_c[digit];
     end
   end
-
-  always_comb begin
-    for (int digit = 0; digit < DIGITS - 1; digit++) begin
-      digits_b[digit] = {mu_delay_q[6][2 * digit + 1], horner_stage3_magnitude_q[digit]};
-    end
-    digits_b[DIGITS-1] = {2'b00, mu_delay_q[6][15]};
-  end
-
-  assign digits_c = with_top_digit(horner_stage6_digit_q);
 
   for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
 
@@ -325,14 +326,20 @@ module btx_shaper #(
 
     // Stage 1: a3 * mu + v2, Booth rows and four 3:2 levels
     logic [2:0][WIDTH-1:0]      rows_a;
-    logic [2:0][WIDTH-1:0]      horner_stage1_row_q;
+    logic [2:0][WIDTH-1:1]      horner_stage1_row_q;
     logic [17:0]                horner_stage1_v1_q;
     logic [17:0]                horner_stage1_v0_q;
 
-    assign rows_a = tree_to_three(step_rows(v[3], digits_a, v[2]));
+    // The digits of each step go straight into its rows. A named digit wire would alias bits of
+    // mu_delay_q and the digit registers, and synthesis could name those registers after it.
+    assign rows_a = tree_to_three(step_rows(v[3], booth_digits(mu_delay_q[3]), v[2]));
 
+    // Bit 0 is not registered. The carry rows are 0 there, so the sum row's bit 0 carries into
+    // nothing that the stage keeps.
     always_ff @(posedge clk) begin
-      horner_stage1_row_q <= rows_a;
+      for (int row = 0; row < 3; row++) begin
+        horner_stage1_row_q[row] <= rows_a[row][WIDTH-1:1];
+      end
       horner_stage1_v1_q <= v[1];
       horner_stage1_v0_q <= v[0];
     end
@@ -346,7 +353,7 @@ module btx_shaper #(
     logic [17:0]                horner_stage2_v1_q;
     logic [17:0]                horner_stage2_v0_q;
 
-    assign sum_a = last_level(horner_stage1_row_q);
+    assign sum_a = last_level({{horner_stage1_row_q[2], 1'b0}, {horner_stage1_row_q[1], 1'b0}, {horner_stage1_row_q[0], 1'b0}});
     assign low_a = (SPLIT - 15)'(({1'b0, sum_a[0][SPLIT-1:0]} + {1'b0, sum_a[1][SPLIT-1:0]}) >> 16);
 
     always_ff @(posedge clk) begin
@@ -373,13 +380,16 @@ module btx_shaper #(
 
     // Stage 4: a2 * mu + v1, Booth rows and five 3:2 levels
     logic [1:0][WIDTH-1:0]      rows_b;
-    logic [1:0][WIDTH-1:0]      horner_stage4_row_q;
+    logic [1:0][WIDTH-1:2]      horner_stage4_row_q;
     logic [17:0]                horner_stage4_v0_q;
 
-    assign rows_b = last_level(tree_to_three(step_rows(horner_stage3_a2_q, digits_b, horner_stage3_v1_q)));
+    assign rows_b = last_level(tree_to_three(step_rows(horner_stage3_a2_q, step_b_digits(mu_delay_q[6], {horner_stage3_magnitude_q, mu_delay_q[6][0]}), horner_stage3_v1_q)));
 
+    // Bits 1 and 0 are not registered. The carry row is 0 there, so the sum row's two low bits
+    // carry into nothing that the next stage keeps.
     always_ff @(posedge clk) begin
-      horner_stage4_row_q <= rows_b;
+      horner_stage4_row_q[0] <= rows_b[0][WIDTH-1:2];
+      horner_stage4_row_q[1] <= rows_b[1][WIDTH-1:2];
       horner_stage4_v0_q <= horner_stage3_v0_q;
     end
 
@@ -390,7 +400,7 @@ module btx_shaper #(
     logic [SPLIT-16:0]          horner_stage5_low_q;
     logic [17:0]                horner_stage5_v0_q;
 
-    assign low_b = (SPLIT - 15)'(({1'b0, horner_stage4_row_q[0][SPLIT-1:0]} + {1'b0, horner_stage4_row_q[1][SPLIT-1:0]}) >> 16);
+    assign low_b = (SPLIT - 15)'(({1'b0, horner_stage4_row_q[0][SPLIT-1:2]} + {1'b0, horner_stage4_row_q[1][SPLIT-1:2]}) >> 14);
 
     always_ff @(posedge clk) begin
       horner_stage5_sum_q <= horner_stage4_row_q[0][WIDTH-1:SPLIT];
@@ -413,12 +423,14 @@ module btx_shaper #(
 
     // Stage 7: a1 * mu + v0, Booth rows and five 3:2 levels
     logic [1:0][WIDTH-1:0]      rows_c;
-    logic [1:0][WIDTH-1:0]      horner_stage7_row_q;
+    logic [1:0][WIDTH-1:2]      horner_stage7_row_q;
 
-    assign rows_c = last_level(tree_to_three(step_rows(horner_stage6_a1_q, digits_c, horner_stage6_v0_q)));
+    assign rows_c = last_level(tree_to_three(step_rows(horner_stage6_a1_q, with_top_digit(horner_stage6_digit_q), horner_stage6_v0_q)));
 
+    // Bits 1 and 0 are left out as in stage 4
     always_ff @(posedge clk) begin
-      horner_stage7_row_q <= rows_c;
+      horner_stage7_row_q[0] <= rows_c[0][WIDTH-1:2];
+      horner_stage7_row_q[1] <= rows_c[1][WIDTH-1:2];
     end
 
     // Stage 8: lower part of the sum
@@ -427,7 +439,7 @@ module btx_shaper #(
     logic [WIDTH-SPLIT-1:0]     horner_stage8_carry_q;
     logic [SPLIT-16:0]          horner_stage8_low_q;
 
-    assign low_c = (SPLIT - 15)'(({1'b0, horner_stage7_row_q[0][SPLIT-1:0]} + {1'b0, horner_stage7_row_q[1][SPLIT-1:0]}) >> 16);
+    assign low_c = (SPLIT - 15)'(({1'b0, horner_stage7_row_q[0][SPLIT-1:2]} + {1'b0, horner_stage7_row_q[1][SPLIT-1:2]}) >> 14);
 
     always_ff @(posedge clk) begin
       horner_stage8_sum_q <= horner_stage7_row_q[0][WIDTH-1:SPLIT];

@@ -35,7 +35,7 @@ module btx_sym_buffer (
   logic        read_issue;
   logic        read_credit;
   logic [2:0]  read_stage_valid_q;
-  logic [1:0]  read_stage_bank_q [3];
+  logic [2:0][1:0] read_stage_bank_q;
   logic [2:0]  outstanding;
   logic [3:0][23:0] bank_read;
   logic [23:0] fifo_in;
