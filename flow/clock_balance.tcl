@@ -26,25 +26,7 @@ set balance_step 0.1e-9
 if {![info exists balance_passes]} { set balance_passes 8 }
 set delay_cell sg13g2_buf_2
 
-proc btx_gate_of {pin} {
-  set net [$pin net]
-  for {set depth 0} {$depth < 12} {incr depth} {
-    set driver ""
-    set pins [$net pin_iterator]
-    while {[$pins has_next]} {
-      set candidate [$pins next]
-      if {[$candidate is_driver]} { set driver $candidate }
-    }
-    $pins finish
-    if {$driver eq "" || [$driver instance] eq "NULL" || [$driver is_top_level_port]} { return "" }
-    set inst [$driver instance]
-    set cell [get_property $inst ref_name]
-    if {[string match sg13g2_slgcp_* $cell]} { return $inst }
-    if {![regexp {^sg13g2_(buf|inv)_} $cell]} { return "" }
-    set net [[lindex [get_pins -of_objects $inst -filter "direction==input"] 0] net]
-  }
-  return ""
-}
+source flow/clock_gate_of.tcl
 
 set macros [::clock_arrival::macros]
 set gate_of {}
@@ -108,3 +90,6 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   }
   if {$pass + 1 < $balance_passes} { estimate_parasitics $balance_parasitics }
 }
+
+# EARLY FREE REGISTERS
+source flow/clock_early.tcl

@@ -69,11 +69,12 @@ export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = flow/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
-# Setup margin of the functional pass after the tree, which lifts the weak arithmetic stages.
-# The strongest stage ends near 3.5 ns after routing, and the branch filters lose about 0.7 ns
-# between this point and sign-off's extraction (run r06), so they start from 2.8 ns.
-export BTX_STAGE_MARGIN = 2.8
+# Run r08 missed hold by 10 ps at an SRAM read enable with a margin of 0.03 ns.
+export HOLD_SLACK_MARGIN = 0.08
+# Setup margin of the functional pass after the tree, which lifts the weak arithmetic stages by
+# sizing alone. At 2.5 ns the stages spread over 1.04 ns at global routing (stage balance on a
+# trial from run r08's placement), and the branch filters lose about 0.7 ns more to extraction.
+export BTX_STAGE_MARGIN = 2.5
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl

@@ -68,10 +68,12 @@ repair_timing_helper
 # balance asks for every stage within 1.5 ns of the worst. A setup pass in the functional mode,
 # with the test controls held as sign-off holds them, raises the data paths towards the margin.
 # With the scan enable free its unbuffered paths would keep the worst slack and take every pass.
+# The pass only sizes and swaps, because with buffering it strung rebuffer chains of up to 48
+# cells on side paths that it could not close, and those slowed the stages beside them (run r08).
 set ::SIGNOFF_MODE func
 source $::env(BTX_SDC)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(BTX_STAGE_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(BTX_STAGE_MARGIN) -repair_tns 100 -skip_buffering -match_cell_footprint -verbose
 unset ::SIGNOFF_MODE
 unset_case_analysis [get_ports {scan_en test_mode}]
 

@@ -26,8 +26,13 @@ if {[catch {
     set parasitics "extracted"
   } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
+    if {[grt::have_routes]} {
+      estimate_parasitics -global_routing
+      set parasitics "global-route estimate"
+    } else {
+      estimate_parasitics -placement
+      set parasitics "placement estimate"
+    }
   }
 } message]} {
   puts "clock report: FAIL, cannot load the design: $message"

@@ -25,8 +25,13 @@ if {[info exists ::env(BALANCE_SPEF)] && $::env(BALANCE_SPEF) ne ""} {
   set parasitics "extracted"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimate"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+  }
 }
 
 # GROUP ENDPOINTS BY STAGE
