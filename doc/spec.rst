@@ -536,7 +536,30 @@ tap just before global routing, on Metal2 to Metal5, because no way was found to
 these nets alone to Metal4 and Metal5.
 
 The sinks of ``clk_fabric`` sit in the east, so its trunk runs along the south edge.
+The fabric reset synchronizer stays by its pin in the west. The tree builder drives
+it from a copy of the last trunk buffer, so it misses the tree's levels and arrived
+0.5 ns before the mean in run r08. Any free register more than 0.25 ns ahead of the
+mean gets sg13g2_buf_2 delay cells in front of its clock pin, about one for each
+0.1 ns of lead. This is done after the tree and after global routing, and again in
+the hold ECO on extracted wires.
 
 The DAC output registers are not tapped early and stay within 0.3 ns of the mean
 arrival. The DAC path from the clock pin is then about 3.4 ns, against 4.92 ns
 allowed (8.68 ns less the 3.5 ns output delay and the 0.26 ns setup uncertainty).
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Setup is repaired at zero margin after the tree in both modes. A second pass in the
+functional mode then sizes the arithmetic stages towards a 2.5 ns margin, so that
+every stage ends within 1.5 ns of the worst. The branch filters lose about 0.7 ns
+between the placement estimate and extraction, and the strongest stages end near
+3.2 ns, so 2.5 ns leaves the weakest about 1.2 ns below the strongest at sign-off.
+That pass does not buffer, because buffering strung long rebuffer chains that slowed
+the stages beside them (run r08).
+
+Hold is repaired with a 0.08 ns margin on estimated wires. Run r08, at 0.03 ns,
+missed by 10 ps at an SRAM read enable whose clock runs through eight delay cells.
+The hold ECO (``make eco``) then extracts the routed design, adds delay cells where
+hold is under 0.05 ns at either corner, routes only the changed nets again and writes
+the ``eco`` variant, which sign-off reads.
