@@ -42,24 +42,6 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-# HOLD ECO
-# Hold misses that the routed database shows on extracted wires get delay cells by a scripted ECO
-# (flow/eco_hold.tcl). Its result is the eco variant, which the checks and sign-off read.
-ECO_VARIANT = eco
-ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
-ECO_HOLD_MARGIN ?= 0.05
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-.PHONY: eco
-eco: finish
-	rm -rf $(ECO_RESULTS) $(WORK_HOME)/floorplan/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp -r $(FLOORPLAN_DIR) $(WORK_HOME)/floorplan/$(ECO_VARIANT)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=6_0_eco BTX_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(ORFS_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
 # CLOCK TREE TRIAL
 cts-trial: place
 	mkdir -p $(WORK_HOME)/cts_trial/$(FLOW_VARIANT)
@@ -236,17 +218,15 @@ clean:
 # on the routed design with sign-off's extracted parasitics. Every step runs even if one fails.
 SIGNOFF_OUT = build/signoff/btx
 .PHONY: signoff
-signoff: eco
+signoff: finish
 	status=0; \
-	signoff run signoff/btx.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/btx.toml -j $(NUM_CORES) || status=1; \
 	for check in scan-shift four-state no-topmetal2 utilization restart-fanout; do \
-	  $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory clock-report FLOW_VARIANT=$(ECO_VARIANT) \
-	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	$(MAKE) --no-print-directory stage-balance FLOW_VARIANT=$(ECO_VARIANT) \
-	  BALANCE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory stage-balance BALANCE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
 # LANDING CHECKS

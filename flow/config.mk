@@ -85,5 +85,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# Hold and slew misses left on the routed design are mended in the router's session, on
+# extracted wires (flow/detail_route_post.tcl).
+export POST_DETAIL_ROUTE_TCL = flow/detail_route_post.tcl
+export BTX_ROUTE_HOLD_MARGIN = 0.05
+export BTX_ROUTE_SLEW_MARGIN = 20
+
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

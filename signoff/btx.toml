@@ -2,14 +2,10 @@ include = "signoff/btx.limits.toml"
 design = "design.json"
 patience = 4
 
-# make signoff reads the hold ECO's result (-D variant=eco)
-[vars]
-variant = "base"
-
 [files]
 synth = "build/flow/results/ihp-sg13g2/btx/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/btx/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/btx/$variant/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/btx/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/btx/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,0 +1,71 @@
+# The last hold and slew misses are mended here on the routed design, in the router's own session.
+# A fresh session that read the routed database rewrote every net and lost the router's min-area
+# patches (run r09: 8,583 Metal2 faults), while a second detailed_route here changes only the
+# nets that the edits touch, as the flow's antenna rounds do.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_unmended.odb
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# New nets have no parasitics until they are routed, so the margins cover their short wires.
+# Sign-off's slow corner adds 12% of capacitance to these nominal rules, hence the slew margin.
+set spef $::env(RESULTS_DIR)/5_2_route_unmended.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_ratio [sta::max_slew_check_slack_limit]
+puts "detail_route_post: worst hold $worst_hold ns, worst slew [format %.3f $slew_ratio] of its limit to spare"
+report_check_types -min_delay -max_slew -violators > $::env(REPORTS_DIR)/5_route_unmended.rpt
+
+set early_apply 0
+source flow/clock_early.tcl
+if {$worst_hold >= $::env(BTX_ROUTE_HOLD_MARGIN) && $slew_ratio >= $::env(BTX_ROUTE_SLEW_MARGIN) / 100.0
+    && ![dict size $early_groups]} {
+  puts "detail_route_post: nothing to mend"
+  return
+}
+
+# REPAIR
+# Placed cells are locked, so only new cells move in legalisation. Early free registers get their
+# repeaters first, because those move hold at their own paths.
+set before {}
+set unlocked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unlocked $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+set early_apply 1
+source flow/clock_early.tcl
+repair_design -slew_margin $::env(BTX_ROUTE_SLEW_MARGIN) -cap_margin $::env(BTX_ROUTE_SLEW_MARGIN) -match_cell_footprint
+repair_timing -hold -hold_margin $::env(BTX_ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
+detailed_placement
+foreach inst $unlocked { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+puts "detail_route_post: $changed new, moved or resized cells"
+
+# ROUTING
+detailed_route {*}$::all_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$::all_args
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+puts "detail_route_post: after, worst hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ns,\
+  worst slew [format %.3f [sta::max_slew_check_slack_limit]] of its limit to spare"
+report_check_types -min_delay -max_slew -violators > $::env(REPORTS_DIR)/5_route_mended.rpt
