@@ -540,8 +540,8 @@ The fabric reset synchronizer stays by its pin in the west. The tree builder dri
 it from a copy of the last trunk buffer, so it misses the tree's levels and arrived
 0.5 ns before the mean in run r08. Any free register more than 0.25 ns ahead of the
 mean gets sg13g2_buf_2 delay cells in front of its clock pin, about one for each
-0.1 ns of lead. This is done after the tree and after global routing, and again in
-the hold ECO on extracted wires.
+0.1 ns of lead. This is done after the tree, after global routing and again on the
+extracted wires of the routed design.
 
 The DAC output registers are not tapped early and stay within 0.3 ns of the mean
 arrival. The DAC path from the clock pin is then about 3.4 ns, against 4.92 ns
@@ -559,7 +559,10 @@ That pass does not buffer, because buffering strung long rebuffer chains that sl
 the stages beside them (run r08).
 
 Hold is repaired with a 0.08 ns margin on estimated wires. Run r08, at 0.03 ns,
-missed by 10 ps at an SRAM read enable whose clock runs through eight delay cells.
-The hold ECO (``make eco``) then extracts the routed design, adds delay cells where
-hold is under 0.05 ns at either corner, routes only the changed nets again and writes
-the ``eco`` variant, which sign-off reads.
+missed by 10 ps at an SRAM read enable whose clock runs through eight delay cells,
+and run r09 left an SRAM data input 92 ps short at the slow corner after routing,
+where the SRAM's hold time is 0.82 ns. The routing step therefore ends with a repair
+on extracted wires in the router's own session: delay cells where hold is under
+0.05 ns at either corner, buffers where slew comes within 20% of its limit (sign-off's
+slow corner adds 12% of capacitance), then a second detailed route of the touched nets.
+The database before that repair is kept as ``5_2_route_unmended.odb``.

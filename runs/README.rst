@@ -16,6 +16,8 @@ r06a  new RTL, r05's flow      GDS            -0.605       -2.16      +0.046    
 r06   make signoff, new flow   GDS            +0.508       0.00       +0.033     0         28      1,065,241 + macros
 r07   Booth RTL pending        stopped, tree  not timed    not timed  not timed  not run   not run not read
 r08   make signoff, RTL freeze GDS            +0.609       0.00       -0.010     0         0       1,076,699 + macros
+r08t  stage-pass trials        GDS (t3)       +1.057       0.00       +0.070     0         not run not read
+r09   make signoff, new RTL    GDS, stopped   +0.890       0.00       +0.047     0         8,588   1,061,674 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -30,3 +32,9 @@ filters led to the functional repair pass of r06 (both in the r06 record). r07 r
 r08's flow on the RTL before the Booth change and was stopped in its tree stage
 when that change was made. Slack figures of
 r06a to r08 are sign-off's, as for r05.
+
+r08t took r08's placed database through three variants of the stage pass, and its
+t3 (sizing only, 2.5 ns) went to GDS. Its figures are sign-off's timing and clocks
+checks alone. r09's DRC count is sign-off's routing check (8,583 Metal2 min-area and
+5 spacing faults), which its separate ECO session caused. The kit's deck was stopped
+unfinished.

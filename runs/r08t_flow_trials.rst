@@ -5,7 +5,7 @@ Run r08 left three misses that the flow, not the RTL, decides: 17 arithmetic sta
 over the stage balance, clk_fabric skew of 0.667 ns and one hold endpoint 9.7 ps
 short. We took r08's placed database (same netlist) through the tree stage again with
 three variants of the functional setup pass, and carried the best one to GDS and
-through sign-off's timing and clocks checks. The hold ECO was tried on r08's final
+through sign-off's timing and clocks checks. A hold ECO was tried on r08's final
 database.
 
 Cause
@@ -48,8 +48,8 @@ global route, global-route estimate not read         1.369, 1.30, 0   1.628, 1.0
 sign-off extraction                 1.315, 17 over   not routed       1.941, 1.44, 0
 =================================== ================ ================ ================
 
-t3 went on to GDS and through the hold ECO (no change needed) and sign-off's timing
-and clocks checks, with these results:
+t3 went on to GDS, through the ECO script (which found nothing to mend) and through
+sign-off's timing and clocks checks, with these results:
 
 ============================= ============ ============
 figure                        r08          t3
@@ -73,27 +73,29 @@ leaves 60 ps to the limit.
 Hold ECO on r08
 ---------------
 
-``flow/eco_hold.tcl`` on r08's final database read a worst hold of -0.0015 ns with
-the flow's own extraction, against sign-off's -0.0097 ns. It put in two hold buffers
-(margin 0.05 ns), detached the wires of four nets and routed again on 4 threads in
-15 minutes with no violation and no antenna fault. The new extraction read +0.0547 ns
-of hold and +0.376 ns of setup.
+An ECO script in a session of its own read r08's final database, extracted it with
+the flow's rules and read a worst hold of -0.0015 ns, against sign-off's -0.0097 ns.
+It put in two hold buffers (margin 0.05 ns), detached the wires of four nets and
+routed again on 4 threads in 15 minutes with no violation and no antenna fault. The
+new extraction read +0.0547 ns of hold and +0.376 ns of setup.
 
 The router first stopped on old wires it could not read::
 
     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1628.375, 130.74) end=(1628.25, 132.63), layer Metal2 on net net128
 
-These were 28 nets, mostly SRAM tie nets with their diodes. The script now takes the
-nets named in those errors, destroys their wires and routes them with the rest.
+These were 28 nets, mostly SRAM tie nets with their diodes, and they were routed
+again with the rest.
 
 That trial stopped at its last lines, because the script was edited while it ran,
-so neither its database nor its GDS was checked by sign-off. The t3 trial ran the
-whole ECO target (``make eco``'s steps, then the final report and GDS) with no change
-to mend.
+so sign-off never read its result. The same script in run r09 showed the flaw of a
+fresh session: its detailed route rewrote every net without the router's min-area
+patches, and sign-off's routing check found 8,583 Metal2 min-area faults. The repair
+now runs in the routing step's own session (see the specification's timing closure),
+where a second detailed route touches only the changed nets.
 
 Not run
 -------
 
 t1 was not routed. No trial ran DRC, LVS, the gate-level runs or the rtl check. t3's
-figures come from ``signoff run --only timing,clocks`` on its ECO database and from
+figures come from ``signoff run --only timing,clocks`` on its final database and from
 the project's clock report and stage balance on sign-off's parasitics.
