@@ -43,7 +43,15 @@ set early_apply 1
 source flow/clock_early.tcl
 repair_design -slew_margin $::env(BTX_ROUTE_SLEW_MARGIN) -cap_margin $::env(BTX_ROUTE_SLEW_MARGIN) -match_cell_footprint
 repair_timing -hold -hold_margin $::env(BTX_ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
+
+# A resized cell can overlap its neighbours, so it is free to move in legalisation too.
+foreach inst $unlocked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 1]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement -verbose
 foreach inst $unlocked { $inst setPlacementStatus PLACED }
 global_route -end_incremental
 
