@@ -1,17 +1,24 @@
-# The last hold and slew misses are mended here on the routed design, in the router's own session.
-# A fresh session that read the routed database rewrote every net and lost the router's min-area
-# patches (run r09: 8,583 Metal2 faults), while a second detailed_route here changes only the
-# nets that the edits touch, as the flow's antenna rounds do.
+# The last hold and slew misses are mended here on the routed design, in the router's own session,
+# where a second detailed_route changes only the nets that the edits touch, as the flow's antenna
+# rounds do.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unmended.odb
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
+# extract_parasitics re-encodes every wire it reads and drops the router's min-area patches (run
+# r09: 8,583 Metal2 faults), so the wires are extracted from a copy in a session of their own.
 # New nets have no parasitics until they are routed, so the margins cover their short wires.
 # Sign-off's slow corner adds 12% of capacitance to these nominal rules, hence the slew margin.
 set spef $::env(RESULTS_DIR)/5_2_route_unmended.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+set extract_script $::env(RESULTS_DIR)/5_2_route_extract.tcl
+set handle [open $extract_script w]
+puts $handle "read_db $::env(RESULTS_DIR)/5_2_route_unmended.odb"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $handle "write_spef $spef"
+close $handle
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $extract_script \
+  > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_ratio [sta::max_slew_check_slack_limit]
@@ -70,10 +77,3 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$::all_args
 }
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-puts "detail_route_post: after, worst hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ns,\
-  worst slew [format %.3f [sta::max_slew_check_slack_limit]] of its limit to spare"
-report_check_types -min_delay -max_slew -violators > $::env(REPORTS_DIR)/5_route_mended.rpt
