@@ -87,11 +87,11 @@ These were 28 nets, mostly SRAM tie nets with their diodes, and they were routed
 again with the rest.
 
 That trial stopped at its last lines, because the script was edited while it ran,
-so sign-off never read its result. The same script in run r09 showed the flaw of a
-fresh session: its detailed route rewrote every net without the router's min-area
-patches, and sign-off's routing check found 8,583 Metal2 min-area faults. The repair
-now runs in the routing step's own session (see the specification's timing closure),
-where a second detailed route touches only the changed nets.
+so sign-off never read its result. The same script in run r09 showed its flaw: its
+own extraction re-encoded every wire and dropped the router's min-area patches, and
+sign-off's routing check found 8,583 Metal2 min-area faults (see the r09 record). The
+repair now runs in the routing step's own session and reads wires extracted in a
+separate session (see the specification's timing closure).
 
 Not run
 -------

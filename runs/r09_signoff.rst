@@ -54,15 +54,16 @@ nets and 28 nets with unreadable wires (DRT-1010). Hold then passed at sign-off
 Routing and slew
 ----------------
 
-The ECO's detailed route rewrote every net of the design without the router's
-min-area patches. A net that the ECO never touched (``carrier_cos[0]``) had 5 patch
-rectangles before and none after::
+Every net of the ECO's result had lost the router's min-area patches. A net that
+the ECO never touched (``carrier_cos[0]``) had 5 patch rectangles before and none
+after::
 
     fail rules/Min_Area/Metal2: 8583 in .../routing/violations.txt: carrier_cos[0] at 60.570 274.590 um ...
     fail rules/Metal_Spacing/Metal2: 5 in .../routing/violations.txt: net12530 at 1577.368 804.023 um ...
 
 The repair therefore moved into the routing step's own session, where the flow's
-antenna rounds already route a few changed nets a second time without loss.
+antenna rounds already route a few changed nets a second time. The trial below found
+the real cause.
 
 Two pins broke the slew limit at the slow corner by 1.3%::
 
@@ -72,6 +73,29 @@ The net runs 600 um from an xnor2_1 of a branch filter to a buffer and on to its
 stage register 1.3 mm away. The flow's extraction read that worst slew 9% under its
 limit, because sign-off's slow corner adds 12% of capacitance, so the repair in the
 routing session now buffers every pin within 20% of its limit.
+
+Trial r09b and run r10
+----------------------
+
+Trial r09b took r09's global-route database through routing again with the repair
+in the routing session (the hook ``flow/detail_route_post.tcl``). It read the same
+worst hold of -0.092 ns, put in 10 buffers and 7 hold buffers, resized 2 cells and
+routed again. The fill step then stopped on an overlap of the two resized cells,
+which had been locked (``DPL-0033``), so resized cells are now legalised too. With
+that fix r09b reached GDS, and sign-off passed electrical (19 of 19) and hold, but
+routing failed again with 8,592 Metal2 min-area faults.
+
+The faults come from the extraction, not from the router. One call of
+``extract_parasitics`` on the unmended database re-encoded ``carrier_cos[0]`` and
+dropped its patches::
+
+    RCXTEST before 0 33 4 46 7 15 8 5     (paths, points, vias, 5 patch rectangles)
+    RCXTEST after  0 1 4 18 9 6 7 15 1 4  (one ordered path, no patch rectangle)
+
+The separate ECO session of r09 extracted too, so the same cause explains its faults.
+The repair now extracts a copy in a session of its own. Run r10, a clean
+``make signoff`` of commit 39b020d, carried the same flaw and was stopped in
+sign-off.
 
 Not run
 -------
