@@ -49,6 +49,18 @@ global_route -start_incremental
 set early_apply 1
 source flow/clock_early.tcl
 repair_design -slew_margin $::env(BTX_ROUTE_SLEW_MARGIN) -cap_margin $::env(BTX_ROUTE_SLEW_MARGIN) -match_cell_footprint
+
+# The flow counts antenna diodes as fanout and sign-off does not, so repair_design strings weak
+# fanout buffers onto nets that sign-off passes (run r11: three sg13g2_buf_1 in a row cost a branch
+# filter stage 1 ns). The new fanout buffers are taken out again.
+set fanout_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && [string match fanout* [lindex [split $name /] end]]} {
+    lappend fanout_buffers $name
+  }
+}
+if {[llength $fanout_buffers]} { remove_buffers {*}$fanout_buffers }
 repair_timing -hold -hold_margin $::env(BTX_ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
 
 # A resized cell can overlap its neighbours, so it is free to move in legalisation too.
