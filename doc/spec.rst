@@ -565,6 +565,8 @@ where the SRAM's hold time is 0.82 ns. The routing step therefore ends with a re
 on extracted wires in the router's own session: delay cells where hold is under
 0.05 ns at either corner, buffers where slew comes within 20% of its limit (sign-off's
 slow corner adds 12% of capacitance), then a second detailed route of the touched nets.
+The flow counts antenna diodes as fanout and sign-off does not, so the fanout buffers
+that this repair would add are taken out again.
 The database before that repair is kept as ``5_2_route_unmended.odb``, and the
 wires are extracted from it in a separate session, because extraction re-encodes the
 wires it reads and drops the router's min-area patches.
