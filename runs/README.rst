@@ -18,6 +18,8 @@ r07   Booth RTL pending        stopped, tree  not timed    not timed  not timed 
 r08   make signoff, RTL freeze GDS            +0.609       0.00       -0.010     0         0       1,076,699 + macros
 r08t  stage-pass trials        GDS (t3)       +1.057       0.00       +0.070     0         not run not read
 r09   make signoff, new RTL    GDS, stopped   +0.890       0.00       +0.047     0         8,588   1,061,674 + macros
+r10   make signoff, repair     stopped        not read     not read   not read   0         not run not read
+r11   r10 routed again         GDS, sign-off  +0.898       0.00       +0.055     0         0       1,061,662 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -38,3 +40,8 @@ t3 (sizing only, 2.5 ns) went to GDS. Its figures are sign-off's timing and cloc
 checks alone. r09's DRC count is sign-off's routing check (8,583 Metal2 min-area and
 5 spacing faults), which its separate ECO session caused. The kit's deck was stopped
 unfinished.
+
+r10 was a clean ``make signoff`` with the first routing repair, stopped in sign-off
+once the r09b trial had shown the same min-area faults. r11 took r10's global-route
+database through the final routing repair, and its sign-off passed every check but
+the record check, whose figures it then renewed.
