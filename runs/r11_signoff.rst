@@ -53,7 +53,13 @@ Sign-off
 
 Every check except record passed. The record check compared against r08's figures,
 and ``signoff run --record --only size,placement,bench,slack,exceptions,constrained,
-sdc,routing,power,goals`` renewed them from this run's database.
+sdc,routing,power,goals`` renewed them from this run's database. A second full run
+with the renewed record, on the same database and with the committed ``signoff/``
+folder, then passed::
+
+    PASS  drc          3 of 3 items passed, 1766 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS btx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 ============================= ============== ==============
 figure                        r08            r11
