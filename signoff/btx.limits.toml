@@ -82,3 +82,10 @@ max = 20
 figure = "burst_latency_spread_cycles"
 value = "bench_max_burst_latency_cycles - bench_min_burst_latency_cycles"
 max = 0
+
+# OUTLINE
+# The die is fixed at RTL freeze: 1802.10 x 1441.68 um, 1.25:1, from 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 2598000
+max = 2598100
