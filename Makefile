@@ -20,7 +20,7 @@ synth:
 	$(ORFS) synth
 
 # FLOORPLAN
-# The outline and macro script follow the synthesized netlist, so they are written after synthesis.
+# The outline is frozen. The macro script counts the synthesized netlist's macros, so it is written after synthesis.
 floorplan:
 	$(ORFS) synth
 	$(PYTHON) flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --liberty $(STDCELL_LIB) \

@@ -32,7 +32,9 @@ module btx_ramp_gain (
   localparam int DIGITS = 9;           // radix-4 digits of an unsigned 16-bit multiplier
   localparam int ROWS = DIGITS + 2;
   localparam int RAMP_SPLIT = 22;      // ramp times gain: bits below are added one stage early
-  localparam int SELECT = 17;          // gain product: carry-select boundary of the final sum
+  localparam int BLOCK = 4;            // gain product: carry-select block of the final sum
+  localparam int LOW_BLOCKS = (15 - 2 + BLOCK - 1) / BLOCK;
+  localparam int HIGH_BLOCKS = (WIDTH - 15 + BLOCK - 1) / BLOCK;
 
   // RESTART COPIES
 
@@ -356,27 +358,77 @@ module btx_ramp_gain (
   assign sample = {y_q, y_i};
 
   for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
-    logic [1:0][WIDTH-1:2]   gain_stage1_row_q;
-    logic [1:0][WIDTH-1:0]   gain_rows;
-    logic [SELECT:2]         gain_low;
-    logic [WIDTH-SELECT-1:0] gain_high;
-    logic [WIDTH-SELECT-1:0] gain_high_carry;
-    logic [WIDTH-16:0]       rounded;
-    logic [15:0]             gain_stage2_z_q;
+    logic [1:0][WIDTH-1:0]       gain_rows;
+    logic [LOW_BLOCKS-1:0]       gain_stage1_low_carry_q;
+    logic [LOW_BLOCKS-1:1]       gain_stage1_low_carry_in_q;
+    logic [WIDTH-1:15]           gain_stage1_sum_q;
+    logic [WIDTH-1:15]           gain_stage1_sum_in_q;
+    logic [HIGH_BLOCKS-2:0]      gain_stage1_carry_q;
+    logic [HIGH_BLOCKS-2:0]      gain_stage1_carry_in_q;
+    logic [LOW_BLOCKS+HIGH_BLOCKS-2:0] block_carry;
+    logic [WIDTH-16:0]           rounded;
+    logic [15:0]                 gain_stage2_z_q;
 
     assign gain_rows = level4(level6(level8(level11(product_rows({sample[rail][15], sample[rail]}, with_top_digit(ramp_stage12_digit_q))))));
 
-    // Bits 1 and 0 are not registered. The carry row is 0 there, so the sum row's two low bits
-    // carry into nothing that the rounding keeps.
-    always_ff @(posedge clk) begin
-      gain_stage1_row_q[0] <= gain_rows[0][WIDTH-1:2];
-      gain_stage1_row_q[1] <= gain_rows[1][WIDTH-1:2];
+    // STAGE 1 BLOCK SUMS
+    // Each block of the final sum is added twice, without and with a carry in, so that stage 2 only
+    // selects. Bits below 15 give only the carry into bit 15, and bits 1 and 0 none at all, because
+    // the carry row is 0 there.
+    for (genvar block = 0; block < LOW_BLOCKS; block++) begin : gen_low_block
+      localparam int LSB = 2 + block * BLOCK;
+      localparam int MSB = LSB + BLOCK - 1 < 14 ? LSB + BLOCK - 1 : 14;
+      logic [MSB-LSB+1:0] sum;
+      logic [MSB-LSB+1:0] sum_in;
+
+      assign sum = {1'b0, gain_rows[0][MSB:LSB]} + {1'b0, gain_rows[1][MSB:LSB]};
+      assign sum_in = {1'b0, gain_rows[0][MSB:LSB]} + {1'b0, gain_rows[1][MSB:LSB]} + 1'b1;
+
+      always_ff @(posedge clk) begin
+        gain_stage1_low_carry_q[block] <= sum[MSB-LSB+1];
+      end
+      if (block > 0) begin : gen_carry_in
+        always_ff @(posedge clk) begin
+          gain_stage1_low_carry_in_q[block] <= sum_in[MSB-LSB+1];
+        end
+      end
     end
 
-    assign gain_low = {1'b0, gain_stage1_row_q[0][SELECT-1:2]} + {1'b0, gain_stage1_row_q[1][SELECT-1:2]};
-    assign gain_high = gain_stage1_row_q[0][WIDTH-1:SELECT] + gain_stage1_row_q[1][WIDTH-1:SELECT];
-    assign gain_high_carry = (WIDTH - SELECT)'(({gain_stage1_row_q[0][WIDTH-1:SELECT], 1'b1} + {gain_stage1_row_q[1][WIDTH-1:SELECT], 1'b1}) >> 1);
-    assign rounded = {gain_low[SELECT] ? gain_high_carry : gain_high, gain_low[SELECT-1:15]};
+    for (genvar block = 0; block < HIGH_BLOCKS; block++) begin : gen_high_block
+      localparam int LSB = 15 + block * BLOCK;
+      localparam int MSB = LSB + BLOCK - 1 < WIDTH - 1 ? LSB + BLOCK - 1 : WIDTH - 1;
+      logic [MSB-LSB+1:0] sum;
+      logic [MSB-LSB+1:0] sum_in;
+
+      assign sum = {1'b0, gain_rows[0][MSB:LSB]} + {1'b0, gain_rows[1][MSB:LSB]};
+      assign sum_in = {1'b0, gain_rows[0][MSB:LSB]} + {1'b0, gain_rows[1][MSB:LSB]} + 1'b1;
+
+      always_ff @(posedge clk) begin
+        gain_stage1_sum_q[MSB:LSB] <= sum[MSB-LSB:0];
+        gain_stage1_sum_in_q[MSB:LSB] <= sum_in[MSB-LSB:0];
+      end
+      if (block < HIGH_BLOCKS - 1) begin : gen_carry
+        always_ff @(posedge clk) begin
+          gain_stage1_carry_q[block] <= sum[MSB-LSB+1];
+          gain_stage1_carry_in_q[block] <= sum_in[MSB-LSB+1];
+        end
+      end
+    end
+
+    // STAGE 2 CARRY SELECT
+    assign block_carry[0] = gain_stage1_low_carry_q[0];
+    for (genvar block = 1; block < LOW_BLOCKS; block++) begin : gen_low_select
+      assign block_carry[block] = block_carry[block-1] ? gain_stage1_low_carry_in_q[block] : gain_stage1_low_carry_q[block];
+    end
+    for (genvar block = 0; block < HIGH_BLOCKS; block++) begin : gen_high_select
+      localparam int LSB = 15 + block * BLOCK;
+      localparam int MSB = LSB + BLOCK - 1 < WIDTH - 1 ? LSB + BLOCK - 1 : WIDTH - 1;
+
+      assign rounded[MSB-15:LSB-15] = block_carry[LOW_BLOCKS+block-1] ? gain_stage1_sum_in_q[MSB:LSB] : gain_stage1_sum_q[MSB:LSB];
+      if (block < HIGH_BLOCKS - 1) begin : gen_carry
+        assign block_carry[LOW_BLOCKS+block] = block_carry[LOW_BLOCKS+block-1] ? gain_stage1_carry_in_q[block] : gain_stage1_carry_q[block];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rounded[WIDTH-16] == rounded[15]) begin

@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 UTILIZATION = (0.52, 0.56)
+DIE_UM = (1802.10, 1441.68)        # fixed at RTL freeze
 HALO_UM = 20.0
 BANK_CHANNEL_UM = 80.0
 CORNER_UM = 100.0
@@ -109,6 +110,8 @@ def main_in_openroad(args):
     def um(value):
         return value / dbu
 
+    report((die.dx(), die.dy()) == tuple(round(side * dbu) for side in DIE_UM), "outline:size",
+           f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, frozen at {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
     report(4 * die.dx() == 5 * die.dy(), "outline:ratio",
            f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, {die.dx() / die.dy():.6f}:1")
     margins = (core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax())

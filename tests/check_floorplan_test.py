@@ -42,7 +42,7 @@ mutate = subprocess.run(["openroad", "-no_init", "-exit", os.path.join(cases, "m
                         env=environment, capture_output=True, text=True)
 expect("mutation written", mutate.returncode == 0 and os.path.exists(mutated), mutate.stdout + mutate.stderr)
 code, output = check(mutated, "flow/config.mk")
-for item in ("macros:bank_orientation", "halo:keep_out", "pins:sides"):
+for item in ("macros:bank_orientation", "halo:keep_out", "pins:sides", "outline:size"):
     expect(f"mutated database fails {item}", code != 0 and f"FAIL {item}" in output, output)
 
 print(f"{passed} passed, {failed} failed")

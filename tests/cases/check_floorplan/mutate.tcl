@@ -1,5 +1,5 @@
-# A placed btx with three floorplan faults: a lower symbol bank turned to R0, a cell moved into a
-# macro halo and a mapper pin moved to the south edge.
+# A placed btx with four floorplan faults: a lower symbol bank turned to R0, a cell moved into a
+# macro halo, a mapper pin moved to the south edge and the die widened by 10 sites.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -32,5 +32,11 @@ odb::dbBox_destroy $box
 set layer [[ord::get_db_tech] findLayer Metal2]
 odb::dbBox_create $pin $layer [expr {100 * $dbu}] 0 [expr {100 * $dbu + $width}] $height
 puts "mutate: sym_valid moved to the south edge"
+
+set die [$block getDieArea]
+set wider [odb::Rect]
+$wider init [$die xMin] [$die yMin] [expr {[$die xMax] + round(4.8 * $dbu)}] [$die yMax]
+$block setDieArea $wider
+puts "mutate: die widened by 4.8 um"
 
 write_db $::env(BAD_ODB)
