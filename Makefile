@@ -148,6 +148,16 @@ no-topmetal2:
 test-no-topmetal2:
 	$(KLAYOUT_PYTHON) tests/no_topmetal2_test.py --layer-map $(LAYER_MAP) --work $(TEST_HOME)/no_topmetal2
 
+# UNIT PICTURE
+# Placed cells coloured by unit, with the macros and without fill, for the README.
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+PICTURE ?= $(CHECKS_HOME)/units.png
+.PHONY: unit-picture
+unit-picture:
+	mkdir -p $(CHECKS_HOME)
+	UNIT_ODB=$(PICTURE_ODB) UNIT_BOXES=$(CHECKS_HOME)/unit_boxes.txt $(OPENROAD_CHECK) scripts/unit_boxes.tcl
+	$(KLAYOUT_PYTHON) scripts/unit_picture.py $(CHECKS_HOME)/unit_boxes.txt $(PICTURE)
+
 # UTILIZATION
 # The target applies to the floorplan, which ORFS writes as 2_*.odb. Later stages only print.
 UTIL_ODB ?= $(RESULTS)/6_final.odb

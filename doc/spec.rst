@@ -217,7 +217,10 @@ The bound is 20 clocks, which leaves two cycles of margin. The latency does not
 depend on rate, fraction, span or the gap between bursts.
 
 Each Horner step takes three cycles: the Booth rows and carry-save levels, the lower
-part of the sum, then the upper part with saturation. The ramp path forms the ramp
+part of the sum, then the upper part with saturation. The gain multiply takes two. The
+first forms the Booth rows and carry-save levels and adds the two remaining rows in
+4-bit blocks, each once without and once with a carry in. The second selects each
+block's sum by the carry from the blocks below and saturates. The ramp path forms the ramp
 times gain product in the three cycles before the gain multiply, and the CORDIC
 starts from a copy of the rounded phase delayed by one cycle, so that the carrier
 meets the gained sample at the mixer.
@@ -430,8 +433,11 @@ Sizes and margins
 -----------------
 
 The filter span is planned at 8 symbols and allowed from 6 to 10, and is set from the
-first synthesis to come nearest 33,000 cells as placed. The run records hold the
-counts for each span tried.
+first synthesis to come nearest 33,000 cells as placed. The kit has no full-adder or
+majority cell, so every carry-save level is built from XOR and AND-OR gates, and the
+smallest span, 6, gives about 60,000 synthesized cells (run r01). The planned size is
+therefore about 60,000 cells at a span of 6. The size check keeps its planning figure of
+66,000 cells.
 
 The restart path loads the registers that the match must reset or seed, which are the
 history (24 bits per symbol of span), the phase, the ramp counters, the NCO's phase
@@ -456,8 +462,19 @@ where the cell area includes the scan flops. The 0.41 mm2 covers the five macros
 descriptor SRAM is 784.48 x 118.78 um (0.093 mm2), and each of the four symbol banks
 is 416.64 x 191.34 um (0.080 mm2, 0.319 mm2 for all four). An early estimate of 0.6 mm2 of cells
 gives a core of 1.87 mm2, about 1.53 mm by 1.22 mm, of which the macros take 22%. The
-equal margins make the core slightly wider than 1.25:1. The first synthesis replaces
-the estimate, and the outline is fixed at RTL freeze.
+equal margins make the core slightly wider than 1.25:1. The first synthesis replaced
+the estimate, and the outline was fixed at RTL freeze from the netlist of run r08:
+
+============ ====================== ==========
+outline      size (um)              area (um2)
+============ ====================== ==========
+die          1802.10 x 1441.68      2,598,051.5
+core         1777.92 x 1417.50      2,520,201.6
+margins      12.09 on each side
+============ ====================== ==========
+
+The floorplan script takes this outline as given and reports the utilization that the
+netlist gives inside it.
 
 Placement
 ~~~~~~~~~
