@@ -28,6 +28,14 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# PARASITICS
+# The kit's extraction rules are nominal. Sign-off times the slow corner with 1.12 and the fast corner
+# with 0.88 times the extracted capacitance and keeps the resistance (run r11c), and both the
+# flow's estimates (flow/set_rc.tcl) and its extracted wires (flow/corner_spef.tcl) follow it.
+export BTX_SLOW_CAP_SCALE = 1.12
+export BTX_FAST_CAP_SCALE = 0.88
+export LAYER_PARASITICS_FILE = flow/set_rc.tcl
+
 # The clock-gate wrapper instantiates sg13g2_slgcp_1, so only that cell leaves the platform's list.
 # override keeps the platform's later += from putting it back.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2

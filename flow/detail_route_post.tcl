@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 # extract_parasitics re-encodes every wire it reads and drops the router's min-area patches (run
 # r09: 8,583 Metal2 faults), so the wires are extracted from a copy in a session of their own.
 # New nets have no parasitics until they are routed, so the margins cover their short wires.
-# Sign-off's slow corner adds 12% of capacitance to these nominal rules, hence the slew margin.
 set spef $::env(RESULTS_DIR)/5_2_route_unmended.spef
 set extract_script $::env(RESULTS_DIR)/5_2_route_extract.tcl
 set handle [open $extract_script w]
@@ -19,7 +18,7 @@ puts $handle "write_spef $spef"
 close $handle
 exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $extract_script \
   > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+source flow/corner_spef.tcl
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_ratio [sta::max_slew_check_slack_limit]
 puts "detail_route_post: worst hold $worst_hold ns, worst slew [format %.3f $slew_ratio] of its limit to spare"
