@@ -20,6 +20,7 @@ r08t  stage-pass trials        GDS (t3)       +1.057       0.00       +0.070    
 r09   make signoff, new RTL    GDS, stopped   +0.890       0.00       +0.047     0         8,588   1,061,674 + macros
 r10   make signoff, repair     stopped        not read     not read   not read   0         not run not read
 r11   r10 routed again         GDS, sign-off  +0.898       0.00       +0.055     0         0       1,061,662 + macros
+r11c  RC against sign-off      r11 database   +0.898       0.00       +0.055     not run   not run not read
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -45,3 +46,7 @@ r10 was a clean ``make signoff`` with the first routing repair, stopped in sign-
 once the r09b trial had shown the same min-area faults. r11 took r10's global-route
 database through the final routing repair, and its sign-off passed every check but
 the record check, whose figures it then renewed.
+
+r11c ran no flow. It timed r11's database with the flow's extracted wires scaled as
+sign-off scales them, which gives sign-off's slack, and calibrated the flow's extraction
+and estimates to sign-off's corners.
