@@ -1215,6 +1215,33 @@ package btx_tb_tests_pkg;
         end
         note($sformatf("earliest burst after a sample reset: %0d of 64 started, the rest late", early));
       end
+
+      // RESET AROUND THE RESTART CYCLE
+      // The pin falls at quarter-period steps from the middle of the cycle before the match cycle
+      // M to late in M, while the restart registers are high. The reset discards the descriptor,
+      // so its burst never reaches the DAC port and raises no started event, and the next burst
+      // is bit-exact.
+      note("sample reset around the restart cycle");
+      for (int k = 0; k < 6; k++) begin
+        real offset = sample_period * real'(k - 2) / 4.0;
+        string what = $sformatf("sample reset %0.2f ns from the start of the match cycle", offset);
+        longint match;
+        start = now() + 400;
+        push_okay(SR_CUT, start, SEND);
+        match = match_cycle(start, sample_cycle + 1000);
+        if (match < 0 || sample_cycle >= match - 1)
+          fail($sformatf("%s: the match cycle is not ahead", what));
+        while (sample_cycle < match - 1)
+          @(negedge bus.clk_sample);
+        delay_clear_of_edges(sample_period * real'(k) / 4.0);
+        pulse_reset(RESET_SAMPLE);
+        mapper_append(desc_symbol_offset(SR_EARLY), desc_length(SR_EARLY));
+        wait_resync(what);
+        command(CTRL_ENABLE, what);
+        start = now() + 600;
+        push_first(SR_EARLY, start, what);
+        wait_bursts(int'(after(SR_EARLY, start, 0) - now()) + 300, what);
+      end
       fabric_cycles(12);
       check_events("sample reset");
       final_checks("sample reset");
