@@ -1,0 +1,221 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
+WHOLE = {"Metal1", "Metal4", "Metal5"}
+SUPPLY_USE = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+class Result:
+    def __init__(self):
+        self.misses = []
+
+    def miss(self, text):
+        self.misses.append(text)
+        print(f"  miss: {text}")
+
+
+def read_rows(path, result, width):
+    if not path.is_file():
+        result.miss(f"{path} is missing")
+        return []
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != width:
+            result.miss(f"{path}:{number} cannot be read: {line!r}")
+            continue
+        rows.append(fields)
+    return rows
+
+
+def rect(values):
+    return tuple(round(float(value), 3) for value in values)
+
+
+def overlap(first, second):
+    return min(first[2], second[2]) > max(first[0], second[0]) and min(first[3], second[3]) > max(first[1], second[1])
+
+
+def read_lef(path, result):
+    pins = {}
+    obstructions = {}
+    size = None
+    if not path.is_file():
+        result.miss(f"{path} is missing")
+        return size, pins, obstructions
+    text = path.read_text()
+    if re.search(r"^\s*LAYER TopMetal2\b", text, re.M):
+        result.miss("LEF: TopMetal2 appears, but that layer belongs to the chip")
+    found = re.search(r"^  SIZE (\S+) BY (\S+) ;$", text, re.M)
+    if found:
+        size = (round(float(found.group(1)), 3), round(float(found.group(2)), 3))
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
+        use = re.search(r"USE (\S+) ;", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, rect(words[1:5])))
+        pins[name] = (use.group(1) if use else None, shapes)
+    found = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if found:
+        layer = None
+        for line in found.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+                obstructions.setdefault(layer, [])
+            elif words[:1] == ["RECT"]:
+                obstructions[layer].append(rect(words[1:5]))
+    return size, pins, obstructions
+
+
+def edge_of(shape, outline):
+    x0, y0, x1, y1 = shape
+    edges = [name for name, touches in (("west", x0 <= outline[0]), ("east", x1 >= outline[2]),
+                                        ("south", y0 <= outline[1]), ("north", y1 >= outline[3])) if touches]
+    return edges[0] if len(edges) == 1 else None
+
+
+def check_lef(views, work, result):
+    print("LEF against the routed database")
+    size, pins, obstructions = read_lef(views / "btx.lef", result)
+    outline = None
+    database = {}
+    for kind, name, use, layer, *values in read_rows(work / "pin_shapes.tsv", result, 8):
+        if kind == "outline":
+            outline = rect(values)
+        else:
+            database.setdefault(name, (use, []))[1].append((layer, rect(values)))
+    if outline is None or not database:
+        result.miss("LEF: the database gave no outline or no pins")
+        return
+    width, height = round(outline[2] - outline[0], 3), round(outline[3] - outline[1], 3)
+    if size != (width, height):
+        result.miss(f"LEF: size {size} against the outline {width} x {height}")
+    for name in sorted(set(pins) - set(database)):
+        result.miss(f"LEF: pin {name} is not a port of the database")
+    supplies = 0
+    for name, (use, shapes) in sorted(database.items()):
+        if name not in pins:
+            result.miss(f"LEF: port {name} has no pin")
+            continue
+        lef_use, lef_shapes = pins[name]
+        if sorted(lef_shapes) != sorted(shapes):
+            result.miss(f"LEF: pin {name} has {len(lef_shapes)} shapes that differ from its {len(shapes)} in the database")
+        if use in SUPPLY_USE.values():
+            supplies += 1
+            if lef_use != use or any(layer != "TopMetal1" for layer, _ in lef_shapes):
+                result.miss(f"LEF: supply pin {name} is {lef_use} on {sorted({layer for layer, _ in lef_shapes})}")
+        elif any(edge_of(shape, outline) is None for _, shape in shapes):
+            result.miss(f"LEF: pin {name} does not lie on exactly one edge")
+    if supplies != len(SUPPLY_USE):
+        result.miss(f"LEF: {supplies} supply pins, not VDD and VSS")
+    if set(obstructions) != OBSTRUCTED:
+        result.miss(f"LEF: obstructions on {sorted(obstructions)}, not on {sorted(OBSTRUCTED)}")
+    for layer in sorted(WHOLE & set(obstructions)):
+        if obstructions[layer] != [outline]:
+            result.miss(f"LEF: {layer} is not obstructed over the whole block")
+    for layer, rectangles in sorted(obstructions.items()):
+        shapes = [shape for _, lef_shapes in pins.values() for shape_layer, shape in lef_shapes if shape_layer == layer]
+        covered = [shape for shape in shapes if any(overlap(shape, box) for box in rectangles)]
+        if covered:
+            result.miss(f"LEF: {len(covered)} pin shapes on {layer} lie under an obstruction")
+    print(f"  {len(database)} ports, {sum(len(shapes) for _, shapes in database.values())} pin shapes, "
+          f"obstructions on {', '.join(sorted(obstructions))}")
+
+
+def slacks(path, result):
+    values = {}
+    ports = {}
+    for kind, port, clock, check, slack in read_rows(path, result, 5):
+        if kind == "port":
+            ports[port] = clock
+        else:
+            values[(kind, port, clock, check)] = float(slack)
+    if not values:
+        result.miss(f"{path} holds no slack")
+    return values, ports
+
+
+def check_liberty(work, tolerance, result):
+    for corner in CORNERS:
+        print(f"Liberty view against the routed block, {corner} corner, tolerance {tolerance * 1000:.0f} ps")
+        block, block_ports = slacks(work / f"{corner}.block.tsv", result)
+        view, view_ports = slacks(work / f"{corner}.view.tsv", result)
+        if block_ports != view_ports:
+            result.miss(f"Liberty {corner}: the view's ports differ from the block's")
+        worst = (0.0, None)
+        for key in sorted(set(block) | set(view)):
+            if key not in view:
+                result.miss(f"Liberty {corner}: no {key[3]} arc for {key[0]} {key[1]} against {key[2]}")
+            elif key not in block:
+                result.miss(f"Liberty {corner}: {key[3]} arc for {key[0]} {key[1]} against {key[2]} has no path in the block")
+            else:
+                difference = view[key] - block[key]
+                if abs(difference) > abs(worst[0]):
+                    worst = (difference, key)
+                if abs(difference) > tolerance:
+                    result.miss(f"Liberty {corner}: {key[3]} slack of {key[1]} against {key[2]} is "
+                                f"{view[key]:.3f} ns by the view and {block[key]:.3f} ns in the block")
+        timed = {key[1] for key in block}
+        untimed = sorted(set(block_ports) - timed, key=lambda name: (re.sub(r"\[.*", "", name), name))
+        print(f"  {len(block)} port checks, largest difference {worst[0] * 1000:+.1f} ps"
+              + (f" ({worst[1][3]} of {worst[1][1]})" if worst[1] else ""))
+        print(f"  ports without a timed path in the block: {', '.join(untimed) if untimed else 'none'}")
+
+
+def check_sdc(work, result):
+    for mode in MODES:
+        print(f"Written SDC against the project's SDC, {mode} mode")
+        tables = {}
+        for source in ("project", "written"):
+            rows = read_rows(work / f"{mode}.{source}.tsv", result, 3)
+            table = {}
+            for row in rows:
+                if row[0] == "unconstrained" and row[1].isdigit():
+                    table["unconstrained"] = int(row[1])
+                elif row[0] in ("max", "min") and row[2]:
+                    table[(row[0], row[1])] = float(row[2])
+            tables[source] = table
+        project, written = tables["project"], tables["written"]
+        if written.get("unconstrained") != 0:
+            result.miss(f"SDC {mode}: the written SDC leaves {written.get('unconstrained', 'an unknown number of')} endpoints unconstrained")
+        for key in sorted(set(project) - {"unconstrained"}):
+            if key not in written:
+                result.miss(f"SDC {mode}: the written SDC gives no {key[0]} slack for {key[1]}")
+            elif abs(written[key] - project[key]) > 0.002:
+                result.miss(f"SDC {mode}: {key[0]} slack of {key[1]} is {written[key]:.3f} ns written and {project[key]:.3f} ns in the project")
+        figures = ", ".join(f"{side} {clock} {value:+.3f}" for (side, clock), value in sorted(
+            (key, value) for key, value in written.items() if key != "unconstrained"))
+        print(f"  unconstrained endpoints {written.get('unconstrained', 'unknown')}, worst slack (ns): {figures}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--tolerance-ns", type=float, default=0.010)
+    args = parser.parse_args()
+
+    result = Result()
+    views, work = Path(args.views), Path(args.work)
+    check_lef(views, work, result)
+    check_liberty(work, args.tolerance_ns, result)
+    check_sdc(work, result)
+    if result.misses:
+        print(f"handoff views: FAIL, {len(result.misses)} misses")
+        sys.exit(1)
+    print("handoff views: PASS")
+
+
+if __name__ == "__main__":
+    main()
