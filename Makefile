@@ -215,7 +215,7 @@ test-restart-fanout:
 # and the raw abstract in its work folder. Each written SDC and each corner's Liberty views come
 # from an OpenROAD session of their own.
 # For example: make handoff RESULTS=/path/to/results/ihp-sg13g2/btx/base SIGNOFF_OUT=/path/to/signoff/btx
-.PHONY: handoff check-handoff test-check-handoff
+.PHONY: handoff check-handoff test-check-handoff pin-table
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb
@@ -227,29 +227,33 @@ TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 SLOW_CORNER = slow_1p08V_125C
 FAST_CORNER = fast_1p32V_m40C
 handoff:
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)
 	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_GDS) --top btx --out $(HANDOFF_DIR)/btx.gds
 	cp $(HANDOFF_SPEF_SLOW) $(HANDOFF_DIR)/btx_$(SLOW_CORNER).spef
 	cp $(HANDOFF_SPEF_FAST) $(HANDOFF_DIR)/btx_$(FAST_CORNER).spef
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
-	  $(OPENROAD_CHECK) scripts/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -5 $(HANDOFF_WORK)/layout.log; exit 1; }
+	  $(OPENROAD_CHECK) scripts/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 || { tail -n 5 $(HANDOFF_WORK)/layout.log; exit 1; }
 	$(PYTHON) scripts/handoff_lef.py --abstract $(HANDOFF_WORK)/btx_abstract.lef --tech-lef $(TECH_LEF) --out $(HANDOFF_DIR)/btx.lef
-	for mode in func shift; do \
-	  log=$(HANDOFF_WORK)/sdc_$$mode.log; \
-	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=flow/btx_$$mode.sdc \
-	    HANDOFF_SLOW_LIBS="$(SLOW_LIBS)" HANDOFF_FAST_LIBS="$(FAST_LIBS)" \
-	    HANDOFF_SLOW_SPEF=$(HANDOFF_SPEF_SLOW) HANDOFF_FAST_SPEF=$(HANDOFF_SPEF_FAST) HANDOFF_SDC=$(HANDOFF_DIR)/btx_$$mode.sdc \
-	    $(OPENROAD_CHECK) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-	  tail -1 $$log; \
+	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	  if [ $$corner = $(SLOW_CORNER) ]; then libs="$(SLOW_LIBS)"; spef=$(HANDOFF_SPEF_SLOW); \
+	  else libs="$(FAST_LIBS)"; spef=$(HANDOFF_SPEF_FAST); fi; \
+	  for mode in func shift; do \
+	    log=$(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; \
+	    HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=flow/btx_$$mode.sdc HANDOFF_CORNER=$$corner \
+	      HANDOFF_LIBS="$$libs" HANDOFF_SPEF=$$spef HANDOFF_SDC=$(HANDOFF_DIR)/btx_$${mode}_$$corner.sdc \
+	      $(OPENROAD_CHECK) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	    tail -n 1 $$log; \
+	  done; \
 	done
 	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
 	  if [ $$corner = $(SLOW_CORNER) ]; then libs="$(SLOW_LIBS)"; spef=$(HANDOFF_SPEF_SLOW); \
 	  else libs="$(FAST_LIBS)"; spef=$(HANDOFF_SPEF_FAST); fi; \
 	  log=$(HANDOFF_WORK)/liberty_$$corner.log; \
 	  HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LIBS="$$libs" HANDOFF_SPEF=$$spef HANDOFF_CORNER=$$corner \
-	    HANDOFF_CLOCK_SDC=$(HANDOFF_DIR)/btx_func.sdc HANDOFF_LIBERTY=$(HANDOFF_DIR)/btx_$$corner \
-	    $(OPENROAD_CHECK) scripts/handoff_liberty.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-	  tail -2 $$log; \
+	    HANDOFF_CLOCK_SDC=$(HANDOFF_DIR)/btx_func_$$corner.sdc HANDOFF_LIBERTY=$(HANDOFF_DIR)/btx_$$corner \
+	    $(OPENROAD_CHECK) scripts/handoff_liberty.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  tail -n 2 $$log; \
 	done
 
 # HAND-OFF CHECK
@@ -263,27 +267,36 @@ check-handoff:
 	for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; name=$(SLOW_CORNER); shapes=$(CHECKS_HOME)/handoff/pin_shapes.tsv; \
 	  else libs="$(FAST_LIBS)"; name=$(FAST_CORNER); shapes=; fi; \
-	  CHECK_CLOCK_SDC=$(HANDOFF_DIR)/btx_func.sdc CHECK_ODB=$(HANDOFF_ODB) CHECK_LIBS="$$libs" \
-	    CHECK_SPEF=$(HANDOFF_DIR)/btx_$$name.spef CHECK_PIN_SHAPES=$$shapes CHECK_REPORT=$(CHECKS_HOME)/handoff/$$corner.block.tsv \
+	  spef=$(HANDOFF_DIR)/btx_$$name.spef; \
+	  CHECK_CLOCK_SDC=$(HANDOFF_DIR)/btx_func_$$name.sdc CHECK_ODB=$(HANDOFF_ODB) CHECK_LIBS="$$libs" CHECK_SPEF=$$spef \
+	    CHECK_PIN_SHAPES=$$shapes CHECK_REPORT=$(CHECKS_HOME)/handoff/$$corner.block.tsv \
 	    $(OPENROAD_CHECK) scripts/check_handoff_ports.tcl > $(CHECKS_HOME)/handoff/$$corner.block.log 2>&1 || status=1; \
-	  CHECK_CLOCK_SDC=$(HANDOFF_DIR)/btx_func.sdc CHECK_LIBERTY_MAX=$(HANDOFF_DIR)/btx_$${name}_max.lib \
+	  CHECK_CLOCK_SDC=$(HANDOFF_DIR)/btx_func_$$name.sdc CHECK_LIBERTY_MAX=$(HANDOFF_DIR)/btx_$${name}_max.lib \
 	    CHECK_LIBERTY_MIN=$(HANDOFF_DIR)/btx_$${name}_min.lib CHECK_NETLIST=$(HANDOFF_DIR)/btx.v \
 	    CHECK_WORK=$(CHECKS_HOME)/handoff CHECK_REPORT=$(CHECKS_HOME)/handoff/$$corner.view.tsv \
 	    $(STA_CHECK) scripts/check_handoff_ports.tcl > $(CHECKS_HOME)/handoff/$$corner.view.log 2>&1 || status=1; \
-	  tail -1 $(CHECKS_HOME)/handoff/$$corner.block.log $(CHECKS_HOME)/handoff/$$corner.view.log; \
-	done; \
-	for mode in func shift; do \
-	  CHECK_ODB=$(HANDOFF_ODB) CHECK_LIBS="$(SLOW_LIBS)" CHECK_SPEF=$(HANDOFF_DIR)/btx_$(SLOW_CORNER).spef \
-	    CHECK_MODE=$$mode CHECK_SDC=flow/btx_$$mode.sdc CHECK_REPORT=$(CHECKS_HOME)/handoff/$$mode.project.tsv \
-	    $(OPENROAD_CHECK) scripts/check_handoff_sdc.tcl > $(CHECKS_HOME)/handoff/$$mode.project.log 2>&1 || status=1; \
-	  CHECK_ODB=$(HANDOFF_ODB) CHECK_LIBS="$(SLOW_LIBS)" CHECK_SPEF=$(HANDOFF_DIR)/btx_$(SLOW_CORNER).spef \
-	    CHECK_SDC=$(HANDOFF_DIR)/btx_$$mode.sdc CHECK_REPORT=$(CHECKS_HOME)/handoff/$$mode.written.tsv \
-	    $(OPENROAD_CHECK) scripts/check_handoff_sdc.tcl > $(CHECKS_HOME)/handoff/$$mode.written.log 2>&1 || status=1; \
-	  tail -1 $(CHECKS_HOME)/handoff/$$mode.written.log; \
+	  tail -q -n 1 $(CHECKS_HOME)/handoff/$$corner.block.log $(CHECKS_HOME)/handoff/$$corner.view.log; \
+	  for mode in func shift; do \
+	    for source in project written; do \
+	      if [ $$source = project ]; then sdc=flow/btx_$$mode.sdc; chosen=$$mode; \
+	      else sdc=$(HANDOFF_DIR)/btx_$${mode}_$$name.sdc; chosen=; fi; \
+	      log=$(CHECKS_HOME)/handoff/$$mode.$$corner.$$source.log; \
+	      CHECK_ODB=$(HANDOFF_ODB) CHECK_LIBS="$$libs" CHECK_SPEF=$$spef CHECK_MODE=$$chosen CHECK_SDC=$$sdc \
+	        CHECK_REPORT=$(CHECKS_HOME)/handoff/$$mode.$$corner.$$source.tsv \
+	        $(OPENROAD_CHECK) scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
+	      tail -n 1 $$log; \
+	    done; \
+	  done; \
 	done; \
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(CHECKS_HOME)/handoff \
 	  --tolerance-ns $(HANDOFF_TOLERANCE_NS) | tee $(CHECKS_HOME)/handoff/report.txt || status=1; \
 	exit $$status
+
+# PIN TABLE
+# The pin table of the integration notes, from the hand-off LEF. For example: make pin-table RUN=r11
+pin-table:
+	$(if $(RUN),,$(error RUN must name the run whose views are read))
+	$(PYTHON) scripts/pin_table.py --lef $(HANDOFF_DIR)/btx.lef --run $(RUN) --out doc/pin_table.rst
 
 # The bad views: a LEF of the wrong size, the slow corner's Liberty given as the fast one, and a
 # shift SDC whose fabric clock has lost its port.
@@ -295,13 +308,13 @@ test-check-handoff:
 	sed -i -E 's/^  SIZE ([0-9.]+) BY/  SIZE 1\1 BY/' $(TEST_HOME)/handoff_views/btx.lef
 	cp $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_max.lib $(TEST_HOME)/handoff_views/btx_$(FAST_CORNER)_max.lib
 	cp $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_min.lib $(TEST_HOME)/handoff_views/btx_$(FAST_CORNER)_min.lib
-	sed -i -E 's/^(create_clock -name clk_fabric -period [0-9.]+) .*/\1/' $(TEST_HOME)/handoff_views/btx_shift.sdc
+	sed -i -E 's/^(create_clock -name clk_fabric -period [0-9.]+) .*/\1/' $(TEST_HOME)/handoff_views/btx_shift_$(SLOW_CORNER).sdc
 	if $(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(TEST_HOME)/handoff_views CHECKS_HOME=$(TEST_HOME) \
 	    > $(TEST_HOME)/check_handoff.log 2>&1; then \
 	  echo "test-check-handoff: FAIL, the bad views passed"; exit 1; fi
 	grep -q '^  miss: LEF: size' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: Liberty fast:' $(TEST_HOME)/check_handoff.log
-	grep -q '^  miss: SDC shift: the written SDC leaves [1-9]' $(TEST_HOME)/check_handoff.log
+	grep -q '^  miss: SDC shift slow: [0-9]* unconstrained endpoints written against' $(TEST_HOME)/check_handoff.log
 	echo "test-check-handoff: PASS, the bad LEF, Liberty and SDC each failed the check"
 
 clean:

@@ -1,13 +1,206 @@
 Integration notes
 =================
 
-The burst transmit engine ``btx`` is one flat hard block with two clock domains. It
-contains five SRAM macros (one 256x64 for the descriptor queue and four 512x32 for
-the symbol buffer) and about 33,000 cells. The chip connects it to a host on
-AHB-Lite, to the mapper, to the network time reference and to the DAC. The ports and
-registers are in the Interface document, and the floorplan and clock tree in the
-Specification (Floorplan and clocking). These notes cover what the chip must provide
-and what it gets.
+The burst transmit engine ``btx`` is one flat hard block of 1802.10 x 1441.68 um with
+two clock domains. It holds about 60,000 cells and five SRAM macros, one 256x64 for
+the descriptor queue and four 512x32 for the symbol buffer. The chip connects it to a
+host on AHB-Lite, to the mapper, to the network time reference and to the DAC. The
+ports and registers are in the Interface document, and the floorplan and clock trees
+in the Specification (Floorplan and clocking). These notes cover the views that the
+chip receives and what the chip must provide.
+
+The figures below come from run r11, whose database passes sign-off but misses the
+stage-balance target by 30 ps (see the README). They will be taken again from the
+final run.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed database of the flow
+(``6_final.odb`` and ``6_final.gds``) and from sign-off's extracted parasitics, into
+``build/handoff/``. ``RESULTS`` and ``SIGNOFF_OUT`` point it at another run.
+``make check-handoff`` then checks the views against the database, and
+``make signoff`` runs both after sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``btx.gds``
+     - The signed-off layout with fill, top cell ``btx``, layers up to TopMetal1. It
+       is the flow's ``6_final.gds``, copied once its single top cell is found to be
+       ``btx``.
+   * - ``btx.lef``
+     - Abstract: outline, signal pins, the TopMetal1 straps as the ``VDD`` and ``VSS``
+       pins, and obstructions on Metal1 to Metal5 and TopMetal1. It is read with the
+       kit's technology LEF.
+   * - ``btx_slow_1p08V_125C_max.lib``, ``btx_slow_1p08V_125C_min.lib``
+     - Timing views at the slow corner, for max and for min analysis
+   * - ``btx_fast_1p32V_m40C_max.lib``, ``btx_fast_1p32V_m40C_min.lib``
+     - Timing views at the fast corner, for max and for min analysis
+   * - ``btx.v``
+     - Netlist for simulation, without fill cells and antenna diodes, with the SRAMs
+       as macro instances. It simulates with the kit's cell and SRAM models and the
+       clock-gate model in ``scripts/models``.
+   * - ``btx_pg.v``
+     - Netlist for chip-level LVS, with ``VDD`` and ``VSS`` ports and the supply pins
+       of every cell and macro (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on the SRAMs). It
+       keeps the antenna diodes, which are devices, and leaves out the fill cells,
+       which hold none.
+   * - ``btx_slow_1p08V_125C.spef``, ``btx_fast_1p32V_m40C.spef``
+     - Sign-off's extraction, maximum RC for the slow corner and minimum RC for the
+       fast corner
+   * - ``btx_func_slow_1p08V_125C.sdc``, ``btx_func_fast_1p32V_m40C.sdc``,
+       ``btx_shift_slow_1p08V_125C.sdc``, ``btx_shift_fast_1p32V_m40C.sdc``
+     - The block's constraints in each mode and corner, as ``write_sdc`` gives them from
+       a session with that mode and corner loaded, so that every value is resolved and
+       no file of the installed tools is needed
+
+The written SDCs time the block with its own netlist and SPEF. The port budgets count
+from the mean clock arrival at the registers, so each budget names the clock pin of
+the register whose arrival lies nearest that mean (``-reference_pin``). That register
+differs between the corners, so each corner has its own file, as sign-off times each
+corner in a session of its own. The two files of a mode differ only in these
+registers.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's views are written by ``scripts/handoff_liberty.tcl`` in an OpenROAD
+session of their own, with only that corner's cells and parasitics loaded. The script
+times the routed block port by port and writes the arcs itself. OpenROAD's
+``write_timing_model`` was tried first on run r11 and was not used, for three reasons
+seen at the slow corner:
+
+* It leaves out the 5% derates of the constraints, so its setup and hold constraints
+  were 0.09 to 0.25 ns smaller than the block's own.
+* It gives one clock-to-output, the latest, so a hold check on ``ahb_hrdata`` through
+  it was up to 2.9 ns optimistic.
+* Its clock-to-output was up to 0.12 ns earlier than the block's own, most likely
+  because it sets the output loads after the parasitics are read, and OpenSTA times
+  such a load wrongly until the parasitics are read again.
+
+The views hold:
+
+* setup and hold at every input against each clock that captures it, with recovery
+  and removal at asynchronous pins counted as setup and hold,
+* clock-to-output at every output, in tables over 1 to 300 fF,
+* the clocks ``clk_sample`` and ``clk_fabric``, with their earliest and latest
+  arrival at the registers and macros as ``min_clock_tree_path`` and
+  ``max_clock_tree_path``,
+* the capacitance of each input's whole port net, wire included,
+* ``VDD`` and ``VSS`` as supply pins.
+
+The views are read as follows:
+
+* The ``_max`` view serves max (setup) analysis and the ``_min`` view min (hold)
+  analysis at the same corner, for example ``read_liberty -max`` and
+  ``read_liberty -min`` in OpenSTA. They differ only in the clock-to-output arcs. A
+  Liberty arc has one delay, and when one view held two such arcs for each output,
+  OpenSTA gave both the first one's delays, so the latest and earliest paths cannot
+  share a view.
+* Every arc counts from an ideal edge at the pin, because the block's SDC drives each
+  port with an sg13g2_buf_2 and that cell's delay would otherwise be counted twice.
+* The block's 5% derates are in the arcs. The chip must not derate the instance again:
+  ``set_timing_derate -cell_delay -early 1.0 [get_cells u_btx]`` and the same with
+  ``-late``.
+* Periods do not enter the arcs. ``scan_en`` and ``test_mode`` are left free when the
+  views are written, so they hold the paths of both modes: ``scan_in`` to the first
+  flop of each chain, the last flop to ``scan_out``, the test controls to their
+  registers, and the reset pins straight to the flops through the test-mode bypass.
+  The shift mode is therefore covered by the same views, with its 40 ns period set in
+  the chip's SDC. In the functional mode the reset arcs are pessimistic, because
+  ``test_mode`` at 0 shuts the bypass.
+* ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read by the block
+  (Interface, AHB-Lite slave) and have no arcs.
+
+``tref_time`` presents 0.10 to 0.35 pF at the slow corner, because its input buffers
+sit up to 1.4 mm inside the west edge. The block's SDC times it with an sg13g2_buf_2
+driver and meets its 3.0 ns budget, but a weaker chip driver will need the view's
+capacitance.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` runs these checks, and ``make test-check-handoff`` shows it
+failing on a LEF of the wrong size, a fast view that is really the slow one, and a
+shift SDC whose fabric clock has lost its port.
+
+* LEF. The size equals the database's outline, every port has a pin with exactly the
+  database's shapes and layer, every signal pin lies on one edge, ``VDD`` and ``VSS``
+  are supply pins on TopMetal1 only, Metal1 to Metal5 and TopMetal1 are obstructed,
+  Metal1, Metal4 and Metal5 over the whole block, no obstruction covers a pin, and
+  TopMetal2 does not appear.
+* Liberty. At each corner the routed block is timed with its SPEF, and a wrapper
+  around the two views is timed in OpenSTA with the instance derate above. Every port
+  is timed against each clock at an input or output delay of 0 and the specification's
+  10 fF load. Every setup and hold slack must agree within 10 ps, and an arc that
+  exists on one side only fails.
+* SDC. Each written SDC times the routed block at its corner with no unconstrained
+  endpoint, and its worst setup and hold slack for each clock must lie within 2 ps of
+  the project's own mode file, read as sign-off reads it.
+
+On run r11 the LEF matched the database (222 ports, 291 pin shapes), and the views
+matched the routed block in all 428 port checks at each corner, to within the
+report's rounding of 0.01 ps. The written functional SDCs left no endpoint
+unconstrained and gave the project's worst slacks, among them +0.898 ns of setup and
++0.079 ns of hold on ``clk_sample`` at the slow corner and +0.055 ns of hold at the
+fast corner.
+
+The check fails on the shift SDCs. Like the project's own shift mode file, they leave
+two endpoints unconstrained, the first stages of the two reset-level synchronizers in
+``u_desc_cdc`` (``u_fabric_reset_sync`` and ``u_sample_reset_sync``). In the shift
+mode the reset pins reach them through the test-mode bypass, and the pins have no
+input delay. The miss is listed in ``signoff/pending``.
+
+Pins
+----
+
+The pins below are generated from the hand-off LEF by ``scripts/pin_table.py``.
+Signal pins are 0.20 um wide and 0.80 um deep. Positions are the centres of the pin
+shapes, from the block's southwest corner.
+
+.. include:: pin_table.rst
+
+The pin sides follow the data flow. ``clk_sample`` enters at the southwest corner
+next to the DAC clock divider, the resets and test ports sit at the south end of the
+west edge, the time reference on the west edge, the DAC port on the west half of the
+south edge, AHB-Lite and ``irq`` on the east edge, and the mapper stream on the north
+edge over the symbol-bank block.
+
+Supplies and TopMetal2
+----------------------
+
+The supply pins are the 71 vertical TopMetal1 straps in the second table above, 3.2 um
+wide, with ``VDD`` and ``VSS`` alternating every 25 um. Inside, the grid has Metal1
+follow-pin rails and, over the SRAMs, horizontal Metal5 straps that cross their
+vertical Metal4 supply pins. Signals route on Metal1 to Metal5.
+
+The block draws no TopMetal2, so that layer belongs to the chip over the whole block.
+The chip's TopMetal2 straps are expected to cross the TopMetal1 pins and feed them
+through TopVia2 at the crossings. The LEF obstructs TopMetal1 between the straps,
+with one spacing (1.64 um) left free beside each strap, and lists nothing on
+TopMetal2.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail, shared between the block and the chip, because the drops of
+the two levels add. Sign-off's IR analysis of run r11 gave the block's own share:
+
+====== ============= ========== ======================================
+rail   worst drop    of 3.0%    conditions
+====== ============= ========== ======================================
+VDD    1.04 mV       0.09%      64.1 mW, typical corner (1.2 V)
+VSS    0.54 mV       0.04%      as above
+====== ============= ========== ======================================
+
+The chip therefore has about 2.9% of each rail for its grid down to the TopMetal1
+pins. Sign-off feeds the block along the whole length of every TopMetal1 strap. A
+chip that feeds the straps only where its TopMetal2 crosses them adds drop along
+TopMetal1, which the block's figure does not include.
 
 Clocks
 ------
@@ -19,75 +212,59 @@ Clocks
 * ``clk_fabric`` (50 MHz, 20 ns) enters at the same corner. It is asynchronous to
   ``clk_sample``, and the crossings between the two are inside the block, so the chip
   needs no timing between them.
-* Inside the block each tree stays within the Specification's insertion delay and
-  skew limits. The Liberty views carry the insertion delay.
-* The DAC port is timed against ``clk_sample`` at the block's pin, so the chip must
-  balance the DAC's clock to that pin.
 * In the shift mode both clocks run at 25 MHz from the tester.
 
-Resets
-------
+Insertion delay per domain, from ``make clock-report`` on run r11 with sign-off's
+parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
+(latest arrival at each register and macro clock pin):
 
-* ``rst_sample_n`` and ``rst_fabric_n`` are active low and asynchronous. Each is
-  released through a synchronizer inside the block, so the chip may release them at
-  any time.
-* Each must be held low for the Specification's minimum length (Resets), alone or
-  together. Both clocks must run during it, because each reset is also synchronized
-  into the other domain.
-* The mapper's stream must be reset by ``rst_sample_n``, on the same net or by a reset
-  that is low whenever it is. The stream carries no burst marker, and a mapper that
-  is not reset with the engine leaves the later bursts misaligned.
-* ``dac_i``, ``dac_q`` and ``dac_txen`` fall to zero as soon as ``rst_sample_n`` falls,
-  which cuts a burst in progress. The DAC sees no samples with ``dac_txen`` low.
-* While ``rst_fabric_n`` is low the slave answers OKAY and takes no transfer, so the
-  bus is not stalled. A fabric reset alone leaves the queued bursts running.
-* In the shift mode ``test_mode`` bypasses the synchronizers and the tester drives the
-  reset pins directly.
+============== ====== ======= ========= ========= ========== ==========
+clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
+============== ====== ======= ========= ========= ========== ==========
+``clk_sample`` slow   6,438   2.140     2.552     2.342      0.413
+``clk_fabric`` slow   577     1.703     1.856     1.777      0.153
+``clk_sample`` fast   6,438   0.950     1.137     1.035      0.188
+``clk_fabric`` fast   577     0.756     0.837     0.794      0.081
+============== ====== ======= ========= ========= ========== ==========
 
-Supplies
---------
+The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
+and 0.6 ns of skew at the slow corner, are met. The timing views count from an ideal
+edge at the pin instead, with early and late derates, and give these rising-edge
+clock tree paths:
 
-The supply pins are the vertical TopMetal1 straps of VDD and VSS. Inside, the grid has
-Metal1 follow-pin rails and, over the SRAMs, horizontal Metal5 straps that cross
-their vertical Metal4 supply pins. The chip's TopMetal2 straps cross the TopMetal1 pins and
-feed them through TopVia2 at the crossings. The block never uses TopMetal2, so that
-layer over the block belongs to the chip. Block signals route on Metal1 to Metal5.
+============== ====== ============= =============
+clock          corner min (ns)      max (ns)
+============== ====== ============= =============
+``clk_sample`` slow   1.810         2.413
+``clk_fabric`` slow   1.417         1.720
+``clk_sample`` fast   0.812         1.086
+``clk_fabric`` fast   0.638         0.785
+============== ====== ============= =============
 
-The static IR-drop budget is 3% per rail, split between the block and the chip level,
-because the drops of the two levels add. The block is checked at 3% from its TopMetal1 pins, fed
-where the TopMetal2 straps cross them. The chip must therefore strap across each
-TopMetal1 pin and budget its drop down to the pins.
+DAC port
+~~~~~~~~
 
-Pin sides
----------
+The DAC port is timed against ``clk_sample`` at the block's pin, not against the mean
+arrival inside, because the DAC takes its clock from the same divider. The chip must
+therefore deliver the divider's clock to the DAC and to the block's pin with the same
+phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
+registers sit within 0.013 ns of the mean arrival of ``clk_sample`` (run r11).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - ports
-     - side
-   * - ``clk_sample``, ``clk_fabric``
-     - southwest corner, next to the DAC clock divider
-   * - ``rst_sample_n``, ``rst_fabric_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - west edge, south end
-   * - ``tref_load``, ``tref_time``
-     - west edge
-   * - ``sym_valid``, ``sym_data``, ``sym_ready``
-     - north edge, centred over the symbol-bank block
-   * - ``dac_i``, ``dac_q``, ``dac_txen``
-     - south edge, west half
-   * - ``ahb_*``, ``irq``
-     - east edge
+Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates, the DAC
+outputs change 2.474 to 2.909 ns after the clock at the slow corner and 1.077 to
+1.258 ns after it at the fast corner (run r11, from the hand-off check's timing of the
+routed block). The block may use 4.92 ns, the period less the 3.5 ns output delay and
+0.26 ns of uncertainty, so 2.01 ns of setup slack remain at the slow corner. Hold
+slack at the fast corner is 1.03 ns against a minimum delay of 0 ns.
 
 Timing at the ports
 -------------------
 
-The specification's limits give each interface the share of the period that the chip may use. The
-chip's share counts from the mean clock arrival at the block's registers, except on
-the DAC port, where it counts from the ``clk_sample`` pin. The block's share is the
-period less the chip's share and the setup uncertainty (0.26 ns on ``clk_sample`` and
-0.6 ns on ``clk_fabric``).
+The specification's limits give each interface the share of the period that the chip
+may use. The chip's share counts from the mean clock arrival at the block's registers,
+except on the DAC port, where it counts from the ``clk_sample`` pin. The block's share
+is the period less the chip's share and the setup uncertainty (0.26 ns on
+``clk_sample`` and 0.6 ns on ``clk_fabric``).
 
 .. list-table::
    :header-rows: 1
@@ -123,11 +300,35 @@ period less the chip's share and the setup uncertainty (0.26 ns on ``clk_sample`
      - register to pin
 
 Minimum external delays are 0 ns, with 50 ps of hold uncertainty. Each input is
-timed as driven by an sg13g2_buf_2, and each output with a 10 fF load. The test
-ports have no budget, and ``scan_en`` and ``test_mode`` are static in each mode.
+timed as driven by an sg13g2_buf_2, and each output with a 10 fF load. Scan ports
+have 40% of their clock's period in each direction, and ``scan_en`` and ``test_mode``
+are static in each mode.
 
-Modes
------
+Resets
+------
+
+* ``rst_sample_n`` and ``rst_fabric_n`` are active low and asynchronous. Each is
+  released through a two-stage synchronizer in its own domain, so the chip may release
+  them at any time and in either order.
+* Each must be held low for at least 8 cycles of ``clk_fabric`` (160 ns), alone or
+  together. Both clocks must run at their functional periods during it, because each
+  reset also clears its half of the crossings through a two-stage synchronizer in the
+  other domain.
+* The logic behind the ports acts first at the third rising edge of its clock after
+  the reset pin is sampled high (E3 in the Interface document), and no port takes a
+  transfer before that.
+* The mapper's stream must be reset by ``rst_sample_n``, on the same net or by a reset
+  that is low whenever it is. The stream carries no burst marker, and a mapper that
+  is not reset with the engine leaves the later bursts misaligned.
+* ``dac_i``, ``dac_q`` and ``dac_txen`` fall to zero as soon as ``rst_sample_n`` falls,
+  which cuts a burst in progress. The DAC sees no samples with ``dac_txen`` low.
+* While ``rst_fabric_n`` is low the slave answers OKAY and takes no transfer, so the
+  bus is not stalled. A fabric reset alone leaves the queued bursts running.
+* In the shift mode ``test_mode`` bypasses the synchronizers and the tester drives the
+  reset pins directly.
+
+Test
+----
 
 .. list-table::
    :header-rows: 1
@@ -152,33 +353,33 @@ Modes
      - 40 ns
      - reset synchronizers bypassed, clock gates open, memories disabled
 
-Full scan uses eight chains. Chains 0 to 6 are on ``clk_sample`` and chain 7 on
-``clk_fabric``, and none mixes domains, so the block has no lockup latches. A chip
-test controller that joins chains of different domains must add them.
+Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
+domains, so the block has no lockup latches. A chip test controller that joins chains
+of different domains must add them. A chain takes ``scan_in`` at the rising edge of
+its clock, and ``scan_out`` changes after that edge. The lengths are those of the
+scan shift simulation of run r11 on the routed netlist:
 
-Hand-off views
---------------
+======== ============== =========
+chain    clock          flops
+======== ============== =========
+0 to 6   ``clk_sample`` 919 each
+7        ``clk_fabric`` 577
+======== ============== =========
 
-The Makefile builds these views from the routed database.
+The chain order follows placement. It can be read from the netlist by following each
+``scan_in`` through the SCD pins of the scan flops.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
+Not checked
+-----------
 
-   * - view
-     - content
-   * - GDS
-     - Full layout, TopMetal1 and below
-   * - LEF
-     - Abstract with the outline, signal pins, TopMetal1 supply pins and obstructions
-   * - Liberty
-     - Timing at the slow (slow_1p08V_125C) and fast (fast_1p32V_m40C) corners in the
-       functional mode. The kit's fast view of the SRAM macros is characterised at
-       -55 C, and the fast Liberty is built with it.
-   * - netlist
-     - Verilog of the routed block, with scan stitched and the SRAMs as macro instances
-   * - SPEF
-     - Extracted parasitics, with maximum RC for the slow corner and minimum RC for
-       the fast corner
-   * - SDC
-     - One per mode, ``flow/btx_func.sdc`` and ``flow/btx_shift.sdc``
+* No chip-level run has read the views. The LEF was not tried in a router at a top,
+  and the Liberty views were read only by OpenSTA.
+* The views and the check that compares them with the block come from the same
+  timer. The check shows that the views reproduce the block's timing at each corner
+  and load, not that the timer is right.
+* The arcs are scalar in the input and clock slew. A slow edge from the chip at a
+  clock pin changes the insertion delay, which the views do not follow.
+* The views carry no power, noise or input transition limits.
+* The IR-drop share rests on sign-off's feed along the whole of every TopMetal1 strap.
+* The written SDCs name inner pins, so they hold only with this netlist.
+* In the shift mode two synchronizer first stages are unconstrained, as above.

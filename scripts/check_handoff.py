@@ -175,28 +175,35 @@ def check_liberty(work, tolerance, result):
 
 def check_sdc(work, result):
     for mode in MODES:
-        print(f"Written SDC against the project's SDC, {mode} mode")
-        tables = {}
-        for source in ("project", "written"):
-            rows = read_rows(work / f"{mode}.{source}.tsv", result, 3)
-            table = {}
-            for row in rows:
-                if row[0] == "unconstrained" and row[1].isdigit():
-                    table["unconstrained"] = int(row[1])
-                elif row[0] in ("max", "min") and row[2]:
-                    table[(row[0], row[1])] = float(row[2])
-            tables[source] = table
-        project, written = tables["project"], tables["written"]
-        if written.get("unconstrained") != 0:
-            result.miss(f"SDC {mode}: the written SDC leaves {written.get('unconstrained', 'an unknown number of')} endpoints unconstrained")
-        for key in sorted(set(project) - {"unconstrained"}):
-            if key not in written:
-                result.miss(f"SDC {mode}: the written SDC gives no {key[0]} slack for {key[1]}")
-            elif abs(written[key] - project[key]) > 0.002:
-                result.miss(f"SDC {mode}: {key[0]} slack of {key[1]} is {written[key]:.3f} ns written and {project[key]:.3f} ns in the project")
-        figures = ", ".join(f"{side} {clock} {value:+.3f}" for (side, clock), value in sorted(
-            (key, value) for key, value in written.items() if key != "unconstrained"))
-        print(f"  unconstrained endpoints {written.get('unconstrained', 'unknown')}, worst slack (ns): {figures}")
+        for corner in CORNERS:
+            print(f"Written SDC against the project's SDC, {mode} mode, {corner} corner")
+            tables = {}
+            for source in ("project", "written"):
+                table = {}
+                for kind, clock, value in read_rows(work / f"{mode}.{corner}.{source}.tsv", result, 3):
+                    if kind == "unconstrained" and value.isdigit():
+                        table["unconstrained"] = int(value)
+                    elif kind in ("max", "min") and value:
+                        table[(kind, clock)] = float(value)
+                tables[source] = table
+            project, written = tables["project"], tables["written"]
+            if "unconstrained" not in written or "unconstrained" not in project:
+                result.miss(f"SDC {mode} {corner}: no count of unconstrained endpoints")
+            else:
+                if written["unconstrained"] > 0:
+                    result.miss(f"SDC {mode} {corner}: the written SDC leaves {written['unconstrained']} endpoints unconstrained")
+                if written["unconstrained"] != project["unconstrained"]:
+                    result.miss(f"SDC {mode} {corner}: {written['unconstrained']} unconstrained endpoints written "
+                                f"against {project['unconstrained']} in the project")
+            for key in sorted(set(project) - {"unconstrained"}):
+                if key not in written:
+                    result.miss(f"SDC {mode} {corner}: the written SDC gives no {key[0]} slack for {key[1]}")
+                elif abs(written[key] - project[key]) > 0.002:
+                    result.miss(f"SDC {mode} {corner}: {key[0]} slack of {key[1]} is {written[key]:.3f} ns written "
+                                f"and {project[key]:.3f} ns in the project")
+            figures = ", ".join(f"{side} {clock} {value:+.3f}" for (side, clock), value in sorted(
+                (key, value) for key, value in written.items() if key != "unconstrained"))
+            print(f"  unconstrained endpoints {written.get('unconstrained', 'unknown')}, worst slack (ns): {figures}")
 
 
 def main():

@@ -7,7 +7,9 @@ foreach name {CHECK_ODB CHECK_LIBS CHECK_SPEF CHECK_SDC CHECK_REPORT} {
 
 # LOAD
 # With CHECK_MODE set, the project's own mode file is read as sign-off reads it. Without it, the
-# written SDC must stand alone.
+# written SDC must stand alone. The SPEF comes first, because the mode file picks its reference
+# registers from the timing when it is read, and again after the SDC, because OpenSTA times a
+# port load set after the parasitics wrongly until they are read again.
 if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
   set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
   set ::clock_tree_built 1
@@ -17,6 +19,7 @@ if {[catch {
     read_liberty $lib
   }
   read_db $::env(CHECK_ODB)
+  read_spef $::env(CHECK_SPEF)
   read_sdc $::env(CHECK_SDC)
   read_spef $::env(CHECK_SPEF)
 } message]} {
@@ -26,12 +29,13 @@ if {[catch {
 
 # UNCONSTRAINED ENDPOINTS
 sta::with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
+puts $setup_report
 set unconstrained 0
 regexp {There (?:are|is) ([0-9]+) unconstrained endpoints?} $setup_report -> unconstrained
 
 # WORST SLACK BY CAPTURE CLOCK
 set report [open $::env(CHECK_REPORT) w]
-puts $report "unconstrained\t$unconstrained"
+puts $report "unconstrained\tall\t$unconstrained"
 foreach clock [all_clocks] {
   foreach side {max min} {
     set worst ""

@@ -102,9 +102,9 @@ foreach clock $clocks {
 }
 
 # CLOCK TO OUTPUT
-# A Liberty arc has one delay, so each output gets two arcs from its clock, the latest and the
-# earliest, and a timer takes the one that suits its check. The SPEF is read again after each
-# set_load, because a load set after the parasitics is timed as if the port net had no wire.
+# The latest and the earliest arrival at each output, for the max and the min view. The SPEF is
+# read again after each set_load, because OpenSTA times a load set after the parasitics wrongly
+# until they are read again.
 foreach load $loads {
   set_load $load $outputs
   read_spef $spef
