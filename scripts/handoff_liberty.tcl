@@ -23,6 +23,9 @@ if {[catch {
   set kept 0
   foreach line [split [read $file] "\n"] {
     if {[regexp {^(create_clock|set_propagated_clock|set_timing_derate) } $line]} {
+      if {[string match "*-waveform*" $line]} {
+        error "a clock has its own waveform, which the clock tree arcs below do not allow for"
+      }
       eval $line
       incr kept
     }
@@ -144,6 +147,17 @@ foreach clock $clocks {
     }
     dict set tree $clock min $edge [tcl::mathfunc::min {*}$early]
     dict set tree $clock max $edge [tcl::mathfunc::max {*}$late]
+  }
+}
+
+if {[dict size $constraints] == 0 || [dict size $arcs] == 0} {
+  puts "handoff Liberty: FAIL, no input constraint or no clock-to-output was found"
+  exit 1
+}
+foreach key [array names table] {
+  if {[llength $table($key)] != [llength $loads]} {
+    puts "handoff Liberty: FAIL, $key has [llength $table($key)] values for [llength $loads] loads"
+    exit 1
   }
 }
 
