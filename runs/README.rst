@@ -21,6 +21,7 @@ r09   make signoff, new RTL    GDS, stopped   +0.890       0.00       +0.047    
 r10   make signoff, repair     stopped        not read     not read   not read   0         not run not read
 r11   r10 routed again         GDS, sign-off  +0.898       0.00       +0.055     0         0       1,061,662 + macros
 r11c  RC against sign-off      r11 database   +0.898       0.00       +0.055     not run   not run not read
+r12   make signoff, gain RTL   GDS, sign-off  +0.596       0.00       +0.046     0         0       1,064,423 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -50,3 +51,7 @@ the record check, whose figures it then renewed.
 r11c ran no flow. It timed r11's database with the flow's extracted wires scaled as
 sign-off scales them, which gives sign-off's slack, and calibrated the flow's extraction
 and estimates to sign-off's corners.
+
+r12 was a clean ``make signoff`` of the gain-stage change with the frozen outline. Its
+sign-off passed every check but the record, and the stage balance failed on a branch
+filter that placement spread across the die.
