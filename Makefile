@@ -69,7 +69,7 @@ test-check-floorplan:
 # For example: make clock-report CLOCK_ODB=build/flow/results/ihp-sg13g2/btx/base/4_cts.odb
 .PHONY: scan-shift four-state clock-report no-topmetal2 utilization stage-balance restart-fanout \
         test-scan-shift test-four-state test-clock-report test-no-topmetal2 test-utilization \
-        test-stage-balance test-restart-fanout
+        test-stage-balance test-restart-fanout trunk-clones test-trunk-clones register-nets
 
 CHECK_THREADS ?= 4
 CHECKS_HOME ?= build/checks
@@ -209,6 +209,34 @@ test-restart-fanout:
 	  echo "test-restart-fanout: FAIL, an overloaded restart copy passed"; exit 1; fi
 	grep -q ' over$$' $(TEST_HOME)/restart_fanout.log
 	echo "test-restart-fanout: PASS, the overloaded restart copy failed the check"
+
+# TRUNK CLONES
+# The flow's own guard after the tree (flow/trunk_clones.tcl), on any database with a tree.
+CLONE_ODB ?= $(RESULTS)/4_cts.odb
+trunk-clones:
+	mkdir -p $(CHECKS_HOME)/trunk_clones
+	echo 'read_db $(CLONE_ODB); source flow/trunk_clones.tcl' > $(CHECKS_HOME)/trunk_clones/run.tcl
+	$(OPENROAD_CHECK) $(CHECKS_HOME)/trunk_clones/run.tcl
+
+test-trunk-clones:
+	mkdir -p $(TEST_HOME)
+	GOOD_ODB=$(CLONE_ODB) BAD_ODB=$(TEST_HOME)/trunk_clone.odb $(OPENROAD_CHECK) tests/cases/trunk_clone.tcl
+	if $(MAKE) --no-print-directory trunk-clones CLONE_ODB=$(TEST_HOME)/trunk_clone.odb \
+	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/trunk_clones.log 2>&1; then \
+	  echo "test-trunk-clones: FAIL, a cloned trunk repeater passed"; exit 1; fi
+	grep -q 'cloned a trunk repeater' $(TEST_HOME)/trunk_clones.log
+	echo "test-trunk-clones: PASS, the cloned trunk repeater failed the guard"
+
+# REGISTER NETS
+# A report, not a check: the registers of a unit farthest from the logic that they meet.
+# For example: make register-nets NETS_ODB=build/flow/results/ihp-sg13g2/btx/base/3_place.odb
+NETS_ODB ?= $(RESULTS)/3_place.odb
+NETS_PATTERN ?= u_shaper/*
+NETS_COUNT ?= 30
+register-nets:
+	mkdir -p $(CHECKS_HOME)/register_nets
+	NETS_ODB=$(NETS_ODB) NETS_PATTERN='$(NETS_PATTERN)' NETS_COUNT=$(NETS_COUNT) \
+	  NETS_REPORT=$(CHECKS_HOME)/register_nets/report.txt $(OPENROAD_CHECK) scripts/register_nets.tcl
 
 clean:
 	rm -rf $(WORK_HOME)

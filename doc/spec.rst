@@ -489,6 +489,14 @@ to 18.24 um wide, take about 4.6 mm of it (55%), and the rest holds the bank
 multiplexer and buffers. Other narrow channels between macros and the core edge get
 soft placement blockages.
 
+The shaper and the ramp and gain take 0.56 mm2 of the 0.98 mm2 of cells. The core
+below the bank block has 1.57 mm2 of room, and each pocket beside the block 0.2 mm2.
+At a placement density of 0.60 the cells need 1.63 mm2, so the placer filled the
+pockets and split a branch filter around the block (run r11t). The density is
+therefore 0.70, and during global placement a region holds both units under the
+block, 100 um wider than the block on each side and as deep as their area needs at
+0.675. The region is removed once global placement ends.
+
 The column gap is at least the two halos (40 um). The bank block is then
 2 x 416.64 + 40 = 873 um wide and 2 x 191.34 + 80 = 463 um high, or about 913 um by
 503 um with its outer halos. That leaves about 0.31 mm on each side of it in a
@@ -536,12 +544,16 @@ tap just before global routing, on Metal2 to Metal5, because no way was found to
 these nets alone to Metal4 and Metal5.
 
 The sinks of ``clk_fabric`` sit in the east, so its trunk runs along the south edge.
-The fabric reset synchronizer stays by its pin in the west. The tree builder drives
-it from a copy of the last trunk buffer, so it misses the tree's levels and arrived
-0.5 ns before the mean in run r08. Any free register more than 0.25 ns ahead of the
-mean gets sg13g2_buf_2 delay cells in front of its clock pin, about one for each
-0.1 ns of lead. This is done after the tree, after global routing and again on the
-extracted wires of the routed design.
+The tree builder clusters the sinks of every clock net it starts from, and any group
+more than 1,470 um (on this die) from the rest gets a copy of the net's driver beside
+it, fed from the driver's input. On a trunk's tap net that copy skips every level of
+the tree. In run r08 the placer had left the fabric reset synchronizer at its reset
+pin on the west edge, 1.8 mm from the nearest other fabric register, and its two flops
+arrived 0.5 ns before the mean. Each reset synchronizer is therefore moved to the
+centre of the registers on its clock right after global placement, so that every
+sink of a tap net lies in one group. The flow stops after the tree if a trunk
+repeater has been copied (``flow/trunk_clones.tcl``), and no free register is padded
+with delay cells.
 
 The DAC output registers are not tapped early and stay within 0.3 ns of the mean
 arrival. The DAC path from the clock pin is then about 3.4 ns, against 4.92 ns

@@ -90,6 +90,3 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   }
   if {$pass + 1 < $balance_passes} { estimate_parasitics $balance_parasitics }
 }
-
-# EARLY FREE REGISTERS
-source flow/clock_early.tcl

@@ -53,7 +53,9 @@ export PDN_TCL = flow/pdn.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# At 0.60 the placer had no white space left (GPL-0076: all fillers removed) and filled the pockets
+# beside the bank block. flow/global_place_pre.tcl derives the datapath region from this figure.
+export PLACE_DENSITY = 0.70
 # Repair keeps slew 40% and capacitance 20% inside the limits at every stage, because on the long
 # parallel Metal5 runs along the bank channel sign-off found 1.5 times the flow's estimated slew.
 export SLEW_MARGIN = 40

@@ -25,17 +25,13 @@ set slew_ratio [sta::max_slew_check_slack_limit]
 puts "detail_route_post: worst hold $worst_hold ns, worst slew [format %.3f $slew_ratio] of its limit to spare"
 report_check_types -min_delay -max_slew -violators > $::env(REPORTS_DIR)/5_route_unmended.rpt
 
-set early_apply 0
-source flow/clock_early.tcl
-if {$worst_hold >= $::env(BTX_ROUTE_HOLD_MARGIN) && $slew_ratio >= $::env(BTX_ROUTE_SLEW_MARGIN) / 100.0
-    && ![dict size $early_groups]} {
+if {$worst_hold >= $::env(BTX_ROUTE_HOLD_MARGIN) && $slew_ratio >= $::env(BTX_ROUTE_SLEW_MARGIN) / 100.0} {
   puts "detail_route_post: nothing to mend"
   return
 }
 
 # REPAIR
-# Placed cells are locked, so only new cells move in legalisation. Early free registers get their
-# repeaters first, because those move hold at their own paths.
+# Placed cells are locked, so only new cells move in legalisation.
 set before {}
 set unlocked {}
 foreach inst [$block getInsts] {
@@ -46,8 +42,6 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set early_apply 1
-source flow/clock_early.tcl
 repair_design -slew_margin $::env(BTX_ROUTE_SLEW_MARGIN) -cap_margin $::env(BTX_ROUTE_SLEW_MARGIN) -match_cell_footprint
 
 # The flow counts antenna diodes as fanout and sign-off does not, so repair_design strings weak

@@ -1,3 +1,6 @@
+# TRUNK CLONES
+source flow/trunk_clones.tcl
+
 # TREE FANOUT
 # Under a small gated tree whose clusters lie close together the tree builder adds no middle level,
 # so one root can drive more leaf buffers than the kit's fanout limit of 8. Such loads are split by

@@ -20,6 +20,7 @@ r08t  stage-pass trials        GDS (t3)       +1.057       0.00       +0.070    
 r09   make signoff, new RTL    GDS, stopped   +0.890       0.00       +0.047     0         8,588   1,061,674 + macros
 r10   make signoff, repair     stopped        not read     not read   not read   0         not run not read
 r11   r10 routed again         GDS, sign-off  +0.898       0.00       +0.055     0         0       1,061,662 + macros
+r11t  placement, tree trials   clock tree     +0.853       not read   not read   0, probe  not run not read
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -40,6 +41,10 @@ t3 (sizing only, 2.5 ns) went to GDS. Its figures are sign-off's timing and cloc
 checks alone. r09's DRC count is sign-off's routing check (8,583 Metal2 min-area and
 5 spacing faults), which its separate ECO session caused. The kit's deck was stopped
 unfinished.
+
+r11t placed r11's netlist again with the datapath region and a density of 0.70 and
+built the tree. Its WNS is the functional setup after the tree on placement
+estimates, and its overflow comes from one global route on the placed database.
 
 r10 was a clean ``make signoff`` with the first routing repair, stopped in sign-off
 once the r09b trial had shown the same min-area faults. r11 took r10's global-route
