@@ -366,13 +366,20 @@ SIGNOFF_OUT ?= build/signoff/btx
 signoff: finish
 	status=0; \
 	signoff run signoff/btx.toml -j $(NUM_CORES) || status=1; \
-	for check in scan-shift four-state no-topmetal2 utilization restart-fanout handoff check-handoff; do \
+	for check in scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory stage-balance BALANCE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
+
+# RELEASE
+# The release bars on the design that make signoff built, in a folder of its own so that the
+# sign-off run's reports stay.
+.PHONY: release
+release:
+	signoff run signoff/btx.toml --release --out build/signoff/release -j $(NUM_CORES)
 
 # LANDING CHECKS
 .PHONY: ci test
