@@ -23,6 +23,7 @@ r11   r10 routed again         GDS, sign-off  +0.898       0.00       +0.055    
 r11c  RC against sign-off      r11 database   +0.898       0.00       +0.055     not run   not run not read
 r11t  placement, tree trials   clock tree     +0.853       not read   not read   0, probe  not run not read
 r12   make signoff, gain RTL   GDS, sign-off  +0.596       0.00       +0.046     0         0       1,064,423 + macros
+r13   make signoff, region     stopped, route not read     not read   -0.006     0         not run not read
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
