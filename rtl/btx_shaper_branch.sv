@@ -9,7 +9,7 @@ module btx_shaper_branch #(
 );
 
   localparam int SHIFT = 10;   // Q3.25 sum down to Q3.15
-  localparam int SPLIT = 16;   // bits of the sum added in stage 2
+  localparam int SPLIT = 20;   // bits of the sum added in stage 2
 
   // COEFFICIENTS
 
