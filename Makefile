@@ -361,11 +361,12 @@ clean:
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command and then the project's own checks
 # on the routed design with sign-off's extracted parasitics. Every step runs even if one fails.
+# With RELEASE=1 the sign-off run also holds the release bars, so nothing may be open.
 SIGNOFF_OUT ?= build/signoff/btx
 .PHONY: signoff
 signoff: finish
 	status=0; \
-	signoff run signoff/btx.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/btx.toml $(if $(RELEASE),--release) -j $(NUM_CORES) || status=1; \
 	for check in scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
