@@ -64,10 +64,9 @@ export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
 # At 0.60 the placer had no white space left (GPL-0076: all fillers removed) and filled the pockets
 # beside the bank block. flow/global_place_pre.tcl derives the datapath region from this figure.
 export PLACE_DENSITY = 0.70
-# Repair keeps slew 60% (1.0 ns) and capacitance 20% inside the limits at every stage. The weakest
-# arithmetic stages of run r13 ended on single gates driving 0.08 to 0.13 pF at slews of 1.0 to
-# 1.3 ns, which the sizing-only stage pass cannot mend (a22oi_1 and xnor2_1 have no larger size).
-export SLEW_MARGIN = 60
+# Repair keeps slew 40% and capacitance 20% inside the limits at every stage, because on the long
+# parallel Metal5 runs along the bank channel sign-off found 1.5 times the flow's estimated slew.
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
