@@ -24,6 +24,8 @@ r11c  RC against sign-off      r11 database   +0.898       0.00       +0.055    
 r11t  placement, tree trials   clock tree     +0.853       not read   not read   0, probe  not run not read
 r12   make signoff, gain RTL   GDS, sign-off  +0.596       0.00       +0.046     0         0       1,064,423 + macros
 r13   make signoff, region     stopped, route not read     not read   -0.006     0         not run not read
+r14   make signoff, split 20   GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
+r15   r14, slew target 1.0 ns  GDS, sign-off  +0.622       0.00       +0.044     0         0       1,050,211 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -61,3 +63,7 @@ and estimates to sign-off's corners.
 r12 was a clean ``make signoff`` of the gain-stage change with the frozen outline. Its
 sign-off passed every check but the record, and the stage balance failed on a branch
 filter that placement spread across the die.
+
+r13 was stopped in routing once the flow's extraction showed the stage balance. r14 and
+r15 ran side by side. Both passed every sign-off check but the record, and every
+project check but r15's clock report, so r14's flow is the final one.
