@@ -9,9 +9,10 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-The figures below come from run r11, whose database passes sign-off but misses the
-stage-balance target by 30 ps (see the README). They will be taken again from the
-final run.
+The figures below come from run r14, the final run, a ``make signoff`` of commit
+802440a from a clean checkout. Its database passes every sign-off check and the
+project's own checks. Only sign-off's record failed, because it still held an earlier
+run's figures, and it was renewed from r14.
 
 Hand-off views
 --------------
@@ -116,10 +117,10 @@ The views are read as follows:
 * ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read by the block
   (Interface, AHB-Lite slave) and have no arcs.
 
-``tref_time`` presents 0.10 to 0.35 pF at the slow corner, because its input buffers
-sit up to 1.4 mm inside the west edge. The block's SDC times it with an sg13g2_buf_2
-driver and meets its 3.0 ns budget, but a weaker chip driver will need the view's
-capacitance.
+``tref_time`` presents 0.16 to 0.35 pF at the slow corner, because its input buffers
+sit 1.49 to 1.53 mm inside the west edge (run r14). The block's SDC times it with an
+sg13g2_buf_2 driver and meets its 3.0 ns budget, but a weaker chip driver will need
+the view's capacitance.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -142,18 +143,16 @@ shift SDC whose fabric clock has lost its port.
   endpoint, and its worst setup and hold slack for each clock must lie within 2 ps of
   the project's own mode file, read as sign-off reads it.
 
-On run r11 the LEF matched the database (222 ports, 291 pin shapes), and the views
-matched the routed block in all 428 port checks at each corner, to within the
-report's rounding of 0.01 ps. The written functional SDCs left no endpoint
-unconstrained and gave the project's worst slacks, among them +0.898 ns of setup and
-+0.079 ns of hold on ``clk_sample`` at the slow corner and +0.055 ns of hold at the
-fast corner.
+On run r14 the LEF matched the database (222 ports, 291 pin shapes), and the views
+matched the routed block in all 428 port checks at each corner, to within 0.01 ps.
+The written SDCs of both modes left no endpoint unconstrained and gave the project's
+worst slacks, among them +0.633 ns of setup and +0.131 ns of hold on ``clk_sample``
+at the slow corner and +0.054 ns of hold at the fast corner in the functional mode.
 
-The check fails on the shift SDCs. Like the project's own shift mode file, they leave
-two endpoints unconstrained, the first stages of the two reset-level synchronizers in
-``u_desc_cdc`` (``u_fabric_reset_sync`` and ``u_sample_reset_sync``). In the shift
-mode the reset pins reach them through the test-mode bypass, and the pins have no
-input delay. The miss is listed in ``signoff/pending``.
+In the shift mode the reset pins reach the first stages of the reset-level
+synchronizers in ``u_desc_cdc`` through the test-mode bypass. The shift SDCs give
+the resets the scan ports' input budget against their own clock, so these stages
+are constrained.
 
 Pins
 ----
@@ -188,13 +187,13 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, shared between the block and the chip, because the drops of
-the two levels add. Sign-off's IR analysis of run r11 gave the block's own share:
+the two levels add. Sign-off's IR analysis of run r14 gave the block's own share:
 
 ====== ============= ========== ======================================
 rail   worst drop    of 3.0%    conditions
 ====== ============= ========== ======================================
-VDD    1.04 mV       0.09%      64.1 mW, typical corner (1.2 V)
-VSS    0.54 mV       0.04%      as above
+VDD    1.10 mV       0.09%      62.6 mW, typical corner (1.2 V)
+VSS    0.73 mV       0.06%      as above
 ====== ============= ========== ======================================
 
 The chip therefore has about 2.9% of each rail for its grid down to the TopMetal1
@@ -214,17 +213,17 @@ Clocks
   needs no timing between them.
 * In the shift mode both clocks run at 25 MHz from the tester.
 
-Insertion delay per domain, from ``make clock-report`` on run r11 with sign-off's
+Insertion delay per domain, from ``make clock-report`` on run r14 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
 (latest arrival at each register and macro clock pin):
 
 ============== ====== ======= ========= ========= ========== ==========
 clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 ============== ====== ======= ========= ========= ========== ==========
-``clk_sample`` slow   6,438   2.140     2.552     2.342      0.413
-``clk_fabric`` slow   577     1.703     1.856     1.777      0.153
-``clk_sample`` fast   6,438   0.950     1.137     1.035      0.188
-``clk_fabric`` fast   577     0.756     0.837     0.794      0.081
+``clk_sample`` slow   6,388   2.142     2.642     2.357      0.500
+``clk_fabric`` slow   577     1.642     1.957     1.810      0.315
+``clk_sample`` fast   6,388   0.940     1.121     1.030      0.181
+``clk_fabric`` fast   577     0.735     0.885     0.819      0.150
 ============== ====== ======= ========= ========= ========== ==========
 
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
@@ -235,10 +234,10 @@ clock tree paths:
 ============== ====== ============= =============
 clock          corner min (ns)      max (ns)
 ============== ====== ============= =============
-``clk_sample`` slow   1.810         2.413
-``clk_fabric`` slow   1.417         1.720
-``clk_sample`` fast   0.812         1.086
-``clk_fabric`` fast   0.638         0.785
+``clk_sample`` slow   1.816         2.507
+``clk_fabric`` slow   1.364         1.822
+``clk_sample`` fast   0.804         1.070
+``clk_fabric`` fast   0.620         0.834
 ============== ====== ============= =============
 
 DAC port
@@ -248,14 +247,14 @@ The DAC port is timed against ``clk_sample`` at the block's pin, not against the
 arrival inside, because the DAC takes its clock from the same divider. The chip must
 therefore deliver the divider's clock to the DAC and to the block's pin with the same
 phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
-registers sit within 0.013 ns of the mean arrival of ``clk_sample`` (run r11).
+registers sit within 0.029 ns of the mean arrival of ``clk_sample`` (run r14).
 
 Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates, the DAC
-outputs change 2.474 to 2.909 ns after the clock at the slow corner and 1.077 to
-1.258 ns after it at the fast corner (run r11, from the hand-off check's timing of the
+outputs change 2.423 to 2.754 ns after the clock at the slow corner and 1.057 to
+1.191 ns after it at the fast corner (run r14, from the hand-off check's timing of the
 routed block). The block may use 4.92 ns, the period less the 3.5 ns output delay and
-0.26 ns of uncertainty, so 2.01 ns of setup slack remain at the slow corner. Hold
-slack at the fast corner is 1.03 ns against a minimum delay of 0 ns.
+0.26 ns of uncertainty, so 2.17 ns of setup slack remain at the slow corner. Hold
+slack at the fast corner is 1.01 ns against a minimum delay of 0 ns.
 
 Timing at the ports
 -------------------
@@ -357,12 +356,13 @@ Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
 domains, so the block has no lockup latches. A chip test controller that joins chains
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
-scan shift simulation of run r11 on the routed netlist:
+scan shift simulation of run r14 on the routed netlist:
 
 ======== ============== =========
 chain    clock          flops
 ======== ============== =========
-0 to 6   ``clk_sample`` 919 each
+0        ``clk_sample`` 911
+1 to 6   ``clk_sample`` 912 each
 7        ``clk_fabric`` 577
 ======== ============== =========
 
@@ -380,6 +380,6 @@ Not checked
 * The arcs are scalar in the input and clock slew. A slow edge from the chip at a
   clock pin changes the insertion delay, which the views do not follow.
 * The views carry no power, noise or input transition limits.
-* The IR-drop share rests on sign-off's feed along the whole of every TopMetal1 strap.
+* The IR-drop share rests on sign-off's feed along the whole of every TopMetal1 strap,
+  and on activity from a simulation without cell delays, which leaves out glitch power.
 * The written SDCs name inner pins, so they hold only with this netlist.
-* In the shift mode two synchronizer first stages are unconstrained, as above.
