@@ -67,3 +67,6 @@ filter that placement spread across the die.
 r13 was stopped in routing once the flow's extraction showed the stage balance. r14 and
 r15 ran side by side. Both passed every sign-off check but the record, and every
 project check but r15's clock report, so r14's flow is the final one.
+
+With the record renewed from r14, the release run on r14's database passed (SIGNOFF PASS,
+30 checks). r16 repeats the build from a clean checkout of that commit.

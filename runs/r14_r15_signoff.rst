@@ -57,3 +57,17 @@ The tighter slew target narrowed the stage spread by 67 ps but moved the bank cl
 which hang on the tree builder's macro tree behind the balancing step's delay chains, out
 of the insertion and skew limits. The slew target went back to 1.5 ns, and r14's flow is
 the final one. Its record was renewed from r14 with ``--record``.
+
+Release run on r14
+------------------
+
+With the record renewed from r14 (commit da245b5), ``signoff run signoff/btx.toml
+--release`` ran on r14's database from a checkout of da245b5, with the lock compared::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS btx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Run r16 repeats the whole build from a clean checkout of da245b5 with ``make signoff
+RELEASE=1``. Its placement and tree databases are identical to r14's, and its global-route
+database is not (the flow is not bit-exact from global routing on).
