@@ -94,7 +94,12 @@ Plan review
        round is merged into the last Horner stage and the ramp times gain product is
        formed in the ramp path. After run r05 one register moved from the mixer and
        one from the gain into Horner's sums, so Horner takes nine cycles (three a
-       step), gain and mixer two each, for 18 cycles in all.
+       step), gain and mixer two each, for 18 cycles in all. Later the gain's final
+       sum was split into block sums in stage 1 and a carry select in stage 2 (run
+       r11 to r12), and the branch filters' stage 2 took four more low bits of their
+       sum (run r13 to r14). The datapath is held under the bank block in global
+       placement, so that no filter is split across it (run r13). Run r14 ends with
+       every stage within 1.334 ns of the weakest.
      - Stage balance script (``scripts/stage_balance.tcl``) on placed and on routed
        timing. The testbench's latency figure in each run is at most 20 and the
        same for each burst.
