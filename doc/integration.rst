@@ -9,10 +9,11 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-The figures below come from run r14, the final run, a ``make signoff`` of commit
-802440a from a clean checkout. Its database passes every sign-off check and the
-project's own checks. Only sign-off's record failed, because it still held an earlier
-run's figures, and it was renewed from r14.
+The figures below come from run r14, a ``make signoff`` of commit 802440a from a clean
+checkout. Its database passes every sign-off check and the project's own checks. Only
+sign-off's record failed, because it still held an earlier run's figures, and it was
+renewed from r14. Run r16, the release, repeated the build from a clean checkout of the
+renewed commit (da245b5) and gave the same sign-off figures and clock report.
 
 Hand-off views
 --------------

@@ -26,6 +26,7 @@ r12   make signoff, gain RTL   GDS, sign-off  +0.596       0.00       +0.046    
 r13   make signoff, region     stopped, route not read     not read   -0.006     0         not run not read
 r14   make signoff, split 20   GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
 r15   r14, slew target 1.0 ns  GDS, sign-off  +0.622       0.00       +0.044     0         0       1,050,211 + macros
+r16   release, clean repeat   GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -69,4 +70,5 @@ r15 ran side by side. Both passed every sign-off check but the record, and every
 project check but r15's clock report, so r14's flow is the final one.
 
 With the record renewed from r14, the release run on r14's database passed (SIGNOFF PASS,
-30 checks). r16 repeats the build from a clean checkout of that commit.
+30 checks). r16 repeated the build from a clean checkout of that commit with the release
+bars and passed, with r14's figures.

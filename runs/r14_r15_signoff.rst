@@ -69,5 +69,5 @@ With the record renewed from r14 (commit da245b5), ``signoff run signoff/btx.tom
     SIGNOFF PASS btx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Run r16 repeats the whole build from a clean checkout of da245b5 with ``make signoff
-RELEASE=1``. Its placement and tree databases are identical to r14's, and its global-route
-database is not (the flow is not bit-exact from global routing on).
+RELEASE=1`` (record r16). Its placement and tree databases are identical to r14's. Its
+global-route database has another checksum, and its sign-off figures equal r14's.
