@@ -42,6 +42,32 @@ route: cts
 finish: route
 	$(ORFS) finish
 
+# INPUT BUFFER ECO
+# flow/eco_inputs.tcl buffers the heavy input pins on the routed database, in a variant of its own whose
+# 6_1_fill.odb the flow's last step takes to 6_final. The stage runs again only when the content of its
+# inputs changes.
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc flow/eco_inputs.tcl \
+             flow/corner_spef.tcl flow/config.mk flow/set_rc.tcl
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) BTX_LAYOUT_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+.PHONY: eco
+eco: finish
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && sha256sum $(ECO_INPUTS) | cmp -s - $(ECO_RESULTS)/inputs.sha256; then \
+	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; exit 0; fi; \
+	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT) $(WORK_HOME)/reports/$(PLATFORM)/btx/$(ECO_VARIANT) && \
+	mkdir -p $(ECO_RESULTS) && \
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef && \
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc && \
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_inputs.tcl) RUN_LOG_NAME_STEM=6_0_eco && \
+	test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	$(ORFS_ECO) do-6_report do-gds && \
+	sha256sum $(ECO_INPUTS) > $(ECO_RESULTS)/inputs.sha256
+
 # CLOCK TREE TRIAL
 cts-trial: place
 	mkdir -p $(WORK_HOME)/cts_trial/$(FLOW_VARIANT)
@@ -89,7 +115,7 @@ TEST_HOME = $(CHECKS_HOME)/test
 
 # SCAN SHIFT
 # SCAN_NETLIST, when given, is simulated in place of a netlist written from SCAN_ODB.
-SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
 SCAN_NETLIST ?=
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--odb $(SCAN_ODB)) \
@@ -112,7 +138,7 @@ test-four-state:
 # CLOCK INSERTION AND SKEW
 # One session for each corner and mode. SPEF files are optional, and without them the wires are
 # estimated from placement.
-CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 clock-report:
@@ -141,7 +167,7 @@ test-clock-report:
 	echo "test-clock-report: PASS, the early-tapped DAC register failed the check"
 
 # TOPMETAL2
-GDS ?= $(RESULTS)/6_final.gds
+GDS ?= $(ECO_RESULTS)/6_final.gds
 no-topmetal2:
 	$(KLAYOUT_PYTHON) scripts/no_topmetal2.py --gds $(GDS) --layer-map $(LAYER_MAP)
 
@@ -150,7 +176,7 @@ test-no-topmetal2:
 
 # UNIT PICTURE
 # Placed cells coloured by unit, with the macros and without fill, for the README.
-PICTURE_ODB ?= $(RESULTS)/6_final.odb
+PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
 PICTURE ?= $(CHECKS_HOME)/units.png
 .PHONY: unit-picture
 unit-picture:
@@ -160,7 +186,7 @@ unit-picture:
 
 # UTILIZATION
 # The target applies to the floorplan, which ORFS writes as 2_*.odb. Later stages only print.
-UTIL_ODB ?= $(RESULTS)/6_final.odb
+UTIL_ODB ?= $(ECO_RESULTS)/6_final.odb
 UTIL_STAGE ?= $(if $(filter 2_%,$(notdir $(UTIL_ODB))),floorplan,later)
 utilization:
 	UTIL_ODB=$(UTIL_ODB) UTIL_STAGE=$(UTIL_STAGE) $(OPENROAD_CHECK) scripts/utilization.tcl
@@ -177,7 +203,7 @@ test-utilization:
 
 # STAGE BALANCE
 # Ideal clocks before the tree (2_* and 3_* databases), propagated after it.
-BALANCE_ODB ?= $(RESULTS)/6_final.odb
+BALANCE_ODB ?= $(ECO_RESULTS)/6_final.odb
 BALANCE_SPEF ?=
 BALANCE_SDC ?= flow/btx_func.sdc
 BALANCE_LIBS ?= $(SLOW_LIBS)
@@ -205,7 +231,7 @@ test-stage-balance:
 	echo "test-stage-balance: PASS, the unbalanced stages failed the check"
 
 # RESTART FANOUT
-FANOUT_ODB ?= $(RESULTS)/6_final.odb
+FANOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
 restart-fanout:
 	mkdir -p $(CHECKS_HOME)/restart_fanout
 	FANOUT_ODB=$(FANOUT_ODB) FANOUT_REPORT=$(CHECKS_HOME)/restart_fanout/report.txt \
@@ -228,8 +254,8 @@ test-restart-fanout:
 .PHONY: handoff check-handoff test-check-handoff pin-table
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_ODB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
+HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 HANDOFF_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 HANDOFF_WORK = $(HANDOFF_DIR)/work
@@ -364,7 +390,7 @@ clean:
 # With RELEASE=1 the sign-off run also holds the release bars, so nothing may be open.
 SIGNOFF_OUT ?= build/signoff/btx
 .PHONY: signoff
-signoff: finish
+signoff: eco
 	status=0; \
 	signoff run signoff/btx.toml $(if $(RELEASE),--release) -j $(NUM_CORES) || status=1; \
 	for check in scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \

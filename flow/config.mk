@@ -49,7 +49,9 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # flow/floorplan.py writes the outline and the macro, pin and blockage script from the netlist.
-FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+# The ECO variant reads the floorplan of the layout that it changes.
+BTX_LAYOUT_VARIANT ?= $(FLOW_VARIANT)
+FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(BTX_LAYOUT_VARIANT)
 -include $(FLOORPLAN_DIR)/btx_floorplan.mk
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/btx_floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
