@@ -43,13 +43,13 @@ finish: route
 	$(ORFS) finish
 
 # INPUT BUFFER ECO
-# flow/eco_inputs.tcl buffers the heavy input pins on the routed database, in a variant of its own whose
-# 6_1_fill.odb the flow's last step takes to 6_final. The stage runs again only when the content of its
-# inputs changes.
+# flow/eco_inputs.tcl buffers the heavy input pins on the routed database and flow/eco_route.py routes the
+# changed nets, in a variant of its own whose 6_1_fill.odb the flow's last step takes to 6_final. The stage
+# runs again only when the content of its inputs changes.
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc flow/eco_inputs.tcl \
-             flow/corner_spef.tcl flow/config.mk flow/set_rc.tcl
+             flow/eco_route.py flow/corner_spef.tcl flow/config.mk flow/set_rc.tcl
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) BTX_LAYOUT_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 .PHONY: eco
@@ -64,6 +64,8 @@ eco: finish
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_inputs.tcl) RUN_LOG_NAME_STEM=6_0_eco && \
+	test -f $(ECO_RESULTS)/6_0_eco_placed.odb && \
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_route.py) RUN_LOG_NAME_STEM=6_0_eco_route && \
 	test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	$(ORFS_ECO) do-6_report do-gds && \
 	sha256sum $(ECO_INPUTS) > $(ECO_RESULTS)/inputs.sha256

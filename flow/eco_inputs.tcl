@@ -207,20 +207,8 @@ foreach inst $added {
 puts "eco_inputs: [llength $rewired] nets routed again"
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-                  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-if {[check_antennas]} {
-  error "eco_inputs: antenna faults remain after three rounds"
-}
-
-# RESULT
-estimate_parasitics -placement
-foreach port $heavy {
-  puts [format "eco_inputs: %-16s %.4f pF before, %.4f pF estimated after" $port $load_before($port) [port_load $port]]
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The router runs in flow/eco_route.py, which holds every other net in place.
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+set handle [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $handle [join $rewired "\n"]
+close $handle
