@@ -268,8 +268,11 @@ handoff:
 
 # HAND-OFF CHECK
 # The LEF against the database's pins, the Liberty views against a full timing run of the
-# routed block at each corner, and the written SDCs against the project's own mode files.
+# routed block at each corner, the input pin loads of the slow views, and the written SDCs
+# against the project's own mode files.
 HANDOFF_TOLERANCE_NS ?= 0.010
+PIN_LOAD_MAX ?= $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_max.lib
+PIN_LOAD_MIN ?= $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_min.lib
 STA_CHECK = sta -exit -no_init -threads $(CHECK_THREADS)
 check-handoff:
 	mkdir -p $(CHECKS_HOME)/handoff
@@ -299,17 +302,23 @@ check-handoff:
 	  done; \
 	done; \
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(CHECKS_HOME)/handoff \
-	  --tolerance-ns $(HANDOFF_TOLERANCE_NS) | tee $(CHECKS_HOME)/handoff/report.txt || status=1; \
+	  --tolerance-ns $(HANDOFF_TOLERANCE_NS) --load-max $(PIN_LOAD_MAX) --load-min $(PIN_LOAD_MIN) \
+	  | tee $(CHECKS_HOME)/handoff/report.txt || status=1; \
 	exit $$status
 
 # PIN TABLE
-# The pin table of the integration notes, from the hand-off LEF. For example: make pin-table RUN=r11
+# The pin table of the integration notes, from the hand-off LEF with the input loads of the slow
+# view. For example: make pin-table RUN=r11
+PIN_TABLE_LIBERTY ?= $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_max.lib
+PIN_TABLE ?= doc/pin_table.rst
 pin-table:
 	$(if $(RUN),,$(error RUN must name the run whose views are read))
-	$(PYTHON) scripts/pin_table.py --lef $(HANDOFF_DIR)/btx.lef --run $(RUN) --out doc/pin_table.rst
+	$(PYTHON) scripts/pin_table.py --lef $(HANDOFF_DIR)/btx.lef --liberty $(PIN_TABLE_LIBERTY) --run $(RUN) \
+	  --out $(PIN_TABLE)
 
-# The bad views: a LEF of the wrong size, the slow corner's Liberty given as the fast one, and a
-# shift SDC whose fabric clock has lost its port.
+# The bad views: a LEF of the wrong size, the slow corner's Liberty given as the fast one, a shift
+# SDC whose fabric clock has lost its port, and a copy of the slow views in which sym_valid loads
+# 0.5 pF. The heavy copy is read for pin loads alone, so that the slow view's timing stays as built.
 test-check-handoff:
 	rm -rf $(TEST_HOME)/handoff_views
 	mkdir -p $(TEST_HOME)/handoff_views
@@ -319,13 +328,21 @@ test-check-handoff:
 	cp $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_max.lib $(TEST_HOME)/handoff_views/btx_$(FAST_CORNER)_max.lib
 	cp $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_min.lib $(TEST_HOME)/handoff_views/btx_$(FAST_CORNER)_min.lib
 	sed -i -E 's/^(create_clock -name clk_fabric -period [0-9.]+) .*/\1/' $(TEST_HOME)/handoff_views/btx_shift_$(SLOW_CORNER).sdc
+	mkdir -p $(TEST_HOME)/handoff_views/heavy_pin
+	for bound in max min; do \
+	  sed -E '/^ *pin \("sym_valid"\)/,/^ *capacitance :/ s/^( *capacitance :) [0-9.eE+-]+;/\1 0.50000;/' \
+	    $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_$$bound.lib > $(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_$$bound.lib; \
+	done
 	if $(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(TEST_HOME)/handoff_views CHECKS_HOME=$(TEST_HOME) \
+	    PIN_LOAD_MAX=$(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_max.lib \
+	    PIN_LOAD_MIN=$(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_min.lib \
 	    > $(TEST_HOME)/check_handoff.log 2>&1; then \
 	  echo "test-check-handoff: FAIL, the bad views passed"; exit 1; fi
 	grep -q '^  miss: LEF: size' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: Liberty fast:' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: SDC shift slow: [0-9]* unconstrained endpoints written against' $(TEST_HOME)/check_handoff.log
-	echo "test-check-handoff: PASS, the bad LEF, Liberty and SDC each failed the check"
+	grep -q '^  miss: pin load: sym_valid 0.5000 pF over 0.020 pF$$' $(TEST_HOME)/check_handoff.log
+	echo "test-check-handoff: PASS, the bad LEF, Liberty, SDC and pin load each failed the check"
 
 # TRUNK CLONES
 # The flow's own guard after the tree (flow/trunk_clones.tcl), on any database with a tree.
@@ -354,6 +371,15 @@ register-nets:
 	mkdir -p $(CHECKS_HOME)/register_nets
 	NETS_ODB=$(NETS_ODB) NETS_PATTERN='$(NETS_PATTERN)' NETS_COUNT=$(NETS_COUNT) \
 	  NETS_REPORT=$(CHECKS_HOME)/register_nets/report.txt $(OPENROAD_CHECK) scripts/register_nets.tcl
+
+# PATH EXCERPTS
+# A report for run records, not a check: in each mode, the worst setup path of each path group at
+# the slow corner and the worst hold path at the fast corner, copied from sign-off's reports.
+EXCERPTS ?= $(CHECKS_HOME)/path_excerpts.txt
+.PHONY: path-excerpts
+path-excerpts:
+	$(PYTHON) scripts/path_excerpts.py --signoff-out $(SIGNOFF_OUT) --slow-corner $(SLOW_CORNER) \
+	  --fast-corner $(FAST_CORNER) --out $(EXCERPTS)
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -3,11 +3,15 @@ import re
 import sys
 from pathlib import Path
 
+from liberty_pins import LibertyError, natural, read_pins
+
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 WHOLE = {"Metal1", "Metal4", "Metal5"}
 SUPPLY_USE = {"VDD": "POWER", "VSS": "GROUND"}
+# One bar in pF for every input, clocks, resets and test controls included
+PIN_LOAD_PF = 0.020
 
 
 class Result:
@@ -56,6 +60,7 @@ def read_lef(path, result):
         size = (round(float(found.group(1)), 3), round(float(found.group(2)), 3))
     for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.M | re.S):
         use = re.search(r"USE (\S+) ;", body)
+        direction = re.search(r"DIRECTION (\S+) ;", body)
         shapes = []
         layer = None
         for line in body.splitlines():
@@ -64,7 +69,7 @@ def read_lef(path, result):
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 shapes.append((layer, rect(words[1:5])))
-        pins[name] = (use.group(1) if use else None, shapes)
+        pins[name] = (use.group(1) if use else None, shapes, direction.group(1) if direction else None)
     found = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
     if found:
         layer = None
@@ -95,9 +100,10 @@ def check_lef(views, work, result):
             outline = rect(values)
         else:
             database.setdefault(name, (use, []))[1].append((layer, rect(values)))
+    inputs = {name for name, (use, _, direction) in pins.items() if use == "SIGNAL" and direction == "INPUT"}
     if outline is None or not database:
         result.miss("LEF: the database gave no outline or no pins")
-        return
+        return inputs
     width, height = round(outline[2] - outline[0], 3), round(outline[3] - outline[1], 3)
     if size != (width, height):
         result.miss(f"LEF: size {size} against the outline {width} x {height}")
@@ -108,7 +114,7 @@ def check_lef(views, work, result):
         if name not in pins:
             result.miss(f"LEF: port {name} has no pin")
             continue
-        lef_use, lef_shapes = pins[name]
+        lef_use, lef_shapes, _ = pins[name]
         if sorted(lef_shapes) != sorted(shapes):
             result.miss(f"LEF: pin {name} has {len(lef_shapes)} shapes that differ from its {len(shapes)} in the database")
         if use in SUPPLY_USE.values():
@@ -125,12 +131,13 @@ def check_lef(views, work, result):
         if obstructions[layer] != [outline]:
             result.miss(f"LEF: {layer} is not obstructed over the whole block")
     for layer, rectangles in sorted(obstructions.items()):
-        shapes = [shape for _, lef_shapes in pins.values() for shape_layer, shape in lef_shapes if shape_layer == layer]
+        shapes = [shape for _, lef_shapes, _ in pins.values() for shape_layer, shape in lef_shapes if shape_layer == layer]
         covered = [shape for shape in shapes if any(overlap(shape, box) for box in rectangles)]
         if covered:
             result.miss(f"LEF: {len(covered)} pin shapes on {layer} lie under an obstruction")
     print(f"  {len(database)} ports, {sum(len(shapes) for _, shapes in database.values())} pin shapes, "
           f"obstructions on {', '.join(sorted(obstructions))}")
+    return inputs
 
 
 def slacks(path, result):
@@ -206,16 +213,58 @@ def check_sdc(work, result):
             print(f"  unconstrained endpoints {written.get('unconstrained', 'unknown')}, worst slack (ns): {figures}")
 
 
+def check_pin_load(max_view, min_view, lef_inputs, result):
+    print(f"Input pin load by the slow Liberty view, bar {PIN_LOAD_PF:.3f} pF")
+    views = {}
+    for bound, path in (("max", max_view), ("min", min_view)):
+        try:
+            views[bound] = read_pins(path)
+        except (OSError, LibertyError) as error:
+            result.miss(f"pin load: cannot read {path}: {error}")
+            return
+    inputs = sorted((name for name, (direction, _) in views["max"].items() if direction == "input"), key=natural)
+    if not inputs:
+        result.miss(f"pin load: {max_view} has no inputs")
+        return
+    for name in sorted(lef_inputs - set(inputs), key=natural):
+        result.miss(f"pin load: LEF input {name} is not an input of the max view")
+    for name in sorted(set(views["min"]) - set(views["max"]), key=natural):
+        result.miss(f"pin load: pin {name} of the min view is not in the max view")
+
+    heaviest = None
+    for name in inputs:
+        load = views["max"][name][1]
+        direction, other = views["min"].get(name, (None, None))
+        if load is None:
+            result.miss(f"pin load: {name} has no capacitance in the max view")
+            continue
+        if direction != "input":
+            result.miss(f"pin load: {name} is no input of the min view")
+        elif other is None or abs(other - load) > 1e-6:
+            given = "no capacitance" if other is None else f"{other:.5f} pF"
+            result.miss(f"pin load: {name} is {load:.5f} pF in the max view and {given} in the min view")
+        if load > PIN_LOAD_PF:
+            result.miss(f"pin load: {name} {load:.4f} pF over {PIN_LOAD_PF:.3f} pF")
+        if heaviest is None or load > heaviest[1]:
+            heaviest = (name, load)
+    over = sum(1 for name in inputs if (views["max"][name][1] or 0.0) > PIN_LOAD_PF)
+    if heaviest:
+        print(f"  {len(inputs)} inputs, heaviest {heaviest[0]} {heaviest[1]:.4f} pF, {over} over the bar")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance-ns", type=float, default=0.010)
+    parser.add_argument("--load-max", required=True)
+    parser.add_argument("--load-min", required=True)
     args = parser.parse_args()
 
     result = Result()
     views, work = Path(args.views), Path(args.work)
-    check_lef(views, work, result)
+    lef_inputs = check_lef(views, work, result)
+    check_pin_load(args.load_max, args.load_min, lef_inputs, result)
     check_liberty(work, args.tolerance_ns, result)
     check_sdc(work, result)
     if result.misses:
