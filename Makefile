@@ -45,9 +45,12 @@ finish: route
 # INPUT BUFFER ECO
 # flow/eco_inputs.tcl buffers the heavy input pins on the routed database and flow/eco_route.py routes the
 # changed nets, in a variant of its own whose 6_1_fill.odb the flow's last step takes to 6_final. The stage
-# runs again only when the content of its inputs changes.
+# runs again only when the content of its inputs changes. The routing script runs outside the flow's own
+# command, whose -no_init leaves the Tcl interpreter that the router's commands need unset in Python.
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
+ECO_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/btx/$(ECO_VARIANT)
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc flow/eco_inputs.tcl \
              flow/eco_route.py flow/corner_spef.tcl flow/config.mk flow/set_rc.tcl
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -56,7 +59,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 eco: finish
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && sha256sum $(ECO_INPUTS) | cmp -s - $(ECO_RESULTS)/inputs.sha256; then \
 	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; exit 0; fi; \
-	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT) $(WORK_HOME)/reports/$(PLATFORM)/btx/$(ECO_VARIANT) && \
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && \
 	mkdir -p $(ECO_RESULTS) && \
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef && \
@@ -65,7 +68,9 @@ eco: finish
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_inputs.tcl) RUN_LOG_NAME_STEM=6_0_eco && \
 	test -f $(ECO_RESULTS)/6_0_eco_placed.odb && \
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_route.py) RUN_LOG_NAME_STEM=6_0_eco_route && \
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && \
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(NUM_CORES) \
+	  openroad -python -exit flow/eco_route.py 2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log && \
 	test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	$(ORFS_ECO) do-6_report do-gds && \
 	sha256sum $(ECO_INPUTS) > $(ECO_RESULTS)/inputs.sha256

@@ -2,6 +2,7 @@ import os
 import sys
 
 import odb
+import openroad
 from openroad import Design, Tech
 
 # The router rips up neighbours of new wires and rewrites clock trunks that it reads in a session of its
@@ -87,6 +88,7 @@ def hold(net):
 
 
 # LOAD
+openroad.set_thread_count(int(os.environ["NUM_CORES"]))
 tech = Tech()
 design = Design(tech)
 design.readDb(os.path.join(RESULTS, "6_0_eco_placed.odb"))
