@@ -257,7 +257,6 @@ test-restart-fanout:
 # ECO COMPARISON
 # The ECO database against the routed database that it started from. Fill cells are counted, not
 # compared, because the ECO removes and places them again.
-ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/eco
 ECO_BEFORE_ODB ?= $(ECO_RESULTS)/6_0_routed.odb
 ECO_AFTER_ODB ?= $(ECO_RESULTS)/6_final.odb
 ECO_TIMEOUT ?= 900
@@ -464,7 +463,8 @@ SIGNOFF_OUT ?= build/signoff/btx
 signoff: eco
 	status=0; \
 	signoff run signoff/btx.toml $(if $(RELEASE),--release) -j $(NUM_CORES) || status=1; \
-	for check in scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
+	$(MAKE) --no-print-directory path-excerpts || status=1; \
+	for check in eco-compare scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
