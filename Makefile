@@ -290,6 +290,67 @@ test-eco-compare:
 	grep -q '^miss: clock net changed: .* (wire)$$' $(TEST_HOME)/eco_compare.clock_reroute.log
 	echo "test-eco-compare: PASS, the moved cell and the rerouted clock net each failed the check"
 
+# INPUT PATHS
+# The inputs that the ECO buffered, setup at the slow corner and hold at the fast one, in each mode and
+# one session each. Without SPEF files the wires are estimated from placement, which is no sign-off figure.
+# For example: make input-paths INPUT_ODB=/path/to/6_1_fill.odb INPUT_SPEF_SLOW= INPUT_SPEF_FAST=
+INPUT_ODB ?= $(ECO_RESULTS)/6_final.odb
+INPUT_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/$(SLOW_CORNER).spef
+INPUT_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/$(FAST_CORNER).spef
+INPUT_SDC_DIR ?= flow
+INPUT_MODES ?= func shift
+INPUT_CORNERS ?= slow fast
+INPUT_TIMEOUT ?= 1800
+.PHONY: input-paths test-input-paths
+input-paths:
+	rm -rf $(CHECKS_HOME)/input_paths
+	mkdir -p $(CHECKS_HOME)/input_paths
+	status=0; sessions=; \
+	for mode in $(INPUT_MODES); do \
+	  for corner in $(INPUT_CORNERS); do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef="$(INPUT_SPEF_SLOW)"; \
+	    else libs="$(FAST_LIBS)"; spef="$(INPUT_SPEF_FAST)"; fi; \
+	    log=$(CHECKS_HOME)/input_paths/$$mode.$$corner.log; \
+	    INPUT_ODB=$(INPUT_ODB) INPUT_SDC=$(INPUT_SDC_DIR)/btx_$$mode.sdc INPUT_LIBS="$$libs" INPUT_SPEF="$$spef" \
+	      INPUT_MODE=$$mode INPUT_CORNER=$$corner INPUT_WORK=$(CHECKS_HOME)/input_paths \
+	      timeout $(INPUT_TIMEOUT) $(OPENROAD_CHECK) scripts/input_paths.tcl > $$log 2>&1 || status=1; \
+	    grep '^input paths: ' $$log || tail -n 5 $$log; \
+	    sessions="$$sessions $$mode.$$corner"; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/input_paths.py --work $(CHECKS_HOME)/input_paths --sessions $$sessions \
+	  | tee $(CHECKS_HOME)/input_paths/summary.txt || status=1; \
+	exit $$status
+
+# The bad inputs: the routed database that the ECO started from, which has no pin buffer, that database's
+# own SPEF read with the ECO database, and a copy of the functional constraints in which the time
+# reference arrives 8.0 ns after the clock, not 3.0 ns.
+INPUT_PLAIN_ODB ?= $(ECO_RESULTS)/6_0_routed.odb
+INPUT_PLAIN_SPEF ?= $(ECO_RESULTS)/6_0_routed.spef
+test-input-paths:
+	rm -rf $(TEST_HOME)/input_paths_sdc
+	mkdir -p $(TEST_HOME)/input_paths_sdc
+	if $(MAKE) --no-print-directory input-paths INPUT_ODB=$(INPUT_PLAIN_ODB) INPUT_MODES=func INPUT_CORNERS=slow \
+	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.plain.log 2>&1; then \
+	  echo "test-input-paths: FAIL, a database without pin buffers passed"; exit 1; fi
+	grep -q '^input-paths: FAIL, func slow: no buffered input in ' $(TEST_HOME)/input_paths.plain.log
+	if $(MAKE) --no-print-directory input-paths INPUT_SPEF_SLOW=$(INPUT_PLAIN_SPEF) INPUT_MODES=func INPUT_CORNERS=slow \
+	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.plain_spef.log 2>&1; then \
+	  echo "test-input-paths: FAIL, the SPEF of the database without pin buffers passed"; exit 1; fi
+	grep -q '^input-paths: FAIL, func slow: .* does not fit .* drivers on the buffered nets have no parasitics' \
+	  $(TEST_HOME)/input_paths.plain_spef.log
+	sed -E 's/-max 3\.0 \$$tref_inputs$$/-max 8.0 $$tref_inputs/' flow/btx_common.sdc > $(TEST_HOME)/input_paths_sdc/btx_common.sdc
+	sed 's|^source flow/btx_common.sdc$$|source $(TEST_HOME)/input_paths_sdc/btx_common.sdc|' flow/btx_func.sdc \
+	  > $(TEST_HOME)/input_paths_sdc/btx_func.sdc
+	grep -q -- '-max 8.0 $$tref_inputs$$' $(TEST_HOME)/input_paths_sdc/btx_common.sdc
+	grep -q '^source $(TEST_HOME)/input_paths_sdc/btx_common.sdc$$' $(TEST_HOME)/input_paths_sdc/btx_func.sdc
+	if $(MAKE) --no-print-directory input-paths INPUT_SDC_DIR=$(TEST_HOME)/input_paths_sdc INPUT_MODES=func \
+	    INPUT_CORNERS=slow CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.late_tref.log 2>&1; then \
+	  echo "test-input-paths: FAIL, a time reference 8.0 ns late passed"; exit 1; fi
+	grep -q '^func   slow   setup  tref_time  .* -[0-9.]*  .*VIOLATED$$' $(TEST_HOME)/input_paths.late_tref.log
+	grep -q '^input-paths: FAIL, func slow: tref_[a-z]* setup slack -' $(TEST_HOME)/input_paths.late_tref.log
+	echo "test-input-paths: PASS, the database without pin buffers, its SPEF and the late time reference each failed the check"
+
 # HAND-OFF VIEWS
 # Built from the routed database and sign-off's extracted parasitics, into one folder, with logs
 # and the raw abstract in its work folder. Each written SDC and each corner's Liberty views come
