@@ -46,7 +46,7 @@ finish: route
 # flow/eco_inputs.tcl buffers the heavy input pins on the routed database and flow/eco_route.py routes the
 # changed nets, in a variant of its own whose 6_1_fill.odb the flow's last step takes to 6_final. The stage
 # runs again only when the content of its inputs changes. The routing script runs outside the flow's own
-# command, whose -no_init leaves the Tcl interpreter that the router's commands need unset in Python.
+# command, whose -no_init leaves unset the Tcl interpreter that the router needs in Python.
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT)
@@ -69,7 +69,8 @@ eco: finish
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_inputs.tcl) RUN_LOG_NAME_STEM=6_0_eco && \
 	test -f $(ECO_RESULTS)/6_0_eco_placed.odb && \
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && \
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(NUM_CORES) \
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(NUM_CORES) TECH_LEF=$(TECH_LEF) \
+	  SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)" \
 	  openroad -python -exit flow/eco_route.py 2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log && \
 	test -f $(ECO_RESULTS)/6_1_fill.odb && \
 	$(ORFS_ECO) do-6_report do-gds && \
@@ -365,6 +366,7 @@ HANDOFF_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 HANDOFF_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
+SC_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
 SLOW_CORNER = slow_1p08V_125C
 FAST_CORNER = fast_1p32V_m40C
 handoff:
@@ -525,7 +527,7 @@ signoff: eco
 	status=0; \
 	signoff run signoff/btx.toml $(if $(RELEASE),--release) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory path-excerpts || status=1; \
-	for check in eco-compare scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
+	for check in eco-compare input-paths scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \

@@ -599,3 +599,34 @@ that this repair would add are taken out again.
 The database before that repair is kept as ``5_2_route_unmended.odb``, and the
 wires are extracted from it in a separate session, because extraction re-encodes the
 wires it reads and drops the router's min-area patches.
+
+Input pins
+~~~~~~~~~~
+
+Every input presents at most 20 fF to the chip at the slow corner (Integration
+notes, Pins). Placement puts the first gates of a port next to the rest of their
+logic, so in the layout of release 1.0 the time-reference inputs drove about 1.5 mm
+of wire to the slot timer (0.16 to 0.35 pF), and the test controls, the resets and
+four AHB data bits were over the bar as well. A stage after routing (``make eco``)
+therefore puts a buffer next to each such pin on the routed database, and leaves the
+placement, clock trees and wiring of that layout as they are:
+
+* The inputs are found by query on the routed design's own extraction, with sign-off's
+  slow-corner scale and without the constraints' 10 fF external load. Clock ports are
+  left alone, because their nets are the roots of the trees.
+* Each buffer takes the port's net, and the former loads move to a new net that it
+  drives. An sg13g2_buf_4 has twice the drive of the sg13g2_buf_2 that the
+  constraints assume for the chip's driver, so the long wire is driven at least as
+  hard as before, and its input adds 3.5 fF. The resizer may still size it or add
+  repeaters within the flow's slew and capacitance margins.
+* Fill cells give way within 10 um and two rows of each buffer's aim, every other cell
+  is locked while the buffers are legalised, and the gaps are filled again.
+* Only the two nets of each buffer are routed again. On a routed database the router
+  also reworks neighbouring wires and the clock trunks (a trial rewired 97 signal and
+  31 clock nets for 57 buffers), so every other net is held as special wiring with its
+  own shapes while it runs, and gets its own wire back afterwards.
+
+``make eco-compare`` checks that every cell of the routed design keeps its master,
+place and orientation, that only the changed nets have new wires, and that no clock
+net changed. Sign-off's frozen check holds the same database to its start for ports,
+pins, placement, logic and the clock tree.

@@ -60,6 +60,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# The routing step's layers and capacity figures (flow/fastroute.tcl, flow/global_route_pre.tcl). Without
+# them the guides of a trial crossed Metal3 where the held wires left no track free.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # BUFFERS
@@ -95,6 +103,13 @@ foreach port $heavy {
   set y [expr {max([$core yMin], min($y - $row_height / 2, [$core yMax] - $row_height))}]
   lappend targets [list $x $y]
 
+  set old_guides($port) {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend old_guides($port) [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                                 [$box yMax] [$guide isCongested]]
+  }
+
   set base [string map {[ _ ] {}} $port]
   set inst [odb::dbInst_create $block $buffer_master pin_buffer_$base]
   set out [odb::dbNet_create $block ${base}_buffered]
@@ -109,6 +124,7 @@ foreach port $heavy {
   lappend new_insts $inst
   lappend changed_nets $net $out
   set pin_of([$inst getName]) $port
+  set buffered($port) $out
 }
 global_connect
 
@@ -207,8 +223,51 @@ foreach inst $added {
 puts "eco_inputs: [llength $rewired] nets routed again"
 global_route -end_incremental
 
-# The router runs in flow/eco_route.py, which holds every other net in place.
+# Each buffer's output net is routed in the guides of its port's net, whose wire has left that corridor
+# free among the held wires, and in a block of gcells on every routing layer from the pin to one gcell
+# past the buffer, which joins the buffer's pin to that corridor. With the new guides alone or added to
+# the old ones, a trial left 82 shorts against held wires on Metal3.
+set gcell 7200
+set routing_layers {}
+foreach name {Metal2 Metal3 Metal4 Metal5} {
+  lappend routing_layers [[$db getTech] findLayer $name]
+}
+foreach port $heavy {
+  set out $buffered($port)
+  foreach guide [$out getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $old_guides($port) {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $out $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+  set pin [[$block findBTerm $port] getBBox]
+  set buffer [[$block findInst pin_buffer_[string map {[ _ ] {}} $port]] getBBox]
+  set x1 [expr {(min([$pin xMin], [$buffer xMin]) / $gcell) * $gcell}]
+  set y1 [expr {(min([$pin yMin], [$buffer yMin]) / $gcell - 1) * $gcell}]
+  set x2 [expr {(max([$pin xMax], [$buffer xMax]) / $gcell + 2) * $gcell}]
+  set y2 [expr {(max([$pin yMax], [$buffer yMax]) / $gcell + 2) * $gcell}]
+  foreach layer $routing_layers {
+    odb::dbGuide_create $out $layer $layer [odb::new_Rect $x1 [expr {max(0, $y1)}] $x2 $y2] 0
+  }
+}
+
+# The router runs in flow/eco_route.py, on a copy read from DEF with every other net held in place, and
+# only the changed nets' new wires come back into this database. The guides of the changed nets go with
+# the DEF in the router's text format.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+write_def $::env(RESULTS_DIR)/6_0_eco_placed.def
 set handle [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
 puts $handle [join $rewired "\n"]
+close $handle
+set handle [open $::env(RESULTS_DIR)/6_0_eco_placed.guide w]
+foreach name $rewired {
+  puts $handle $name
+  puts $handle "("
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $handle ")"
+}
 close $handle

@@ -6,14 +6,17 @@ import openroad
 from openroad import Design, Tech
 
 # The router rips up neighbours of new wires and rewrites clock trunks that it reads in a session of its
-# own (run r17t: 97 signal and 31 clock nets rewired for 57 buffers). Every net that the stage did not change
-# is held here as special wiring with its own shapes, which the router treats as fixed, and gets its own wire
-# back afterwards, untouched.
+# own (run r17t: 97 signal and 31 clock nets rewired for 57 buffers). It routes here on a copy read from
+# DEF, in which every net that the stage did not change is held as special wiring with its own shapes,
+# which the router treats as fixed. Only the changed nets' new wires are then written into the database,
+# so that every other wire stays exactly as it was. On a copy read from the database itself the router
+# crashes in dbITerm::setAccessPoint when it writes back, because the held nets' pins get no access point.
 RESULTS = os.environ["RESULTS_DIR"]
 REPORTS = os.environ["REPORTS_DIR"]
 WIRE_RECT = 14
 WIRE_OPERAND = 11
 WIRE_OPCODE_MASK = 0x1F
+DECODER = odb.dbWireDecoder
 
 
 def patch_offsets(wire):
@@ -42,22 +45,22 @@ def hold(net):
     wire = net.getWire()
     swire = odb.dbSWire_create(net, "ROUTED")
     offsets = patch_offsets(wire)
-    decoder = odb.dbWireDecoder()
+    decoder = DECODER()
     decoder.begin(wire)
     layer = rule = point = None
     patches = 0
     while True:
         op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
+        if op == DECODER.END_DECODE:
             break
-        if op == odb.dbWireDecoder.PATH:
+        if op == DECODER.PATH:
             layer = decoder.getLayer()
             rule = None
             point = None
-        elif op == odb.dbWireDecoder.RULE:
+        elif op == DECODER.RULE:
             rule = decoder.getRule()
-        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            if op == odb.dbWireDecoder.POINT:
+        elif op in (DECODER.POINT, DECODER.POINT_EXT):
+            if op == DECODER.POINT:
                 x, y = decoder.getPoint()
                 here = (x, y, None)
             else:
@@ -66,49 +69,85 @@ def hold(net):
                 width = rule.getWidth() if rule is not None else layer.getWidth()
                 segment(swire, layer, width, point, here)
             point = here
-        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+        elif op in (DECODER.VIA, DECODER.TECH_VIA):
+            via = decoder.getTechVia() if op == DECODER.TECH_VIA else decoder.getVia()
             odb.dbSBox_create(swire, via, point[0], point[1], "NONE")
             layer = decoder.getLayer()
             point = (point[0], point[1], None)
-        elif op == odb.dbWireDecoder.RECT:
+        elif op == DECODER.RECT:
             x1, y1, x2, y2 = offsets[patches]
             patches += 1
             odb.dbSBox_create(swire, layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2, "NONE")
-        elif op in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
-            pass
-        else:
+        elif op not in (DECODER.ITERM, DECODER.BTERM):
             raise RuntimeError(f"eco_route: net {net.getName()} has wire opcode {op}, which is not held")
     if patches != len(offsets):
         raise RuntimeError(f"eco_route: net {net.getName()} has {len(offsets)} patches, {patches} decoded")
-    wire.detach()
-    net.clearGuides()
+    odb.dbWire_destroy(wire)
     net.setSpecial()
-    return wire
+
+
+def block_via(block, via):
+    copy = block.findVia(via.getName())
+    if copy is not None:
+        return copy
+    copy = odb.dbVia_create(block, via.getName())
+    if via.hasParams():
+        copy.setViaParams(via.getViaParams())
+    else:
+        tech = block.getTech()
+        for box in via.getBoxes():
+            odb.dbBox_create(copy, tech.findLayer(box.getTechLayer().getName()),
+                             box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return copy
+
+
+def copy_wire(source, target):
+    block = target.getBlock()
+    tech = block.getTech()
+    wire = source.getWire()
+    offsets = patch_offsets(wire)
+    if target.getWire() is not None:
+        raise RuntimeError(f"eco_route: net {target.getName()} already has a wire in the database")
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(target))
+    decoder = DECODER()
+    decoder.begin(wire)
+    patches = 0
+    while True:
+        op = decoder.next()
+        if op == DECODER.END_DECODE:
+            break
+        if op == DECODER.PATH:
+            encoder.newPath(tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
+        elif op == DECODER.POINT:
+            x, y = decoder.getPoint()
+            encoder.addPoint(x, y)
+        elif op == DECODER.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            encoder.addPoint(x, y, ext, 0)
+        elif op == DECODER.TECH_VIA:
+            encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
+        elif op == DECODER.VIA:
+            encoder.addVia(block_via(block, decoder.getVia()))
+        elif op == DECODER.RECT:
+            encoder.addRect(*offsets[patches])
+            patches += 1
+        elif op == DECODER.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif op == DECODER.BTERM:
+            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
+        else:
+            raise RuntimeError(f"eco_route: net {source.getName()} has wire opcode {op}, which is not copied")
+    encoder.end()
 
 
 # LOAD
 openroad.set_thread_count(int(os.environ["NUM_CORES"]))
 tech = Tech()
 design = Design(tech)
-design.readDb(os.path.join(RESULTS, "6_0_eco_placed.odb"))
-block = design.getBlock()
-with open(os.path.join(RESULTS, "6_0_eco_nets.txt")) as handle:
-    changed = set(handle.read().split())
-if not changed:
-    sys.exit("eco_route: no net to route")
 
-# HOLD
-held = []
-for net in block.getNets():
-    if net.getName() in changed or net.isSpecial() or net.getWire() is None:
-        continue
-    held.append((net, hold(net)))
-print(f"eco_route: {len(held)} nets held, {len(changed)} to route")
 
-# ROUTING
-# The held nets lose their global-route guides, because the router reads a guide on a net without pins as
-# an error (DRT-0218). Nothing after routing reads guides.
 def tcl(command):
     status = design.evalTclString(f"catch {{{command}}} ::eco_message")
     message = design.evalTclString("set ::eco_message")
@@ -117,25 +156,41 @@ def tcl(command):
     return message
 
 
-arguments = (f"-output_drc {REPORTS}/6_eco_drc.rpt -output_maze {RESULTS}/eco_maze.log "
-             "-droute_end_iter 64 -verbose 1")
-tcl(f"detailed_route {arguments}")
-for round in range(3):
-    if int(tcl("check_antennas")) == 0:
-        break
-    tcl("repair_antennas")
-    tcl(f"detailed_route {arguments}")
-if int(tcl("check_antennas")) != 0:
-    sys.exit("eco_route: antenna faults remain after three rounds")
+tcl(f"set_thread_count {os.environ['NUM_CORES']}")
+for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split():
+    tcl(f"read_lef {lef}")
+tcl(f"read_def {RESULTS}/6_0_eco_placed.def")
+tcl(f"read_guides {RESULTS}/6_0_eco_placed.guide")
+block = design.getBlock()
+with open(os.path.join(RESULTS, "6_0_eco_nets.txt")) as handle:
+    changed = set(handle.read().split())
+missing = sorted(name for name in changed if block.findNet(name) is None)
+if not changed or missing:
+    sys.exit(f"eco_route: {len(changed)} nets to route, {len(missing)} not in the DEF {missing[:5]}")
 
-# RELEASE
-for net, wire in held:
-    for swire in list(net.getSWires()):
-        odb.dbSWire_destroy(swire)
-    net.clearSpecial()
-    wire.attach(net)
-unrouted = [name for name in changed if block.findNet(name) is not None and block.findNet(name).getWire() is None]
-if unrouted:
-    sys.exit(f"eco_route: {len(unrouted)} nets left without wires, {sorted(unrouted)[:5]}")
-tcl("global_connect")
-design.writeDb(os.path.join(RESULTS, "6_1_fill.odb"))
+# HOLD
+held = 0
+for net in block.getNets():
+    if net.getName() not in changed and not net.isSpecial() and net.getWire() is not None:
+        hold(net)
+        held += 1
+print(f"eco_route: {held} nets held, {len(changed)} to route")
+
+# ROUTING
+# New antenna diodes would be cells that this copy cannot hand back, so an antenna fault stops the stage.
+tcl(f"detailed_route -output_drc {REPORTS}/6_eco_drc.rpt -output_maze {RESULTS}/eco_maze.log "
+    "-droute_end_iter 64 -verbose 1")
+if int(tcl("check_antennas")) != 0:
+    sys.exit("eco_route: the new wires break the antenna rule")
+
+# SPLICE
+database = odb.dbDatabase.create()
+odb.read_db(database, os.path.join(RESULTS, "6_0_eco_placed.odb"))
+target = database.getChip().getBlock()
+for name in sorted(changed):
+    source = block.findNet(name)
+    if source.getWire() is None:
+        sys.exit(f"eco_route: net {name} has no wire after routing")
+    copy_wire(source, target.findNet(name))
+odb.write_db(database, os.path.join(RESULTS, "6_1_fill.odb"))
+print(f"eco_route: {len(changed)} nets routed and written to 6_1_fill.odb")
