@@ -623,8 +623,12 @@ placement, clock trees and wiring of that layout as they are:
   is locked while the buffers are legalised, and the gaps are filled again.
 * Only the two nets of each buffer are routed again. On a routed database the router
   also reworks neighbouring wires and the clock trunks (a trial rewired 97 signal and
-  31 clock nets for 57 buffers), so every other net is held as special wiring with its
-  own shapes while it runs, and gets its own wire back afterwards.
+  31 clock nets for 57 buffers). It therefore routes on a copy read from DEF, in which
+  every other net is held as special wiring with its own shapes, and only the new
+  wires are written back, so every other wire stays exactly as it was. The buffer's
+  output net is routed in the guides that its port's net was routed in, whose wire
+  has left that corridor free, joined to the buffer by a block of guides on every
+  layer. With new guides alone, 82 shorts against held wires remained on Metal3.
 
 ``make eco-compare`` checks that every cell of the routed design keeps its master,
 place and orientation, that only the changed nets have new wires, and that no clock

@@ -26,7 +26,7 @@ r12   make signoff, gain RTL   GDS, sign-off  +0.596       0.00       +0.046    
 r13   make signoff, region     stopped, route not read     not read   -0.006     0         not run not read
 r14   make signoff, split 20   GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
 r15   r14, slew target 1.0 ns  GDS, sign-off  +0.622       0.00       +0.044     0         0       1,050,211 + macros
-r16   release, clean repeat   GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
+r16   release, clean repeat    GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
