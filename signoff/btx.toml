@@ -113,10 +113,8 @@ to = ["u_desc_cdc.ack_ok_q", "u_desc_cdc.snapshot", "u_desc_cdc.last_tag"]
 reason = "the push result and time snapshot are held until the next request and captured on the synchronized acknowledge; the tag is held and captured on the started count's change"
 
 # INPUT BUFFER ECO
-# The ECO stage starts from the routed design of the base variant. Fill cells give way around the new
-# buffers and are placed again there.
+# The ECO stage starts from the routed design of the base variant.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/btx/base/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells within 10 um of each new input buffer are removed to make room and the gaps filled again"
+reason = "input buffers are added on the routed design of release 1.0"
