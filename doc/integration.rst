@@ -9,17 +9,39 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-The figures below come from run r14, a ``make signoff`` of commit 802440a from a clean
-checkout. Its database passes every sign-off check and the project's own checks. Only
-sign-off's record failed, because it still held an earlier run's figures, and it was
-renewed from r14. Run r16, the release, repeated the build from a clean checkout of the
-renewed commit (da245b5) and gave the same sign-off figures and clock report.
+The figures below come from run r17, release 1.1, a ``make signoff RELEASE=1`` of
+commit d76e91b from a clean checkout, unless a paragraph names another run. Its
+database passes every sign-off check with the release bars and the project's own
+checks.
+
+Release 1.1 is release 1.0's layout (run r16) with a buffer next to each of the 57
+inputs that loaded the chip with more than 20 fF. In 1.0 these inputs drove their wires
+to buffers placed beside their logic, up to 1.5 mm inside the block. The buffers were
+added by an ECO on the routed database, so the placement, the clock trees and every
+other wire of 1.0 are unchanged (Specification, Input pins). The chip sees the change
+in the pin loads (Pins) and in the buffered inputs' timing arcs, which grow by the
+buffer's delay. Outputs, clocks and the block's worst paths are as in 1.0.
+
+========================== ====== ======================== =====================
+inputs                     pins   1.0, run r16 (pF)        1.1, run r17 (pF)
+========================== ====== ======================== =====================
+``tref_time``              48     0.160 to 0.355           0.005 to 0.006
+``test_mode``, ``scan_en`` 2      0.147, 0.110             0.005, 0.005
+``ahb_hwdata``             32     0.004 to 0.045           0.004 to 0.009
+resets                     2      0.039, 0.039             0.006, 0.005
+``tref_load``              1      0.032                    0.005
+========================== ====== ======================== =====================
+
+The buffered inputs keep at least 3.78 ns of setup slack at the slow corner and
+0.146 ns of hold slack at the fast corner in both modes, against the budgets of Timing
+at the ports (``make input-paths``).
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database of the flow
-(``6_final.odb`` and ``6_final.gds``) and from sign-off's extracted parasitics, into
+``make handoff`` builds every view from the ECO database of the flow
+(``6_final.odb`` and ``6_final.gds`` of the eco variant) and from sign-off's extracted
+parasitics, into
 ``build/handoff/``. ``RESULTS`` and ``SIGNOFF_OUT`` point it at another run.
 ``make check-handoff`` then checks the views against the database, and
 ``make signoff`` runs both after sign-off.
@@ -118,23 +140,23 @@ The views are read as follows:
 * ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read by the block
   (Interface, AHB-Lite slave) and have no arcs.
 
-``tref_time`` presents 0.16 to 0.35 pF at the slow corner, because its input buffers
-sit 1.49 to 1.53 mm inside the west edge (run r14). The block's SDC times it with an
-sg13g2_buf_2 driver and meets its 3.0 ns budget, but a weaker chip driver will need
-the view's capacitance.
+Every input presents at most 19.1 fF at the slow corner (``clk_sample``). The clock
+pins are not buffered, and the fast view gives them 20.9 and 20.6 fF.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make check-handoff`` runs these checks, and ``make test-check-handoff`` shows it
-failing on a LEF of the wrong size, a fast view that is really the slow one, and a
-shift SDC whose fabric clock has lost its port.
+failing on a LEF of the wrong size, a fast view that is really the slow one, a shift
+SDC whose fabric clock has lost its port, and an input of 0.5 pF.
 
 * LEF. The size equals the database's outline, every port has a pin with exactly the
   database's shapes and layer, every signal pin lies on one edge, ``VDD`` and ``VSS``
   are supply pins on TopMetal1 only, Metal1 to Metal5 and TopMetal1 are obstructed,
   Metal1, Metal4 and Metal5 over the whole block, no obstruction covers a pin, and
   TopMetal2 does not appear.
+* Pin load. Every input's capacitance in the slow view is at most 20 fF, and the min
+  view gives the same figure.
 * Liberty. At each corner the routed block is timed with its SPEF, and a wrapper
   around the two views is timed in OpenSTA with the instance derate above. Every port
   is timed against each clock at an input or output delay of 0 and the specification's
@@ -144,10 +166,11 @@ shift SDC whose fabric clock has lost its port.
   endpoint, and its worst setup and hold slack for each clock must lie within 2 ps of
   the project's own mode file, read as sign-off reads it.
 
-On run r14 the LEF matched the database (222 ports, 291 pin shapes), and the views
-matched the routed block in all 428 port checks at each corner, to within 0.01 ps.
+On run r17 the LEF matched the database (222 ports, 291 pin shapes), the heaviest of the
+147 inputs was ``clk_sample`` at 0.0191 pF, and the views matched the routed block in
+all 428 port checks at each corner, to within 0.01 ps.
 The written SDCs of both modes left no endpoint unconstrained and gave the project's
-worst slacks, among them +0.633 ns of setup and +0.131 ns of hold on ``clk_sample``
+worst slacks, among them +0.632 ns of setup and +0.131 ns of hold on ``clk_sample``
 at the slow corner and +0.054 ns of hold at the fast corner in the functional mode.
 
 In the shift mode the reset pins reach the first stages of the reset-level
@@ -158,9 +181,10 @@ are constrained.
 Pins
 ----
 
-The pins below are generated from the hand-off LEF by ``scripts/pin_table.py``.
-Signal pins are 0.20 um wide and 0.80 um deep. Positions are the centres of the pin
-shapes, from the block's southwest corner.
+The pins below are generated from the hand-off LEF and the slow Liberty view by
+``scripts/pin_table.py``. Signal pins are 0.20 um wide and 0.80 um deep. Positions are
+the centres of the pin shapes, from the block's southwest corner, and the capacitance
+is each input's whole port net, wire included, at the slow corner.
 
 .. include:: pin_table.rst
 
@@ -188,7 +212,7 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, shared between the block and the chip, because the drops of
-the two levels add. Sign-off's IR analysis of run r14 gave the block's own share:
+the two levels add. Sign-off's IR analysis of run r17 gave the block's own share:
 
 ====== ============= ========== ======================================
 rail   worst drop    of 3.0%    conditions
@@ -214,7 +238,7 @@ Clocks
   needs no timing between them.
 * In the shift mode both clocks run at 25 MHz from the tester.
 
-Insertion delay per domain, from ``make clock-report`` on run r14 with sign-off's
+Insertion delay per domain, from ``make clock-report`` on run r17 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
 (latest arrival at each register and macro clock pin):
 
@@ -248,12 +272,13 @@ The DAC port is timed against ``clk_sample`` at the block's pin, not against the
 arrival inside, because the DAC takes its clock from the same divider. The chip must
 therefore deliver the divider's clock to the DAC and to the block's pin with the same
 phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
-registers sit within 0.029 ns of the mean arrival of ``clk_sample`` (run r14).
+registers sit within 0.029 ns of the mean arrival of ``clk_sample`` (run r17).
 
 Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates, the DAC
 outputs change 2.423 to 2.754 ns after the clock at the slow corner and 1.057 to
 1.191 ns after it at the fast corner (run r14, from the hand-off check's timing of the
-routed block). The block may use 4.92 ns, the period less the 3.5 ns output delay and
+routed block). The ECO touched no output path and no clock net, so these figures stand
+for release 1.1. The block may use 4.92 ns, the period less the 3.5 ns output delay and
 0.26 ns of uncertainty, so 2.17 ns of setup slack remain at the slow corner. Hold
 slack at the fast corner is 1.01 ns against a minimum delay of 0 ns.
 
@@ -357,7 +382,7 @@ Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
 domains, so the block has no lockup latches. A chip test controller that joins chains
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
-scan shift simulation of run r14 on the routed netlist:
+scan shift simulation of run r17 on the routed netlist:
 
 ======== ============== =========
 chain    clock          flops

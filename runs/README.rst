@@ -27,6 +27,8 @@ r13   make signoff, region     stopped, route not read     not read   -0.006    
 r14   make signoff, split 20   GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
 r15   r14, slew target 1.0 ns  GDS, sign-off  +0.622       0.00       +0.044     0         0       1,050,211 + macros
 r16   release, clean repeat    GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
+r17t  ECO trials on r16        GDS, sign-off  +0.632       0.00       +0.054     not run   0       1,051,075 + macros
+r17   release 1.1, ECO         GDS, sign-off  +0.632       0.00       +0.054     0         0       1,051,075 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -72,3 +74,8 @@ project check but r15's clock report, so r14's flow is the final one.
 With the record renewed from r14, the release run on r14's database passed (SIGNOFF PASS,
 30 checks). r16 repeated the build from a clean checkout of that commit with the release
 bars and passed, with r14's figures.
+
+r17t took r16's routed database through the input buffer ECO, one change at a time,
+until the ECO comparison passed. Its sign-off ran without the release bars, so the
+kit's extra DRC rules ran too. r17 was the clean release run of 1.1: the same layout
+as r16 built again, the ECO applied, and sign-off with the release bars.
