@@ -613,7 +613,9 @@ placement, clock trees and wiring of that layout as they are:
 
 * The inputs are found by query on the routed design's own extraction, with sign-off's
   slow-corner scale and without the constraints' 10 fF external load. Clock ports are
-  left alone, because their nets are the roots of the trees.
+  left alone, because their nets are the roots of the trees. The stage reads that SPEF
+  and never extracts, because extraction re-encodes the wires it reads and the router
+  then stops on them in the same session (DRT-1010, run r17t).
 * Each buffer takes the port's net, and the former loads move to a new net that it
   drives. An sg13g2_buf_4 has twice the drive of the sg13g2_buf_2 that the
   constraints assume for the chip's driver, so the long wire is driven at least as

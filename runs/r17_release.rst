@@ -60,6 +60,12 @@ stage balance                2.075 to 3.366 ns, spread 1.291 ns, none over
 hand-off views               pass, heaviest input ``clk_sample`` 0.0191 pF
 ============================ =========================================================
 
+On r17's build, ``make test-eco-compare``, ``make test-input-paths`` and
+``make test-check-handoff`` each passed: the ECO comparison failed on a moved flop and on
+a rerouted clock net, the input paths on a database without pin buffers, on that
+database's SPEF and on a late time reference, and the view check on a bad LEF, Liberty
+and SDC and on an input of 0.5 pF.
+
 Sign-off's frozen check, which compares the ECO database with the routed database of
 the base variant, counted 57 cells added, none moved, resized or removed, and 114 nets
 rerouted. Utilization reads 58.06% after the ECO.

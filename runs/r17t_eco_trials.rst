@@ -10,8 +10,18 @@ into each pin and found 73 inputs, so that load is now taken off before the quer
 Routing
 -------
 
-A plain ``detailed_route`` in the stage's own session (no DRT-1010 on this database)
-routed the 114 changed nets in four iterations with no violation. The ECO comparison
+The router starts on the saved routed database in a session of its own. DRT-1010,
+which stopped the ECO session of run r08t, comes from extraction in the same session:
+a probe that read r17's routed database, ran ``extract_parasitics`` and then
+``detailed_route`` stopped at the first iteration on 29 such wires::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.57, 104.07) end=(15.93, 104.49), layer Metal3 on net scan_out_6_buffered
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(105.21, 0.75) end=(104.73, 1.17), layer Metal2 on net dac_i[10]
+
+Extraction re-encodes every wire it reads (the r09 record), so the stage reads
+sign-off's scale of the routed design's SPEF instead and never extracts. Without it, a
+plain ``detailed_route`` in the stage's own session routed the 114 changed nets in
+four iterations with no violation. The ECO comparison
 then found 97 other signal nets and 31 clock nets rewired: the two clock roots, every
 trunk net of both clocks and a few nets below the trunks. The router reworks neighbours
 while it clears the new wires' violations. Why it rewrote every trunk net, all of
