@@ -121,6 +121,57 @@ shift hold  clk_sample   +0.054   as in the functional mode
 shift hold  clk_fabric   +0.078   as in the functional mode
 ===== ===== ============ ======== ======================================================
 
+The report lines of each path, from ``build/checks/path_excerpts.txt``::
+
+    func mode, setup at slow_1p08V_125C, group clk_sample
+      Startpoint: u_desc_queue/shadow_seed[1]$_DFF_P_
+      Endpoint: u_desc_queue/work_hi_q[25]$_SDFFE_PP0P_
+      0.6325 slack (MET)
+    func mode, setup at slow_1p08V_125C, group clk_fabric
+      Startpoint: ahb_hwdata[3] (input port clocked by clk_fabric)
+      Endpoint: u_desc_cdc/level[5]$_DFF_PN0_
+      5.3400 slack (MET)
+    func mode, setup at slow_1p08V_125C, group asynchronous
+      Startpoint: u_rst_sample_sync/u_sync/q$_DFF_PN0_
+      Endpoint: u_desc_queue/read_word_q[0]$_DFFE_PN0P_
+      4.3337 slack (MET)
+    func mode, setup at slow_1p08V_125C, group path delay
+      Startpoint: u_rst_fabric_sync/u_sync/q$_DFF_PN0_
+      Endpoint: u_desc_cdc/u_fabric_reset_sync/sync_stage_q[0]$_DFF_PN0_
+      5.4912 slack (MET)
+    func mode, hold at fast_1p32V_m40C, group clk_sample
+      Startpoint: u_desc_queue/word0_q[55]$_DFF_P_
+      Endpoint: u_desc_queue/word1_q[53]$_DFF_P_
+      0.0539 slack (MET)
+    func mode, hold at fast_1p32V_m40C, group clk_fabric
+      Startpoint: u_ahb_regs/data_index_q[0]$_DFFE_PN0P_
+      Endpoint: u_ahb_regs/gen_stage[3].word_q[18]$_SDFF_PN0_
+      0.0784 slack (MET)
+    func mode, hold at fast_1p32V_m40C, group asynchronous
+      Startpoint: u_rst_sample_sync/u_sync/q$_DFF_PN0_
+      Endpoint: u_burst_ctrl/discard_sum_q[2]$_DFF_PN0_
+      0.4327 slack (MET)
+    shift mode, setup at slow_1p08V_125C, group clk_sample
+      Startpoint: scan_in[6] (input port clocked by clk_sample)
+      Endpoint: u_desc_queue/read_capture_q[46]$_DFF_P_
+      21.8809 slack (MET)
+    shift mode, setup at slow_1p08V_125C, group clk_fabric
+      Startpoint: u_ahb_regs/gen_stage[7].word_q[30]$_SDFF_PN0_
+      Endpoint: scan_out[7] (output port clocked by clk_fabric)
+      21.9978 slack (MET)
+    shift mode, setup at slow_1p08V_125C, group path delay
+      Startpoint: rst_sample_n (input port clocked by clk_sample)
+      Endpoint: u_desc_queue/push_word_q[1]$_DFFE_PN0P_
+      17.5770 slack (MET)
+    shift mode, hold at fast_1p32V_m40C, group clk_sample
+      Startpoint: u_desc_queue/word0_q[55]$_DFF_P_
+      Endpoint: u_desc_queue/word1_q[53]$_DFF_P_
+      0.0539 slack (MET)
+    shift mode, hold at fast_1p32V_m40C, group clk_fabric
+      Startpoint: u_ahb_regs/data_index_q[0]$_DFFE_PN0P_
+      Endpoint: u_ahb_regs/gen_stage[3].word_q[18]$_SDFF_PN0_
+      0.0784 slack (MET)
+
 The worst functional path is still the descriptor queue's seed step, a 32-bit add
 whose carry ripples through 45 gates::
 
