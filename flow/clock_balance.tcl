@@ -16,13 +16,20 @@ estimate_parasitics $balance_parasitics
 
 # GATED BRANCHES AND MACROS
 # The tree builder taps clock gates early for their own subtree, and overshoots on some, and it
-# clocks the SRAMs on a tree of their own about 0.9 ns ahead of the registers. A branch or SRAM
-# whose registers arrive more than balance_margin before the mean of the free registers gets
+# clocks the SRAMs on a tree of their own about 0.9 ns ahead of the registers. A branch whose
+# registers arrive more than balance_margin before the mean of the free registers gets
 # sg13g2_buf_2 repeaters in front of its gate, about one for each balance_step of its lead. After
 # global routing a new net has no parasitics until it is routed, so that pass is the only one.
+# An SRAM is balanced to macro_lead before that mean. Its read takes 6.4 ns from the clock pin
+# at the slow corner, and at 7.8125 ns a pin balanced to the mean left the read into the capture
+# registers 0.04 ns (run r17's routed design timed at 128 MHz: 2.642 ns at the 512x32 clock pin
+# against a mean of 2.357 ns). The lead moves that time to the read; the SRAM's inputs have
+# about 5 ns to spare, and an early pin only eases their hold. With the registers spread over
+# 0.5 ns, 0.2 ns keeps the domain's skew, macros counted, inside its 0.6 ns.
 source /opt/signoff/sdc.tcl
 set balance_margin 0.08e-9
 set balance_step 0.1e-9
+set macro_lead 0.2e-9
 if {![info exists balance_passes]} { set balance_passes 8 }
 set delay_cell sg13g2_buf_2
 
@@ -61,9 +68,11 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
       set gate [dict get $gate_of [get_full_name $pin]]
       if {$gate eq ""} { lappend free $time } else { dict lappend branches $gate $time }
     }
-    set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
     dict for {gate times} $branches {
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set target $free_mean
+      if {[dict exists $macro_pins $gate]} { set target [expr {$free_mean - $macro_lead}] }
       if {$mean < $target - $balance_margin} {
         dict set early_gates $gate [expr {max(1, round(($target - $mean) / $balance_step))}]
         puts [format "clock_balance: pass %d %s %s %.3f ns against %.3f" $pass $clock $gate \

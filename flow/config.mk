@@ -9,7 +9,9 @@ export FLOW_VARIANT ?= base
 # slang reads every file at once, so packages need no order beyond coming first.
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export SDC_FILE = flow/btx_func.sdc
+# The layout is closed at the 128 MHz grade's period and signed off under both grades
+# (signoff/btx.toml at 8.68 ns, signoff/btx128.toml at 7.8125 ns).
+export SDC_FILE = flow/btx128_func.sdc
 export BTX_SDC = $(abspath $(SDC_FILE))
 
 # MACROS
@@ -44,6 +46,9 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # Modules are mapped one by one and the netlist is flattened when OpenROAD links it.
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
+# The mapping target stays at the 115.2 MHz grade's period, so that every unit whose RTL did not
+# change maps as in release 1.1; the 128 MHz grade closes by the RTL's seed step, the SRAM clock
+# lead and sizing.
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export REMOVE_ABC_BUFFERS = 1
 
@@ -66,6 +71,9 @@ export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
 # At 0.60 the placer had no white space left (GPL-0076: all fillers removed) and filled the pockets
 # beside the bank block. flow/global_place_pre.tcl derives the datapath region from this figure.
 export PLACE_DENSITY = 0.70
+# The flow's port buffers serve the outputs only. Each input gets its buffer at the pin after
+# global placement (flow/pin_buffers.tcl), where the placer cannot pull it towards the loads.
+export BUFFER_PORTS_ARGS = -outputs
 # Repair keeps slew 40% and capacitance 20% inside the limits at every stage, because on the long
 # parallel Metal5 runs along the bank channel sign-off found 1.5 times the flow's estimated slew.
 export SLEW_MARGIN = 40
@@ -86,7 +94,9 @@ export HOLD_SLACK_MARGIN = 0.08
 # Setup margin of the functional pass after the tree, which lifts the weak arithmetic stages by
 # sizing alone. At 2.5 ns the stages spread over 1.04 ns at global routing (stage balance on a
 # trial from run r08's placement), and the branch filters lose about 0.7 ns more to extraction.
-export BTX_STAGE_MARGIN = 2.5
+# The flow now times the 128 MHz grade, whose period is 0.8675 ns shorter, so the same paths are
+# sized when the margin falls by as much: 2.5 - 0.8675 = 1.63 ns.
+export BTX_STAGE_MARGIN = 1.63
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl

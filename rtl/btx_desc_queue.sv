@@ -95,6 +95,7 @@ module btx_desc_queue #(
   logic [32:0] work_hi_q;
   logic [22:0] work_lo_q;
   logic [31:0] seed_q;
+  logic        seed_zero_q;
   logic [7:0]  ramp_rem_q;
   logic [24:0] ramp_quot_q;
   logic        work_gclk;
@@ -108,6 +109,9 @@ module btx_desc_queue #(
   logic        desc_valid;
   logic [32:0] mul_sum;
   logic [31:0] seed_sum;
+  logic [31:0] seed_half;
+  logic [31:0] seed_carry;
+  logic        seed_zero;
   logic [16:0] length_span;
   logic [16:0] numerator_top;
   logic [31:0] div_trial;
@@ -324,7 +328,15 @@ module btx_desc_queue #(
   assign mul_sum       = work_hi_q + (work_lo_q[0] ? {1'b0, rate} : 33'd0);
   assign seed_sum      = rate + work_hi_q[31:0] + {31'd0, work_lo_q[15]};
   assign length_span   = {1'b0, length} + SPAN_SYMBOLS;
-  assign numerator_top = seed_q == 32'd0 ? length_span : length_span - 17'd1;
+  assign numerator_top = seed_zero_q ? length_span : length_span - 17'd1;
+
+  // The seed step also notes whether its sum is zero, without waiting for the carry. A sum of
+  // a + b + c is zero in every bit exactly when the carry into each bit equals a ^ b there, and
+  // the carry out of a bit whose sum is zero is a | b, so the test is a ^ b against
+  // {a | b shifted up by one, c}, one gate level per bit and a 32-input AND.
+  assign seed_half  = rate ^ work_hi_q[31:0];
+  assign seed_carry = {rate[30:0] | work_hi_q[30:0], work_lo_q[15]};
+  assign seed_zero  = seed_half == seed_carry;
   assign div_trial     = {work_hi_q[30:0], work_lo_q[22]};
   assign div_fits      = div_trial >= rate;
 
@@ -374,7 +386,8 @@ module btx_desc_queue #(
 
   always_ff @(posedge seed_gclk) begin
     if (step_q == STEP_SEED) begin
-      seed_q <= seed_sum;
+      seed_q      <= seed_sum;
+      seed_zero_q <= seed_zero;
     end else begin
       seed_q <= -seed_q;
     end
