@@ -221,3 +221,70 @@ each has a directed check in one of the bench's runs.
      - ``discard_wrap`` run: late descriptors of 65,535 symbols with the mapper
        stalled. The queue fills and pushes get ERROR, and after a sample reset the
        bursts are bit-exact.
+
+Review of the 128 MHz grade
+---------------------------
+
+The 128 MHz grade (Specification, Grades) was reviewed in the same way, with the
+requirements and the rest of the plan, for faults that the faster clock brings
+anywhere in the design, budgets first. Each finding was checked
+against the requirements, sign-off's timing rules and the specification as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - ``sym_ready`` at 7.8125 ns, with its register clocked at 2.6 ns. Derated
+       insertion of 2.73 ns plus 0.57 ns of clock-to-output and wire overruns a
+       3.25 ns share by 0.05 ns.
+     - none after checking
+     - None needed. The case counts insertion inside the port budget, but sign-off
+       counts port budgets from the mean clock arrival at the registers, so the
+       block's share holds clock-to-output and wire alone. The DAC port, the one
+       counted from the ``clk_sample`` pin, keeps 1.30 ns of its 4.05 ns on release
+       1.1's measured path of 2.75 ns. The integration notes state how each budget
+       counts.
+     - Port budgets in ``btx128`` sign-off at the slow corner. The DAC and
+       ``sym_ready`` paths in the record of run RUNID.
+   * - G2
+     - A reset counted in sample cycles at 115.2 MHz (5 cycles, 43.4 ns) ends after
+       39.1 ns at 128 MHz, before the fabric half clears its request toggle, so a
+       held descriptor is pushed twice.
+     - low
+     - None needed. The minimum length is 8 cycles of ``clk_fabric`` (160 ns), which
+       does not depend on the sample period, so the case does not arise. The reset
+       tests run at both periods.
+     - ``sample_reset``, ``fabric_reset``, ``reset_push`` and ``reset_random`` runs
+       under ``btx128`` at 7.8125 ns, in sign-off's bench check of
+       ``signoff/btx128.toml``, run by CI and by ``make signoff``.
+   * - G3
+     - A 1.8 Msymbol/s carrier on the 128 MHz part needs a rate word of 0.9 x 2**26,
+       below the range, so the grade carries 2.0 to 32 Msymbol/s, and every time and
+       frequency field counts in periods of 7.8125 ns. Software written for release
+       1.1 programs the wrong rates and start times.
+     - medium
+     - The specification and the integration notes give each grade's range and
+       units.
+     - The integration notes' table of both grades. ``rates`` run under ``btx128``
+       at 7.8125 ns, at Fs/64 and Fs/4.
+   * - G4
+     - One SDC per mode for both grades times either the 115.2 MHz part at
+       7.8125 ns or the 128 MHz part at 8.68 ns, and the shift mode must stay at
+       40 ns in both.
+     - low
+     - Each grade has its own functional SDC (``flow/btx_func.sdc``,
+       ``flow/btx128_func.sdc``) and its own functional SDC hand-off views. The
+       shift SDC at 40 ns and one set of Liberty views serve both.
+     - Sign-off's ``sdc`` check of each configuration (``btx``, ``btx128``). The
+       hand-off view check of each grade's SDC (``make check-handoff``).
+
+The SRAM reads, the restart path, the time-reference input, hold, scan shift and
+the synchronizers' MTBF were also worked through at 7.8125 ns, and none showed a
+fault. The 512x32 read met the shorter period only narrowly with release 1.1's clock
+arrivals, so the SRAM clock pins now lead the registers (Specification, Clock trees).

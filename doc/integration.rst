@@ -9,10 +9,89 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-The figures below come from run r17, release 1.1, a ``make signoff RELEASE=1`` of
-commit d76e91b from a clean checkout, unless a paragraph names another run. Its
-database passes every sign-off check with the release bars and the project's own
-checks.
+Release 2.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and signed off in run
+RUNID as two grades of the block, one at 115.2 MHz and one at 128 MHz.
+
+The measured figures in these notes are release 1.1's, from run r17 on that release's
+layout at 115.2 MHz, a ``make signoff RELEASE=1`` of commit d76e91b from a clean
+checkout, unless a paragraph names another run. Its database passes every sign-off check with the
+release bars and the project's own checks.
+
+.. FIGURES: run RUNID's figures for release 2.0 at each place below that quotes run r14 or r17
+
+Grades
+------
+
+The two grades differ only in the period of ``clk_sample``. The block works in
+sample periods, so its function is the same in both, and the symbol rates and the
+units of the descriptor fields follow the grade's sample rate (Fs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 26 22
+
+   * - grade
+     - ``clk_sample``
+     - symbol rate
+     - rate word R
+     - start time, duration, rate and frequency words
+     - functional SDC views
+   * - 115.2 MHz
+     - 8.68 ns
+     - 1.8 to 28.8 Msymbol/s
+     - 2**26 to 2**30 (Fs/64 to Fs/4)
+     - periods of 8.68 ns, fractions of 115.2 MHz
+     - ``btx_func_<corner>.sdc``
+   * - 128 MHz
+     - 7.8125 ns
+     - 2.0 to 32 Msymbol/s
+     - 2**26 to 2**30 (Fs/64 to Fs/4)
+     - periods of 7.8125 ns, fractions of 128 MHz
+     - ``btx128_func_<corner>.sdc``
+
+Software programs each grade in its own units. Software written for release 1.1
+programs the wrong rates and start times on a 128 MHz part, and a 1.8 Msymbol/s
+carrier is out of that grade's range.
+
+The minimum reset length is 8 cycles of ``clk_fabric`` (160 ns) in both grades, because
+it does not depend on the sample period (Resets). ``clk_fabric`` runs at 20 ns and the
+shift mode at 40 ns in both.
+
+One layout serves both grades, so the chip receives one GDS, one LEF, one netlist,
+one pair of SPEF files and one set of Liberty views, which carry no period. Ports, pin
+positions, the outline and the supply pins are the same. Only the functional SDC views
+are written for each grade (Hand-off views).
+
+The grades are signed off under their own configurations, ``btx`` (``signoff/btx.toml``
+with ``flow/btx_func.sdc``) and ``btx128`` (``signoff/btx128.toml`` with
+``flow/btx128_func.sdc``). Both mode files set the period in one place and source
+``flow/btx_common.sdc``, so the port budgets, uncertainties and derates are the same.
+The shift mode uses ``flow/btx_shift.sdc`` in both.
+
+Changes from 1.1
+----------------
+
+Release 2.0 is a new layout from synthesis on. The chip sees these changes:
+
+* The 128 MHz grade is new. The 115.2 MHz grade keeps release 1.1's function, units,
+  ports, pin positions, outline and supply pins.
+* Each signal input drives a buffer that is placed beside its pin during placement,
+  in place of release 1.1's ECO (Specification, Input pins). Every signal input is at
+  most 20 fF in both the slow and the fast view. The two clock pins stay bare and have
+  a bar of 25 fF.
+* The functional SDC views of the 128 MHz grade (``btx128_func_<corner>.sdc``) are new.
+* Every timing arc, pin load and clock figure of the views changes with the layout.
+
+Inside the block two changes let the layout close at 7.8125 ns with the same function
+and the same 18 cycles of burst latency. The SRAM clock pins are balanced 0.2 ns ahead
+of the registers, so the SRAM reads get more of the period (Specification, Clock
+trees), and the descriptor queue's seed step no longer waits on a 32-bit carry chain
+(Specification, Queue, prefetch and arming).
+
+.. FIGURES: release 2.0 input pin loads from run RUNID, slow and fast view, by input group as in the 1.1 table below, and both clock pins
+
+Changes from 1.0
+----------------
 
 Release 1.1 is release 1.0's layout (run r16) with a buffer next to each of the 57
 inputs that loaded the chip with more than 20 fF. In 1.0 these inputs drove their wires
@@ -39,12 +118,10 @@ at the ports (``make input-paths``).
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the ECO database of the flow
-(``6_final.odb`` and ``6_final.gds`` of the eco variant) and from sign-off's extracted
-parasitics, into
-``build/handoff/``. ``RESULTS`` and ``SIGNOFF_OUT`` point it at another run.
-``make check-handoff`` then checks the views against the database, and
-``make signoff`` runs both after sign-off.
+``make handoff`` builds every view from the flow's final database (``6_final.odb`` and
+``6_final.gds``) and from sign-off's extracted parasitics, into ``build/handoff/``.
+``RESULTS`` and ``SIGNOFF_OUT`` point it at another run. ``make check-handoff`` then
+checks the views against the database, and ``make signoff`` runs both after sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -76,18 +153,24 @@ parasitics, into
    * - ``btx_slow_1p08V_125C.spef``, ``btx_fast_1p32V_m40C.spef``
      - Sign-off's extraction, maximum RC for the slow corner and minimum RC for the
        fast corner
-   * - ``btx_func_slow_1p08V_125C.sdc``, ``btx_func_fast_1p32V_m40C.sdc``,
-       ``btx_shift_slow_1p08V_125C.sdc``, ``btx_shift_fast_1p32V_m40C.sdc``
-     - The block's constraints in each mode and corner, as ``write_sdc`` gives them from
-       a session with that mode and corner loaded, so that every value is resolved and
-       no file of the installed tools is needed
+   * - ``btx_func_slow_1p08V_125C.sdc``, ``btx_func_fast_1p32V_m40C.sdc``
+     - Functional mode of the 115.2 MHz grade, ``clk_sample`` at 8.68 ns
+   * - ``btx128_func_slow_1p08V_125C.sdc``, ``btx128_func_fast_1p32V_m40C.sdc``
+     - Functional mode of the 128 MHz grade, ``clk_sample`` at 7.8125 ns
+   * - ``btx_shift_slow_1p08V_125C.sdc``, ``btx_shift_fast_1p32V_m40C.sdc``
+     - Shift mode of both grades, both clocks at 40 ns
+
+Each SDC holds the block's constraints for its grade, mode and corner, as ``write_sdc``
+gives them from a session with the project's mode file and that corner loaded, so that
+every value is resolved and no file of the installed tools is needed. The chip takes
+the functional files of the grade it is built for, and the shift files in either case.
 
 The written SDCs time the block with its own netlist and SPEF. The port budgets count
 from the mean clock arrival at the registers, so each budget names the clock pin of
 the register whose arrival lies nearest that mean (``-reference_pin``). That register
 differs between the corners, so each corner has its own file, as sign-off times each
-corner in a session of its own. The two files of a mode differ only in these
-registers.
+corner in a session of its own. The two corner files of a grade and mode differ only
+in these registers.
 
 Timing views
 ~~~~~~~~~~~~
@@ -130,18 +213,24 @@ The views are read as follows:
 * The block's 5% derates are in the arcs. The chip must not derate the instance again:
   ``set_timing_derate -cell_delay -early 1.0 [get_cells u_btx]`` and the same with
   ``-late``.
-* Periods do not enter the arcs. ``scan_en`` and ``test_mode`` are left free when the
+* Periods do not enter the arcs, so the same views serve both grades, with the grade's
+  period set in the chip's SDC. ``scan_en`` and ``test_mode`` are left free when the
   views are written, so they hold the paths of both modes: ``scan_in`` to the first
   flop of each chain, the last flop to ``scan_out``, the test controls to their
   registers, and the reset pins straight to the flops through the test-mode bypass.
-  The shift mode is therefore covered by the same views, with its 40 ns period set in
-  the chip's SDC. In the functional mode the reset arcs are pessimistic, because
+  The shift mode is therefore covered by the same views. In the functional mode the reset arcs are pessimistic, because
   ``test_mode`` at 0 shuts the bypass.
 * ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]`` are not read by the block
   (Interface, AHB-Lite slave) and have no arcs.
 
-Every input presents at most 19.1 fF at the slow corner (``clk_sample``). The clock
-pins are not buffered, and the fast view gives them 20.9 and 20.6 fF.
+Each signal input that the block reads drives one buffer beside its pin, and every
+signal input presents at most 20 fF in both the slow and the fast view. The two clock pins are bare, because each drives the first
+sg13g2_buf_16 of its clock trunk directly, and a buffer there would only add its delay
+to an insertion delay that is capped at 2.7 ns. They have a bar of their own, 25 fF.
+In release 1.1 (run r17) every input was at most 19.1 fF at the slow corner
+(``clk_sample``), and the fast view gave the clock pins 20.9 and 20.6 fF.
+
+.. FIGURES: heaviest signal input and the two clock pins in the slow and the fast view of run RUNID
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -155,23 +244,27 @@ SDC whose fabric clock has lost its port, and an input of 0.5 pF.
   are supply pins on TopMetal1 only, Metal1 to Metal5 and TopMetal1 are obstructed,
   Metal1, Metal4 and Metal5 over the whole block, no obstruction covers a pin, and
   TopMetal2 does not appear.
-* Pin load. Every input's capacitance in the slow view is at most 20 fF, and the min
-  view gives the same figure.
+* Pin load. In the slow and the fast view every signal input's capacitance is at most
+  20 fF and each clock pin's at most 25 fF, and each min view gives the same figure as
+  its max view.
 * Liberty. At each corner the routed block is timed with its SPEF, and a wrapper
   around the two views is timed in OpenSTA with the instance derate above. Every port
   is timed against each clock at an input or output delay of 0 and the specification's
   10 fF load. Every setup and hold slack must agree within 10 ps, and an arc that
   exists on one side only fails.
-* SDC. Each written SDC times the routed block at its corner with no unconstrained
-  endpoint, and its worst setup and hold slack for each clock must lie within 2 ps of
-  the project's own mode file, read as sign-off reads it.
+* SDC. Each written SDC of each grade times the routed block at its corner with no
+  unconstrained endpoint, and its worst setup and hold slack for each clock must lie
+  within 2 ps of the project's own mode file (``flow/btx_func.sdc``,
+  ``flow/btx128_func.sdc`` or ``flow/btx_shift.sdc``), read as sign-off reads it.
 
-On run r17 the LEF matched the database (222 ports, 291 pin shapes), the heaviest of the
+On run r17 (release 1.1) the LEF matched the database (222 ports, 291 pin shapes), the heaviest of the
 147 inputs was ``clk_sample`` at 0.0191 pF, and the views matched the routed block in
 all 428 port checks at each corner, to within 0.01 ps.
 The written SDCs of both modes left no endpoint unconstrained and gave the project's
 worst slacks, among them +0.632 ns of setup and +0.131 ns of hold on ``clk_sample``
 at the slow corner and +0.054 ns of hold at the fast corner in the functional mode.
+
+.. FIGURES: check-handoff results of run RUNID (LEF ports and pin shapes, heaviest input, port checks per corner, worst slacks of the written SDCs of both grades)
 
 In the shift mode the reset pins reach the first stages of the reset-level
 synchronizers in ``u_desc_cdc`` through the test-mode bypass. The shift SDCs give
@@ -185,6 +278,8 @@ The pins below are generated from the hand-off LEF and the slow Liberty view by
 ``scripts/pin_table.py``. Signal pins are 0.20 um wide and 0.80 um deep. Positions are
 the centres of the pin shapes, from the block's southwest corner, and the capacitance
 is each input's whole port net, wire included, at the slow corner.
+
+.. FIGURES: pin_table.rst regenerated from release 2.0's hand-off views of run RUNID
 
 .. include:: pin_table.rst
 
@@ -221,6 +316,8 @@ VDD    1.10 mV       0.09%      62.6 mW, typical corner (1.2 V)
 VSS    0.73 mV       0.06%      as above
 ====== ============= ========== ======================================
 
+.. FIGURES: static IR drop and power of run RUNID, at the activity of each grade
+
 The chip therefore has about 2.9% of each rail for its grid down to the TopMetal1
 pins. Sign-off feeds the block along the whole length of every TopMetal1 strap. A
 chip that feeds the straps only where its TopMetal2 crosses them adds drop along
@@ -229,14 +326,15 @@ TopMetal1, which the block's figure does not include.
 Clocks
 ------
 
-* ``clk_sample`` (115.2 MHz, 8.68 ns) comes from the DAC clock divider, which sits next
-  to the block's southwest corner, where the clock pin is placed. At chip level it is
-  the divider's generated clock, and the block's constraints take the same clock at
-  its pin. The block generates no clock and has no clock output.
+* ``clk_sample`` (8.68 ns in the 115.2 MHz grade, 7.8125 ns in the 128 MHz grade) comes
+  from the DAC clock divider, which sits next to the block's southwest corner, where
+  the clock pin is placed. At chip level it is the divider's generated clock, and the
+  block's constraints take the same clock at its pin. The block generates no clock and
+  has no clock output.
 * ``clk_fabric`` (50 MHz, 20 ns) enters at the same corner. It is asynchronous to
   ``clk_sample``, and the crossings between the two are inside the block, so the chip
   needs no timing between them.
-* In the shift mode both clocks run at 25 MHz from the tester.
+* In the shift mode both clocks run at 25 MHz from the tester, in both grades.
 
 Insertion delay per domain, from ``make clock-report`` on run r17 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
@@ -252,9 +350,9 @@ clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 ============== ====== ======= ========= ========= ========== ==========
 
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
-and 0.6 ns of skew at the slow corner, are met. The timing views count from an ideal
-edge at the pin instead, with early and late derates, and give these rising-edge
-clock tree paths:
+and 0.6 ns of skew at the slow corner, are met, and they are the same in both grades.
+The timing views count from an ideal edge at the pin instead, with early and late
+derates, and give these rising-edge clock tree paths:
 
 ============== ====== ============= =============
 clock          corner min (ns)      max (ns)
@@ -264,6 +362,12 @@ clock          corner min (ns)      max (ns)
 ``clk_sample`` fast   0.804         1.070
 ``clk_fabric`` fast   0.620         0.834
 ============== ====== ============= =============
+
+The latest sinks of ``clk_sample`` in release 1.1 were the SRAM clock pins. In release
+2.0 these are balanced 0.2 ns ahead of the mean arrival of the free registers
+(Specification, Clock trees).
+
+.. FIGURES: clock-report table of run RUNID (sinks, min, max, mean, skew per clock and corner) and the views' clock tree paths
 
 DAC port
 ~~~~~~~~
@@ -278,49 +382,61 @@ Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates, the D
 outputs change 2.423 to 2.754 ns after the clock at the slow corner and 1.057 to
 1.191 ns after it at the fast corner (run r14, from the hand-off check's timing of the
 routed block). The ECO touched no output path and no clock net, so these figures stand
-for release 1.1. The block may use 4.92 ns, the period less the 3.5 ns output delay and
-0.26 ns of uncertainty, so 2.17 ns of setup slack remain at the slow corner. Hold
-slack at the fast corner is 1.01 ns against a minimum delay of 0 ns.
+for release 1.1. The block may use the period less the 3.5 ns output delay and 0.26 ns
+of uncertainty, which is 4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns. On release 1.1's
+path 2.17 ns of setup slack remain at the slow corner at 8.68 ns, and 1.30 ns would
+remain at 7.8125 ns. Hold slack at the fast corner is 1.01 ns against a minimum delay
+of 0 ns, and hold does not depend on the grade.
+
+.. FIGURES: DAC register spread about the mean arrival, DAC clock-to-output at both corners and DAC setup slack in both grades and hold slack, from run RUNID
 
 Timing at the ports
 -------------------
 
 The specification's limits give each interface the share of the period that the chip
-may use. The chip's share counts from the mean clock arrival at the block's registers,
-except on the DAC port, where it counts from the ``clk_sample`` pin. The block's share
-is the period less the chip's share and the setup uncertainty (0.26 ns on
-``clk_sample`` and 0.6 ns on ``clk_fabric``).
+may use. These shares are in ns and the same in both grades. The chip's share counts
+from the mean clock arrival at the block's registers, except on the DAC port, where it
+counts from the ``clk_sample`` pin. The block's share is the grade's period less the
+chip's share and the setup uncertainty (0.26 ns on ``clk_sample`` and 0.6 ns on
+``clk_fabric``), so on the sample-clock ports it is 0.8675 ns smaller at 128 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 18 40
+   :widths: 24 12 13 13 38
 
    * - ports
      - chip's share
-     - block's share
+     - block's share, 115.2 MHz
+     - block's share, 128 MHz
      - block's path
    * - ``sym_valid``, ``sym_data``
      - 4.3 ns
      - 4.12 ns
+     - 3.25 ns
      - pin to capture register
    * - ``sym_ready``
      - 4.3 ns
      - 4.12 ns
+     - 3.25 ns
      - register to pin
    * - ``tref_load``, ``tref_time``
      - 3.0 ns
      - 5.42 ns
+     - 4.55 ns
      - pin to input register
    * - ``dac_i``, ``dac_q``, ``dac_txen``
      - 3.5 ns
      - 4.92 ns
+     - 4.05 ns
      - ``clk_sample`` pin to output pin, insertion delay included
    * - ``ahb_*`` inputs
      - 9 ns
      - 10.4 ns
+     - 10.4 ns
      - pin to register
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
      - 9 ns
+     - 10.4 ns
      - 10.4 ns
      - register to pin
 
@@ -368,9 +484,9 @@ Test
    * - func
      - 0
      - 0
-     - 8.68 ns
+     - 8.68 ns or 7.8125 ns
      - 20 ns
-     - normal operation
+     - normal operation, ``clk_sample`` by grade
    * - shift
      - 1
      - 1
@@ -383,6 +499,8 @@ domains, so the block has no lockup latches. A chip test controller that joins c
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
 scan shift simulation of run r17 on the routed netlist:
+
+.. FIGURES: chain lengths from the scan shift simulation of run RUNID
 
 ======== ============== =========
 chain    clock          flops

@@ -7,7 +7,8 @@ A host writes descriptors over AHB-Lite. Each descriptor names a start time on t
 network clock, a symbol rate, a carrier frequency with a Doppler rate, a gain and a
 ramp length. When the time counter reaches a start time, the datapath restarts and
 sends the burst's symbols through a root-raised-cosine interpolator, a ramp and gain
-stage and a complex mixer. The block is flat, named ``btx``, on IHP SG13G2.
+stage and a complex mixer. The block is flat, named ``btx``, on IHP SG13G2. One
+layout serves two grades, with the sample clock at 115.2 MHz or at 128 MHz.
 
 The targets come from the Requirements (Targets). The registers, the ports and the
 outcome of colliding requests are given in the Interface document.
@@ -15,14 +16,31 @@ outcome of colliding requests are given in the Interface document.
 Clocks and domains
 ------------------
 
-============== ========== =============================================================
-clock          period     contents
-============== ========== =============================================================
-``clk_sample`` 8.68 ns    queue, symbol buffer, slot timer, burst control, datapath
-``clk_fabric`` 20.0 ns    AHB-Lite slave, registers, staging, fabric half of crossings
-============== ========== =============================================================
+============== ===================== =============================================================
+clock          period                contents
+============== ===================== =============================================================
+``clk_sample`` 8.68 ns or 7.8125 ns  queue, symbol buffer, slot timer, burst control, datapath
+``clk_fabric`` 20.0 ns               AHB-Lite slave, registers, staging, fabric half of crossings
+============== ===================== =============================================================
 
 The two clocks are asynchronous. In the shift mode both run at 40 ns.
+
+Grades
+~~~~~~
+
+The block has two grades, which differ only in the period of ``clk_sample``: 8.68 ns
+(115.2 MHz) and 7.8125 ns (128 MHz). One layout is closed at 7.8125 ns and signed off
+twice, under the configuration ``btx`` with ``flow/btx_func.sdc`` and under ``btx128``
+with ``flow/btx128_func.sdc``. Both files set the period and source
+``flow/btx_common.sdc``. The fabric clock and the shift mode are the same in both
+grades. Every other limit stays as it is, in ns (port budgets, uncertainty, insertion
+delay and skew) or in cycles (burst latency).
+
+Every start time, duration, rate and frequency in this specification counts in periods
+of the grade's sample clock, and Fs is the grade's sample rate. The function is the
+same in both grades in these units. The rate word range of 2**26 to 2**30 (Phase and
+symbol strobe) carries 1.8 to 28.8 Msymbol/s at 115.2 MHz and 2.0 to 32 Msymbol/s at
+128 MHz, so software programs each grade in its own units.
 
 Datapath
 --------
@@ -271,6 +289,17 @@ descriptor leaves the queue, and the pop count advances, when it is read into th
 shadow. The shadow moves to the armed slot, or leaves without a burst, only when the
 armed slot is empty, so descriptors leave in queue order and their discards apply
 in stream order.
+
+The duration N is (L + SPAN) * 2**32 - seed divided by R and rounded up. The upper part
+of that numerator is L + SPAN when the seed is zero and L + SPAN - 1 otherwise. The
+seed step forms the 32-bit sum a + b + c of R, the upper bits of f * R and the rounding
+bit, and the seed is its negation. In the same cycle the step sets ``seed_zero_q`` when
+that sum is zero, which holds exactly when a ^ b equals {(a | b)[30:0], c}, so the test
+needs no carry chain. The division's setup step, which also negates the sum, reads
+``seed_zero_q``. In release 1.1 the setup step tested the sum for zero itself.
+Synthesis shared that test with the negation's 32-bit carry chain, and the path was
+the worst of that layout at 7.8125 ns (-0.236 ns). Function and cycle count are the
+same, and ``make proof-seed-zero`` proves the identity with a SAT solver.
 
 An armed descriptor with start time s is handled in each cycle by the counter's value
 t in the next cycle:
@@ -572,18 +601,32 @@ sink of a tap net lies in one group. The flow stops after the tree if a trunk
 repeater has been copied (``flow/trunk_clones.tcl``), and no free register is padded
 with delay cells.
 
+The SRAM clock pins are balanced 0.2 ns before the mean arrival of the free registers
+(``flow/clock_balance.tcl``). A 512x32 read takes 6.4 ns from the clock pin at the slow
+corner and is captured at the next edge by the registers at the SRAM's pins, so the
+time by which the SRAM clock leads those registers goes to the read. Balanced to the
+mean, as in release 1.1, the SRAM pins arrived last (2.642 ns, 58 ps under the 2.7 ns
+cap), which left the read little room at 7.8125 ns. An earlier clock only eases the
+hold of the SRAM's inputs.
+
+.. FIGURES: SRAM clock pin arrival against the free-register mean and the 512x32 read setup slack at 7.8125 ns, slow corner, run RUNID
+
 The DAC output registers are not tapped early and stay within 0.3 ns of the mean
 arrival. The DAC path from the clock pin is then about 3.4 ns, against 4.92 ns
-allowed (8.68 ns less the 3.5 ns output delay and the 0.26 ns setup uncertainty).
+allowed at 8.68 ns and 4.05 ns at 7.8125 ns (the period less the 3.5 ns output delay
+and the 0.26 ns setup uncertainty).
 
 Timing closure
 ~~~~~~~~~~~~~~
 
-Setup is repaired at zero margin after the tree in both modes. A second pass in the
-functional mode then sizes the arithmetic stages towards a 2.5 ns margin, so that
-every stage ends within 1.5 ns of the worst. The branch filters lose about 0.7 ns
-between the placement estimate and extraction, and the strongest stages end near
-3.2 ns, so 2.5 ns leaves the weakest about 1.2 ns below the strongest at sign-off.
+The flow times the functional mode of the 128 MHz grade (``flow/btx128_func.sdc``), so
+the layout is closed at 7.8125 ns. Setup is repaired at zero margin after the tree in
+both modes. A second pass in the functional mode then sizes the arithmetic stages
+towards a 2.5 ns margin at 8.68 ns, so that every stage ends within 1.5 ns of the
+worst. The branch filters lose about 0.7 ns between the placement estimate and
+extraction, and the strongest stages end near 3.2 ns, so 2.5 ns leaves the weakest
+about 1.2 ns below the strongest at sign-off. At 7.8125 ns the pass takes that margin
+less the 0.8675 ns between the two periods, which sizes the same paths.
 That pass does not buffer, because buffering strung long rebuffer chains that slowed
 the stages beside them (run r08).
 
@@ -603,13 +646,36 @@ wires it reads and drops the router's min-area patches.
 Input pins
 ~~~~~~~~~~
 
-Every input presents at most 20 fF to the chip at the slow corner (Integration
-notes, Pins). Placement puts the first gates of a port next to the rest of their
-logic, so in the layout of release 1.0 the time-reference inputs drove about 1.5 mm
-of wire to the slot timer (0.16 to 0.35 pF), and the test controls, the resets and
-four AHB data bits were over the bar as well. A stage after routing (``make eco``)
-therefore puts a buffer next to each such pin on the routed database, and leaves the
-placement, clock trees and wiring of that layout as they are:
+Every signal input presents at most 20 fF to the chip in both the slow and the fast
+view, and each clock pin at most 25 fF (Integration notes, Pins). Placement puts the
+first gates of a port next to the rest of their logic, so in the layout of release 1.0
+the time-reference inputs drove about 1.5 mm of wire to the slot timer (0.16 to
+0.35 pF), and the test controls, the resets and four AHB data bits were over the bar
+as well.
+
+Each signal input that the block reads therefore drives one sg13g2_buf_4 at the core
+edge beside its pin, and that buffer drives the wire to the loads
+(``flow/pin_buffers.tcl``). The buffers are put in right after global placement and
+scan stitching, where the placer can no longer pull them towards their loads, and are
+marked dont_touch so that repair neither removes nor resizes them. The resizer then
+buffers the wire behind them like any other net. An sg13g2_buf_4 has twice the drive
+of the sg13g2_buf_2 that the constraints assume for the chip's driver, so the long
+wire is driven at least as hard as it would be from the pin. The flow's own port
+buffers serve the outputs only, and each scan input keeps the buffer that scan
+stitching places beside its pin.
+
+The two clock pins are bare. Each drives the first sg13g2_buf_16 of its trunk
+directly, because a buffer there would only add its delay to an insertion delay that
+is capped at 2.7 ns. They have a bar of their own, 25 fF, since release 1.1's fast view
+already gave ``clk_sample`` 20.9 fF.
+
+Release 1.1 ECO
+^^^^^^^^^^^^^^^
+
+Release 1.1 added these buffers after routing instead, and release 2.0 no longer uses
+that stage. A stage after routing (``make eco``) put a buffer next to each pin over the
+bar on release 1.0's routed database, and left the placement, clock trees and wiring of
+that layout as they were:
 
 * The inputs are found by query on the routed design's own extraction, with sign-off's
   slow-corner scale and without the constraints' 10 fF external load. Clock ports are
