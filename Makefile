@@ -11,6 +11,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(FLOW_VARIANT)
 FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 STDCELL_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# GRADES
+# One layout, closed at the 128 MHz grade's period, is signed off at each grade's functional period.
+# A grade names its sign-off configuration and its functional SDC.
+GRADES = btx btx128
+GRADE ?= btx
+FUNC_SDC = flow/$(GRADE)_func.sdc
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 .PHONY: synth floorplan place cts route finish cts-trial timing check-floorplan test-check-floorplan clean
@@ -41,40 +48,6 @@ route: cts
 
 finish: route
 	$(ORFS) finish
-
-# INPUT BUFFER ECO
-# flow/eco_inputs.tcl buffers the heavy input pins on the routed database and flow/eco_route.py routes the
-# changed nets, in a variant of its own whose 6_1_fill.odb the flow's last step takes to 6_final. The stage
-# runs again only when the content of its inputs changes. The routing script runs outside the flow's own
-# command, whose -no_init leaves unset the Tcl interpreter that the router needs in Python.
-ECO_VARIANT = eco
-ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
-ECO_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT)
-ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/btx/$(ECO_VARIANT)
-ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc flow/eco_inputs.tcl \
-             flow/eco_route.py flow/corner_spef.tcl flow/config.mk flow/set_rc.tcl
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) BTX_LAYOUT_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
-.PHONY: eco
-eco: finish
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && sha256sum $(ECO_INPUTS) | cmp -s - $(ECO_RESULTS)/inputs.sha256; then \
-	  echo "eco: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; exit 0; fi; \
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && \
-	mkdir -p $(ECO_RESULTS) && \
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb && \
-	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef && \
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc && \
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_inputs.tcl) RUN_LOG_NAME_STEM=6_0_eco && \
-	test -f $(ECO_RESULTS)/6_0_eco_placed.odb && \
-	mkdir -p $(ECO_LOGS) $(ECO_REPORTS) && \
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(NUM_CORES) TECH_LEF=$(TECH_LEF) \
-	  SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)" \
-	  openroad -python -exit flow/eco_route.py 2>&1 | tee $(ECO_LOGS)/6_0_eco_route.log && \
-	test -f $(ECO_RESULTS)/6_1_fill.odb && \
-	$(ORFS_ECO) do-6_report do-gds && \
-	sha256sum $(ECO_INPUTS) > $(ECO_RESULTS)/inputs.sha256
 
 # CLOCK TREE TRIAL
 cts-trial: place
@@ -124,7 +97,7 @@ TEST_HOME = $(CHECKS_HOME)/test
 
 # SCAN SHIFT
 # SCAN_NETLIST, when given, is simulated in place of a netlist written from SCAN_ODB.
-SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
+SCAN_ODB ?= $(RESULTS)/6_final.odb
 SCAN_NETLIST ?=
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--odb $(SCAN_ODB)) \
@@ -147,7 +120,7 @@ test-four-state:
 # CLOCK INSERTION AND SKEW
 # One session for each corner and mode. SPEF files are optional, and without them the wires are
 # estimated from placement.
-CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 clock-report:
@@ -158,7 +131,8 @@ clock-report:
 	  else libs="$(FAST_LIBS)"; spef="$(CLOCK_SPEF_FAST)"; fi; \
 	  for mode in func shift; do \
 	    log=$(CHECKS_HOME)/clock_report/$$corner.$$mode.log; \
-	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=flow/btx_$$mode.sdc CLOCK_LIBS="$$libs" CLOCK_SPEF="$$spef" \
+	    if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=flow/btx_shift.sdc; fi; \
+	    CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$$sdc CLOCK_LIBS="$$libs" CLOCK_SPEF="$$spef" \
 	      CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_REPORT=$(CHECKS_HOME)/clock_report/$$corner.$$mode.txt \
 	      $(OPENROAD_CHECK) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(clock |clk_|DAC |Error)' $$log || tail -5 $$log; \
@@ -176,7 +150,7 @@ test-clock-report:
 	echo "test-clock-report: PASS, the early-tapped DAC register failed the check"
 
 # TOPMETAL2
-GDS ?= $(ECO_RESULTS)/6_final.gds
+GDS ?= $(RESULTS)/6_final.gds
 no-topmetal2:
 	$(KLAYOUT_PYTHON) scripts/no_topmetal2.py --gds $(GDS) --layer-map $(LAYER_MAP)
 
@@ -185,7 +159,7 @@ test-no-topmetal2:
 
 # UNIT PICTURE
 # Placed cells coloured by unit, with the macros and without fill, for the README.
-PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
 PICTURE ?= $(CHECKS_HOME)/units.png
 .PHONY: unit-picture
 unit-picture:
@@ -195,7 +169,7 @@ unit-picture:
 
 # UTILIZATION
 # The target applies to the floorplan, which ORFS writes as 2_*.odb. Later stages only print.
-UTIL_ODB ?= $(ECO_RESULTS)/6_final.odb
+UTIL_ODB ?= $(RESULTS)/6_final.odb
 UTIL_STAGE ?= $(if $(filter 2_%,$(notdir $(UTIL_ODB))),floorplan,later)
 utilization:
 	UTIL_ODB=$(UTIL_ODB) UTIL_STAGE=$(UTIL_STAGE) $(OPENROAD_CHECK) scripts/utilization.tcl
@@ -212,9 +186,9 @@ test-utilization:
 
 # STAGE BALANCE
 # Ideal clocks before the tree (2_* and 3_* databases), propagated after it.
-BALANCE_ODB ?= $(ECO_RESULTS)/6_final.odb
+BALANCE_ODB ?= $(RESULTS)/6_final.odb
 BALANCE_SPEF ?=
-BALANCE_SDC ?= flow/btx_func.sdc
+BALANCE_SDC ?= $(FUNC_SDC)
 BALANCE_LIBS ?= $(SLOW_LIBS)
 BALANCE_TREE ?= $(if $(filter 2_% 3_%,$(notdir $(BALANCE_ODB))),0,1)
 stage-balance:
@@ -240,7 +214,7 @@ test-stage-balance:
 	echo "test-stage-balance: PASS, the unbalanced stages failed the check"
 
 # RESTART FANOUT
-FANOUT_ODB ?= $(ECO_RESULTS)/6_final.odb
+FANOUT_ODB ?= $(RESULTS)/6_final.odb
 restart-fanout:
 	mkdir -p $(CHECKS_HOME)/restart_fanout
 	FANOUT_ODB=$(FANOUT_ODB) FANOUT_REPORT=$(CHECKS_HOME)/restart_fanout/report.txt \
@@ -256,10 +230,12 @@ test-restart-fanout:
 	echo "test-restart-fanout: PASS, the overloaded restart copy failed the check"
 
 # ECO COMPARISON
-# The ECO database against the routed database that it started from. Fill cells are counted, not
-# compared, because the ECO removes and places them again.
-ECO_BEFORE_ODB ?= $(ECO_RESULTS)/6_0_routed.odb
-ECO_AFTER_ODB ?= $(ECO_RESULTS)/6_final.odb
+# An ECO database against the routed database that it started from. Fill cells are counted, not
+# compared, because an ECO removes and places them again. The release has no ECO, so the check
+# runs on its test cases alone until the next ECO names its database.
+# For example: make eco-compare ECO_AFTER_ODB=/path/to/eco/6_final.odb
+ECO_BEFORE_ODB ?= $(RESULTS)/6_final.odb
+ECO_AFTER_ODB ?=
 ECO_TIMEOUT ?= 900
 OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(CHECK_THREADS)
 eco-compare:
@@ -267,38 +243,37 @@ eco-compare:
 	timeout $(ECO_TIMEOUT) $(PYTHON) scripts/eco_compare.py --before $(ECO_BEFORE_ODB) --after $(ECO_AFTER_ODB) \
 	  --threads $(CHECK_THREADS) --report $(CHECKS_HOME)/eco_compare/report.txt
 
-# The bad databases: a scan flop moved by one site, and a flop's clock net with one segment moved
-# by one track. The stand-in ECO (a pin buffer on one input, wires destroyed) must pass and name
-# exactly its two nets.
+# The stand-in ECO (a buffer on one input, wires destroyed) must pass and name exactly its two nets.
+# The bad databases, made from the routed design: a flop moved by one site, and a flop's clock net
+# with one segment moved by one track.
 test-eco-compare:
 	mkdir -p $(TEST_HOME)/eco_compare
-	if ! $(MAKE) --no-print-directory eco-compare CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/eco_compare.good.log 2>&1; then \
-	  tail -n 5 $(TEST_HOME)/eco_compare.good.log; echo "test-eco-compare: FAIL, the ECO database failed the check"; exit 1; fi
 	GOOD_ODB=$(ECO_BEFORE_ODB) ECO_ODB=$(TEST_HOME)/eco_compare/pin_buffer.odb $(OPENROAD_CHECK) tests/cases/eco_pin_buffer.tcl
 	if ! $(MAKE) --no-print-directory eco-compare ECO_AFTER_ODB=$(TEST_HOME)/eco_compare/pin_buffer.odb \
 	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/eco_compare.pin_buffer.log 2>&1; then \
 	  tail -n 5 $(TEST_HOME)/eco_compare.pin_buffer.log; echo "test-eco-compare: FAIL, the stand-in ECO failed the check"; exit 1; fi
 	grep -q '^eco-compare: PASS, .* 1 new, 2 nets changed, 1 rewired,' $(TEST_HOME)/eco_compare.pin_buffer.log
-	GOOD_ODB=$(ECO_AFTER_ODB) BAD_ODB=$(TEST_HOME)/eco_compare/moved_cell.odb $(OPENROAD_CHECK) tests/cases/eco_moved_cell.tcl
+	GOOD_ODB=$(ECO_BEFORE_ODB) BAD_ODB=$(TEST_HOME)/eco_compare/moved_cell.odb $(OPENROAD_CHECK) tests/cases/eco_moved_cell.tcl
 	if $(MAKE) --no-print-directory eco-compare ECO_AFTER_ODB=$(TEST_HOME)/eco_compare/moved_cell.odb \
 	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/eco_compare.moved_cell.log 2>&1; then \
 	  echo "test-eco-compare: FAIL, a moved cell passed"; exit 1; fi
 	grep -q '^miss: instance moved: ' $(TEST_HOME)/eco_compare.moved_cell.log
-	GOOD_ODB=$(ECO_AFTER_ODB) BAD_ODB=$(TEST_HOME)/eco_compare/clock_reroute.odb $(OPENROAD_PYTHON) tests/cases/eco_clock_reroute.py
+	GOOD_ODB=$(ECO_BEFORE_ODB) BAD_ODB=$(TEST_HOME)/eco_compare/clock_reroute.odb $(OPENROAD_PYTHON) tests/cases/eco_clock_reroute.py
 	if $(MAKE) --no-print-directory eco-compare ECO_AFTER_ODB=$(TEST_HOME)/eco_compare/clock_reroute.odb \
 	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/eco_compare.clock_reroute.log 2>&1; then \
 	  echo "test-eco-compare: FAIL, a rerouted clock net passed"; exit 1; fi
 	grep -q '^miss: clock net changed: .* (wire)$$' $(TEST_HOME)/eco_compare.clock_reroute.log
-	echo "test-eco-compare: PASS, the moved cell and the rerouted clock net each failed the check"
+	echo "test-eco-compare: PASS, the stand-in ECO passed, and the moved cell and the rerouted clock net each failed the check"
 
 # INPUT PATHS
-# The inputs that the ECO buffered, setup at the slow corner and hold at the fast one, in each mode and
-# one session each. Without SPEF files the wires are estimated from placement, which is no sign-off figure.
-# For example: make input-paths INPUT_ODB=/path/to/6_1_fill.odb INPUT_SPEF_SLOW= INPUT_SPEF_FAST=
-INPUT_ODB ?= $(ECO_RESULTS)/6_final.odb
+# Every signal input drives one buffer beside its pin. The paths from the inputs, setup at the slow
+# corner and hold at the fast one, in each mode and one session each, at the grade's period. Without
+# SPEF files the wires are estimated from placement, which is no sign-off figure.
+# For example: make input-paths GRADE=btx128 INPUT_ODB=/path/to/6_final.odb INPUT_SPEF_SLOW= INPUT_SPEF_FAST=
+INPUT_ODB ?= $(RESULTS)/6_final.odb
 INPUT_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/$(SLOW_CORNER).spef
 INPUT_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/$(FAST_CORNER).spef
-INPUT_SDC_DIR ?= flow
+INPUT_FUNC_SDC ?= $(FUNC_SDC)
 INPUT_MODES ?= func shift
 INPUT_CORNERS ?= slow fast
 INPUT_TIMEOUT ?= 1800
@@ -308,11 +283,12 @@ input-paths:
 	mkdir -p $(CHECKS_HOME)/input_paths
 	status=0; sessions=; \
 	for mode in $(INPUT_MODES); do \
+	  if [ $$mode = func ]; then sdc=$(INPUT_FUNC_SDC); else sdc=flow/btx_shift.sdc; fi; \
 	  for corner in $(INPUT_CORNERS); do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef="$(INPUT_SPEF_SLOW)"; \
 	    else libs="$(FAST_LIBS)"; spef="$(INPUT_SPEF_FAST)"; fi; \
 	    log=$(CHECKS_HOME)/input_paths/$$mode.$$corner.log; \
-	    INPUT_ODB=$(INPUT_ODB) INPUT_SDC=$(INPUT_SDC_DIR)/btx_$$mode.sdc INPUT_LIBS="$$libs" INPUT_SPEF="$$spef" \
+	    INPUT_ODB=$(INPUT_ODB) INPUT_SDC=$$sdc INPUT_LIBS="$$libs" INPUT_SPEF="$$spef" \
 	      INPUT_MODE=$$mode INPUT_CORNER=$$corner INPUT_WORK=$(CHECKS_HOME)/input_paths \
 	      timeout $(INPUT_TIMEOUT) $(OPENROAD_CHECK) scripts/input_paths.tcl > $$log 2>&1 || status=1; \
 	    grep '^input paths: ' $$log || tail -n 5 $$log; \
@@ -323,34 +299,39 @@ input-paths:
 	  | tee $(CHECKS_HOME)/input_paths/summary.txt || status=1; \
 	exit $$status
 
-# The bad inputs: the routed database that the ECO started from, which has no pin buffer, that database's
-# own SPEF read with the ECO database, and a copy of the functional constraints in which the time
-# reference arrives 8.0 ns after the clock, not 3.0 ns.
-INPUT_PLAIN_ODB ?= $(ECO_RESULTS)/6_0_routed.odb
-INPUT_PLAIN_SPEF ?= $(ECO_RESULTS)/6_0_routed.spef
+# The bad inputs, made from the routed design: a pin buffer moved 100 um from its pin, a pin buffer
+# taken out, the sign-off SPEF without the buffered nets, and a copy of the functional constraints in
+# which the time reference arrives 8.0 ns after the clock, not 3.0 ns.
 test-input-paths:
-	rm -rf $(TEST_HOME)/input_paths_sdc
-	mkdir -p $(TEST_HOME)/input_paths_sdc
-	if $(MAKE) --no-print-directory input-paths INPUT_ODB=$(INPUT_PLAIN_ODB) INPUT_MODES=func INPUT_CORNERS=slow \
-	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.plain.log 2>&1; then \
-	  echo "test-input-paths: FAIL, a database without pin buffers passed"; exit 1; fi
-	grep -q '^input-paths: FAIL, func slow: no buffered input in ' $(TEST_HOME)/input_paths.plain.log
-	if $(MAKE) --no-print-directory input-paths INPUT_SPEF_SLOW=$(INPUT_PLAIN_SPEF) INPUT_MODES=func INPUT_CORNERS=slow \
-	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.plain_spef.log 2>&1; then \
-	  echo "test-input-paths: FAIL, the SPEF of the database without pin buffers passed"; exit 1; fi
+	rm -rf $(TEST_HOME)/input_paths_cases
+	mkdir -p $(TEST_HOME)/input_paths_cases
+	GOOD_ODB=$(INPUT_ODB) MOVED_ODB=$(TEST_HOME)/input_paths_cases/moved.odb \
+	  BYPASSED_ODB=$(TEST_HOME)/input_paths_cases/bypassed.odb $(OPENROAD_CHECK) tests/cases/pin_buffer_faults.tcl
+	if $(MAKE) --no-print-directory input-paths INPUT_ODB=$(TEST_HOME)/input_paths_cases/moved.odb INPUT_MODES=func \
+	    INPUT_CORNERS=slow CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.moved.log 2>&1; then \
+	  echo "test-input-paths: FAIL, a pin buffer 100 um from its pin passed"; exit 1; fi
+	grep -q '^input paths: FAIL, 1 inputs .* (first tref_time\[0\] buffer .* um from the pin)$$' $(TEST_HOME)/input_paths.moved.log
+	if $(MAKE) --no-print-directory input-paths INPUT_ODB=$(TEST_HOME)/input_paths_cases/bypassed.odb INPUT_MODES=func \
+	    INPUT_CORNERS=slow CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.bypassed.log 2>&1; then \
+	  echo "test-input-paths: FAIL, an input without its pin buffer passed"; exit 1; fi
+	grep -q '^input paths: FAIL, 1 inputs .* (first ahb_hwdata\[0\] drives [0-9]* loads' $(TEST_HOME)/input_paths.bypassed.log
+	$(PYTHON) tests/cases/spef_drop_buffered.py $(INPUT_SPEF_SLOW) $(TEST_HOME)/input_paths_cases/unbuffered.spef
+	if $(MAKE) --no-print-directory input-paths INPUT_SPEF_SLOW=$(TEST_HOME)/input_paths_cases/unbuffered.spef INPUT_MODES=func \
+	    INPUT_CORNERS=slow CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.unbuffered_spef.log 2>&1; then \
+	  echo "test-input-paths: FAIL, a SPEF without the buffered nets passed"; exit 1; fi
 	grep -q '^input-paths: FAIL, func slow: .* does not fit .* drivers on the buffered nets have no parasitics' \
-	  $(TEST_HOME)/input_paths.plain_spef.log
-	sed -E 's/-max 3\.0 \$$tref_inputs$$/-max 8.0 $$tref_inputs/' flow/btx_common.sdc > $(TEST_HOME)/input_paths_sdc/btx_common.sdc
-	sed 's|^source flow/btx_common.sdc$$|source $(TEST_HOME)/input_paths_sdc/btx_common.sdc|' flow/btx_func.sdc \
-	  > $(TEST_HOME)/input_paths_sdc/btx_func.sdc
-	grep -q -- '-max 8.0 $$tref_inputs$$' $(TEST_HOME)/input_paths_sdc/btx_common.sdc
-	grep -q '^source $(TEST_HOME)/input_paths_sdc/btx_common.sdc$$' $(TEST_HOME)/input_paths_sdc/btx_func.sdc
-	if $(MAKE) --no-print-directory input-paths INPUT_SDC_DIR=$(TEST_HOME)/input_paths_sdc INPUT_MODES=func \
+	  $(TEST_HOME)/input_paths.unbuffered_spef.log
+	sed -E 's/-max 3\.0 \$$tref_inputs$$/-max 8.0 $$tref_inputs/' flow/btx_common.sdc > $(TEST_HOME)/input_paths_cases/btx_common.sdc
+	sed 's|^source flow/btx_common.sdc$$|source $(TEST_HOME)/input_paths_cases/btx_common.sdc|' $(FUNC_SDC) \
+	  > $(TEST_HOME)/input_paths_cases/late_tref_func.sdc
+	grep -q -- '-max 8.0 $$tref_inputs$$' $(TEST_HOME)/input_paths_cases/btx_common.sdc
+	grep -q '^source $(TEST_HOME)/input_paths_cases/btx_common.sdc$$' $(TEST_HOME)/input_paths_cases/late_tref_func.sdc
+	if $(MAKE) --no-print-directory input-paths INPUT_FUNC_SDC=$(TEST_HOME)/input_paths_cases/late_tref_func.sdc INPUT_MODES=func \
 	    INPUT_CORNERS=slow CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/input_paths.late_tref.log 2>&1; then \
 	  echo "test-input-paths: FAIL, a time reference 8.0 ns late passed"; exit 1; fi
 	grep -q '^func   slow   setup  tref_time  .* -[0-9.]*  .*VIOLATED$$' $(TEST_HOME)/input_paths.late_tref.log
 	grep -q '^input-paths: FAIL, func slow: tref_[a-z]* setup slack -' $(TEST_HOME)/input_paths.late_tref.log
-	echo "test-input-paths: PASS, the database without pin buffers, its SPEF and the late time reference each failed the check"
+	echo "test-input-paths: PASS, the moved and the missing pin buffer, the SPEF without the buffered nets and the late time reference each failed the check"
 
 # HAND-OFF VIEWS
 # Built from the routed database and sign-off's extracted parasitics, into one folder, with logs
@@ -360,11 +341,14 @@ test-input-paths:
 .PHONY: handoff check-handoff test-check-handoff pin-table
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(RESULTS)/6_final.gds
 HANDOFF_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 HANDOFF_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+# Each grade's functional view and the shift view that both grades share, named after the project's
+# SDC files. The Liberty views carry no period and serve both grades.
+SDC_VIEWS = btx_func btx128_func btx_shift
 TECH_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 SC_LEF = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef
 SLOW_CORNER = slow_1p08V_125C
@@ -381,10 +365,10 @@ handoff:
 	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
 	  if [ $$corner = $(SLOW_CORNER) ]; then libs="$(SLOW_LIBS)"; spef=$(HANDOFF_SPEF_SLOW); \
 	  else libs="$(FAST_LIBS)"; spef=$(HANDOFF_SPEF_FAST); fi; \
-	  for mode in func shift; do \
-	    log=$(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; \
-	    HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$$mode HANDOFF_MODE_SDC=flow/btx_$$mode.sdc HANDOFF_CORNER=$$corner \
-	      HANDOFF_LIBS="$$libs" HANDOFF_SPEF=$$spef HANDOFF_SDC=$(HANDOFF_DIR)/btx_$${mode}_$$corner.sdc \
+	  for view in $(SDC_VIEWS); do \
+	    log=$(HANDOFF_WORK)/sdc_$${view}_$$corner.log; \
+	    HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$${view##*_} HANDOFF_MODE_SDC=flow/$$view.sdc HANDOFF_CORNER=$$corner \
+	      HANDOFF_LIBS="$$libs" HANDOFF_SPEF=$$spef HANDOFF_SDC=$(HANDOFF_DIR)/$${view}_$$corner.sdc \
 	      $(OPENROAD_CHECK) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	    tail -n 1 $$log; \
 	  done; \
@@ -404,8 +388,8 @@ handoff:
 # routed block at each corner, the input pin loads of the slow views, and the written SDCs
 # against the project's own mode files.
 HANDOFF_TOLERANCE_NS ?= 0.010
-PIN_LOAD_MAX ?= $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_max.lib
-PIN_LOAD_MIN ?= $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_min.lib
+PIN_LOAD_SLOW ?= $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_max.lib $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_min.lib
+PIN_LOAD_FAST ?= $(HANDOFF_DIR)/btx_$(FAST_CORNER)_max.lib $(HANDOFF_DIR)/btx_$(FAST_CORNER)_min.lib
 STA_CHECK = sta -exit -no_init -threads $(CHECK_THREADS)
 check-handoff:
 	mkdir -p $(CHECKS_HOME)/handoff
@@ -422,20 +406,20 @@ check-handoff:
 	    CHECK_WORK=$(CHECKS_HOME)/handoff CHECK_REPORT=$(CHECKS_HOME)/handoff/$$corner.view.tsv \
 	    $(STA_CHECK) scripts/check_handoff_ports.tcl > $(CHECKS_HOME)/handoff/$$corner.view.log 2>&1 || status=1; \
 	  tail -q -n 1 $(CHECKS_HOME)/handoff/$$corner.block.log $(CHECKS_HOME)/handoff/$$corner.view.log; \
-	  for mode in func shift; do \
+	  for view in $(SDC_VIEWS); do \
 	    for source in project written; do \
-	      if [ $$source = project ]; then sdc=flow/btx_$$mode.sdc; chosen=$$mode; \
-	      else sdc=$(HANDOFF_DIR)/btx_$${mode}_$$name.sdc; chosen=; fi; \
-	      log=$(CHECKS_HOME)/handoff/$$mode.$$corner.$$source.log; \
+	      if [ $$source = project ]; then sdc=flow/$$view.sdc; chosen=$${view##*_}; \
+	      else sdc=$(HANDOFF_DIR)/$${view}_$$name.sdc; chosen=; fi; \
+	      log=$(CHECKS_HOME)/handoff/$$view.$$corner.$$source.log; \
 	      CHECK_ODB=$(HANDOFF_ODB) CHECK_LIBS="$$libs" CHECK_SPEF=$$spef CHECK_MODE=$$chosen CHECK_SDC=$$sdc \
-	        CHECK_REPORT=$(CHECKS_HOME)/handoff/$$mode.$$corner.$$source.tsv \
+	        CHECK_REPORT=$(CHECKS_HOME)/handoff/$$view.$$corner.$$source.tsv \
 	        $(OPENROAD_CHECK) scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
 	      tail -n 1 $$log; \
 	    done; \
 	  done; \
 	done; \
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(CHECKS_HOME)/handoff \
-	  --tolerance-ns $(HANDOFF_TOLERANCE_NS) --load-max $(PIN_LOAD_MAX) --load-min $(PIN_LOAD_MIN) \
+	  --tolerance-ns $(HANDOFF_TOLERANCE_NS) --load slow $(PIN_LOAD_SLOW) --load fast $(PIN_LOAD_FAST) \
 	  | tee $(CHECKS_HOME)/handoff/report.txt || status=1; \
 	exit $$status
 
@@ -467,14 +451,13 @@ test-check-handoff:
 	    $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_$$bound.lib > $(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_$$bound.lib; \
 	done
 	if $(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(TEST_HOME)/handoff_views CHECKS_HOME=$(TEST_HOME) \
-	    PIN_LOAD_MAX=$(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_max.lib \
-	    PIN_LOAD_MIN=$(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_min.lib \
+	    PIN_LOAD_SLOW="$(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_max.lib $(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_min.lib" \
 	    > $(TEST_HOME)/check_handoff.log 2>&1; then \
 	  echo "test-check-handoff: FAIL, the bad views passed"; exit 1; fi
 	grep -q '^  miss: LEF: size' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: Liberty fast:' $(TEST_HOME)/check_handoff.log
-	grep -q '^  miss: SDC shift slow: [0-9]* unconstrained endpoints written against' $(TEST_HOME)/check_handoff.log
-	grep -q '^  miss: pin load: sym_valid 0.5000 pF over 0.020 pF$$' $(TEST_HOME)/check_handoff.log
+	grep -q '^  miss: SDC btx_shift slow: [0-9]* unconstrained endpoints written against' $(TEST_HOME)/check_handoff.log
+	grep -q '^  miss: pin load slow: sym_valid 0.5000 pF over 0.020 pF$$' $(TEST_HOME)/check_handoff.log
 	echo "test-check-handoff: PASS, the bad LEF, Liberty, SDC and pin load each failed the check"
 
 # TRUNK CLONES
@@ -514,33 +497,67 @@ path-excerpts:
 	$(PYTHON) scripts/path_excerpts.py --signoff-out $(SIGNOFF_OUT) --slow-corner $(SLOW_CORNER) \
 	  --fast-corner $(FAST_CORNER) --out $(EXCERPTS)
 
+# SEED ZERO PROOF
+# The descriptor queue's seed zero flag against a zero seed sum, for every operand, from the RTL as
+# written. The bad input drops the carry into the lowest bit.
+.PHONY: proof-seed-zero test-proof-seed-zero
+proof-seed-zero:
+	$(PYTHON) scripts/prove_seed_zero.py --rtl rtl/btx_desc_queue.sv --work $(CHECKS_HOME)/seed_zero
+
+test-proof-seed-zero:
+	mkdir -p $(TEST_HOME)/seed_zero
+	sed 's/^\(  assign seed_carry = {rate\[30:0\] | work_hi_q\[30:0\], \)work_lo_q\[15\]};$$/\11'"'"'b0};/' \
+	  rtl/btx_desc_queue.sv > $(TEST_HOME)/seed_zero/btx_desc_queue.sv
+	grep -q "^  assign seed_carry = .*, 1'b0};$$" $(TEST_HOME)/seed_zero/btx_desc_queue.sv
+	if $(PYTHON) scripts/prove_seed_zero.py --rtl $(TEST_HOME)/seed_zero/btx_desc_queue.sv --work $(TEST_HOME)/seed_zero/work \
+	    > $(TEST_HOME)/seed_zero.log 2>&1; then \
+	  echo "test-proof-seed-zero: FAIL, a zero test without the carry in was proved"; exit 1; fi
+	grep -q '^seed zero proof: FAIL, a counterexample is in ' $(TEST_HOME)/seed_zero.log
+	echo "test-proof-seed-zero: PASS, the zero test without the carry in failed the proof"
+
 clean:
 	rm -rf $(WORK_HOME)
 
 # SIGN-OFF
-# Rebuilds the layout from the sources, runs the sign-off command and then the project's own checks
-# on the routed design with sign-off's extracted parasitics. Every step runs even if one fails.
-# With RELEASE=1 the sign-off run also holds the release bars, so nothing may be open.
-SIGNOFF_OUT ?= build/signoff/btx
+# Rebuilds the layout from the sources, runs the sign-off command for both grades side by side and
+# then the project's own checks on the routed design with sign-off's extracted parasitics, those that
+# depend on the period once for each grade. Every step runs even if one fails. With RELEASE=1 the
+# sign-off runs also hold the release bars, so nothing may be open.
+SIGNOFF_OUT ?= build/signoff/$(GRADE)
+SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 .PHONY: signoff
-signoff: eco
-	status=0; \
-	signoff run signoff/btx.toml $(if $(RELEASE),--release) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory path-excerpts || status=1; \
-	for check in eco-compare input-paths scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
+signoff: finish
+	mkdir -p build/signoff
+	status=0; pids=; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml $(if $(RELEASE),--release) -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "== sign-off $$grade"; tail -n 3 build/signoff/$$grade.log; done; \
+	for grade in $(GRADES); do \
+	  spef=build/signoff/$$grade/parasitics; \
+	  grade_make="$(MAKE) --no-print-directory GRADE=$$grade CHECKS_HOME=$(CHECKS_HOME)/$$grade"; \
+	  $$grade_make path-excerpts || status=1; \
+	  $$grade_make input-paths || status=1; \
+	  $$grade_make clock-report CLOCK_SPEF_SLOW=$$spef/$(SLOW_CORNER).spef CLOCK_SPEF_FAST=$$spef/$(FAST_CORNER).spef || status=1; \
+	  $$grade_make stage-balance BALANCE_SPEF=$$spef/$(SLOW_CORNER).spef || status=1; \
+	done; \
+	for check in proof-seed-zero scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory clock-report CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
-	$(MAKE) --no-print-directory stage-balance BALANCE_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
 # RELEASE
-# The release bars on the design that make signoff built, in a folder of its own so that the
-# sign-off run's reports stay.
+# The release bars on the design that make signoff built, for both grades, in folders of their own
+# so that the sign-off runs' reports stay.
 .PHONY: release
 release:
-	signoff run signoff/btx.toml --release --out build/signoff/release -j $(NUM_CORES)
+	status=0; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --release --out build/signoff/release-$$grade -j $(NUM_CORES) || status=1; \
+	done; \
+	exit $$status
 
 # LANDING CHECKS
 .PHONY: ci test

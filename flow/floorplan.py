@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Floorplan of btx in its frozen outline, as an ORFS make fragment and a FOOTPRINT_TCL script."""
-
 import argparse
 import collections
 import math
@@ -163,7 +161,7 @@ def outline():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", nargs="+", required=True)

@@ -64,9 +64,6 @@ dict for {owner cells} $synchronizers {
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
-# INPUT PIN BUFFERS
-source flow/pin_buffers.tcl
-
 # REGIONS
 # Global placement has put the registers at the bank pins and the datapath under the bank block.
 # The regions keep every cell outside their groups out of their boxes, so they are removed before

@@ -59,3 +59,6 @@ foreach inst $datapath { $group addInst $inst }
 puts [format "global_place_pre: datapath region (%.1f %.1f) to (%.1f %.1f) um holds %d cells of %.3f mm2" \
   [expr {$region_x0 / double($dbu)}] [expr {$region_y0 / double($dbu)}] [expr {$region_x1 / double($dbu)}] \
   [expr {$region_y1 / double($dbu)}] [llength $datapath] [expr {$datapath_area / $dbu / $dbu / 1e6}]]
+
+# INPUT PIN BUFFERS
+source flow/pin_buffers.tcl

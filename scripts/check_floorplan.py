@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold the placed btx and its flow settings to the floorplan and scan targets."""
-
 import argparse
 import os
 import re
@@ -417,7 +415,7 @@ def check_chains(block, scan):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--placed", required=True, help="placed database (3_place.odb or 3_3_place_gp.odb)")
     parser.add_argument("--floorplan", required=True, help="floorplan database, for the starting utilization")
     parser.add_argument("--config", default="flow/config.mk")

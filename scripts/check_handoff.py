@@ -6,12 +6,17 @@ from pathlib import Path
 from liberty_pins import LibertyError, natural, read_pins
 
 CORNERS = ("slow", "fast")
-MODES = ("func", "shift")
+# SDC views: each grade's functional view and the shift view that both grades share
+VIEWS = ("btx_func", "btx128_func", "btx_shift")
 OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 WHOLE = {"Metal1", "Metal4", "Metal5"}
 SUPPLY_USE = {"VDD": "POWER", "VSS": "GROUND"}
-# One bar in pF for every input, clocks, resets and test controls included
+# Input pin loads in pF. Each clock port drives the trunk's first sg13g2_buf_16 directly, whose
+# input alone is 15.9 fF slow and 18.4 fF fast; a smaller stage in front would add its delay to the
+# insertion delay, which is capped at 2.7 ns.
 PIN_LOAD_PF = 0.020
+CLOCK_PIN_LOAD_PF = 0.025
+CLOCK_PINS = {"clk_sample", "clk_fabric"}
 
 
 class Result:
@@ -181,9 +186,9 @@ def check_liberty(work, tolerance, result):
 
 
 def check_sdc(work, result):
-    for mode in MODES:
+    for mode in VIEWS:
         for corner in CORNERS:
-            print(f"Written SDC against the project's SDC, {mode} mode, {corner} corner")
+            print(f"Written SDC against the project's SDC, {mode}, {corner} corner")
             tables = {}
             for source in ("project", "written"):
                 table = {}
@@ -213,43 +218,48 @@ def check_sdc(work, result):
             print(f"  unconstrained endpoints {written.get('unconstrained', 'unknown')}, worst slack (ns): {figures}")
 
 
-def check_pin_load(max_view, min_view, lef_inputs, result):
-    print(f"Input pin load by the slow Liberty view, bar {PIN_LOAD_PF:.3f} pF")
+def check_pin_load(corner, max_view, min_view, lef_inputs, result):
+    print(f"Input pin load by the {corner} Liberty view, bar {PIN_LOAD_PF:.3f} pF, clock pins {CLOCK_PIN_LOAD_PF:.3f} pF")
     views = {}
     for bound, path in (("max", max_view), ("min", min_view)):
         try:
             views[bound] = read_pins(path)
         except (OSError, LibertyError) as error:
-            result.miss(f"pin load: cannot read {path}: {error}")
+            result.miss(f"pin load {corner}: cannot read {path}: {error}")
             return
     inputs = sorted((name for name, (direction, _) in views["max"].items() if direction == "input"), key=natural)
     if not inputs:
-        result.miss(f"pin load: {max_view} has no inputs")
+        result.miss(f"pin load {corner}: {max_view} has no inputs")
         return
     for name in sorted(lef_inputs - set(inputs), key=natural):
-        result.miss(f"pin load: LEF input {name} is not an input of the max view")
+        result.miss(f"pin load {corner}: LEF input {name} is not an input of the max view")
     for name in sorted(set(views["min"]) - set(views["max"]), key=natural):
-        result.miss(f"pin load: pin {name} of the min view is not in the max view")
+        result.miss(f"pin load {corner}: pin {name} of the min view is not in the max view")
+    for name in sorted(CLOCK_PINS - set(inputs)):
+        result.miss(f"pin load {corner}: clock pin {name} is not an input of the max view")
 
-    heaviest = None
+    heaviest = {}
+    over = 0
     for name in inputs:
         load = views["max"][name][1]
         direction, other = views["min"].get(name, (None, None))
         if load is None:
-            result.miss(f"pin load: {name} has no capacitance in the max view")
+            result.miss(f"pin load {corner}: {name} has no capacitance in the max view")
             continue
         if direction != "input":
-            result.miss(f"pin load: {name} is no input of the min view")
+            result.miss(f"pin load {corner}: {name} is no input of the min view")
         elif other is None or abs(other - load) > 1e-6:
             given = "no capacitance" if other is None else f"{other:.5f} pF"
-            result.miss(f"pin load: {name} is {load:.5f} pF in the max view and {given} in the min view")
-        if load > PIN_LOAD_PF:
-            result.miss(f"pin load: {name} {load:.4f} pF over {PIN_LOAD_PF:.3f} pF")
-        if heaviest is None or load > heaviest[1]:
-            heaviest = (name, load)
-    over = sum(1 for name in inputs if (views["max"][name][1] or 0.0) > PIN_LOAD_PF)
-    if heaviest:
-        print(f"  {len(inputs)} inputs, heaviest {heaviest[0]} {heaviest[1]:.4f} pF, {over} over the bar")
+            result.miss(f"pin load {corner}: {name} is {load:.5f} pF in the max view and {given} in the min view")
+        kind = "clock" if name in CLOCK_PINS else "signal"
+        bar = CLOCK_PIN_LOAD_PF if kind == "clock" else PIN_LOAD_PF
+        if load > bar:
+            over += 1
+            result.miss(f"pin load {corner}: {name} {load:.4f} pF over {bar:.3f} pF")
+        if kind not in heaviest or load > heaviest[kind][1]:
+            heaviest[kind] = (name, load)
+    figures = ", ".join(f"heaviest {kind} input {name} {load:.4f} pF" for kind, (name, load) in sorted(heaviest.items(), reverse=True))
+    print(f"  {len(inputs)} inputs, {figures}, {over} over the bar")
 
 
 def main():
@@ -257,14 +267,17 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance-ns", type=float, default=0.010)
-    parser.add_argument("--load-max", required=True)
-    parser.add_argument("--load-min", required=True)
+    parser.add_argument("--load", required=True, nargs=3, action="append", metavar=("CORNER", "MAX", "MIN"))
     args = parser.parse_args()
 
     result = Result()
     views, work = Path(args.views), Path(args.work)
     lef_inputs = check_lef(views, work, result)
-    check_pin_load(args.load_max, args.load_min, lef_inputs, result)
+    corners = [corner for corner, _, _ in args.load]
+    if sorted(corners) != sorted(CORNERS):
+        result.miss(f"pin load: views given for {', '.join(corners)}, not for each of {', '.join(CORNERS)}")
+    for corner, max_view, min_view in args.load:
+        check_pin_load(corner, max_view, min_view, lef_inputs, result)
     check_liberty(work, args.tolerance_ns, result)
     check_sdc(work, result)
     if result.misses:

@@ -23,8 +23,13 @@ step() {
 }
 
 # SOURCES
+# Both grades run the bench at their own period; coverage and mutants follow the RTL, not the period.
 step model python3 model/test_model.py
+step design-files python3 scripts/compare_designs.py design.json designs/btx128.json
 step signoff-sources signoff run signoff/btx.toml --only lock,design,bench,coverage,mutants --out build/ci/sources -j "$cores"
+step signoff-sources-128 signoff run signoff/btx128.toml --only lock,design,bench --out build/ci/sources128 -j "$cores"
+step proof-seed-zero make proof-seed-zero CHECKS_HOME=build/ci/checks
+step proof-seed-zero-bad-input make test-proof-seed-zero CHECKS_HOME=build/ci/checks
 
 # FLOW THROUGH PLACEMENT
 step place make place NUM_CORES="$cores" WORK_HOME="$flow"
@@ -33,9 +38,10 @@ if [ -f "$results/3_place.odb" ]; then
     step floorplan make check-floorplan WORK_HOME="$flow"
     step floorplan-bad-inputs make test-check-floorplan WORK_HOME="$flow"
     step signoff-early signoff run signoff/btx.toml --early "$results/3_place.odb" --out build/ci/early -j "$cores"
+    step signoff-early-128 signoff run signoff/btx128.toml --early "$results/3_place.odb" --out build/ci/early128 -j "$cores"
 else
     echo "=== no placed database: the placed checks cannot run"
-    failed=$((failed + 4))
+    failed=$((failed + 5))
 fi
 
 echo "ci: $passed passed, $failed failed"

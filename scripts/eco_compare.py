@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compare an ECO database with the routed database that it started from."""
-
 import argparse
 import hashlib
 import os
@@ -376,7 +374,7 @@ def main_in_openroad(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="routed database that the ECO started from")
     parser.add_argument("--after", required=True, help="ECO database")
     parser.add_argument("--report", help="full report, with every name")

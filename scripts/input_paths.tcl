@@ -22,32 +22,57 @@ if {[catch {
   exit 2
 }
 
-# BUFFERED INPUTS
+# PIN BUFFERS
+# Every signal input drives exactly one buffer, whose input pin lies within pin_reach of the port's
+# pin. Clock ports and inputs that drive nothing are left out.
+set pin_reach 30.0
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set changed {}
 set drivers {}
+set misplaced {}
+set unread {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match pin_buffer_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
-      lappend changed [$bterm getName]
-      lappend drivers [$bterm getName]
-      foreach output [$inst getITerms] {
-        if {[$output getIoType] eq "OUTPUT"} {
-          lappend drivers [$inst getName]/[[$output getMTerm] getName]
-        }
-      }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    lappend unread [$bterm getName]
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend misplaced "[$bterm getName] drives [llength $iterms] loads, first [$inst getName]"
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set reach [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
+  if {$reach > $pin_reach} {
+    lappend misplaced [format "%s buffer %s %.1f um from the pin" [$bterm getName] [$inst getName] $reach]
+    continue
+  }
+  lappend changed [$bterm getName]
+  lappend drivers [$bterm getName]
+  foreach output [$inst getITerms] {
+    if {[$output getIoType] eq "OUTPUT"} {
+      lappend drivers [$inst getName]/[[$output getMTerm] getName]
     }
   }
 }
-if {![llength $changed]} {
-  puts "input paths: FAIL, no buffered input in $::env(INPUT_ODB), since no input port drives the A pin of a pin_buffer_* instance"
+if {[llength $misplaced]} {
+  puts "input paths: FAIL, [llength $misplaced] inputs in $::env(INPUT_ODB) do not drive one buffer within $pin_reach um of the pin (first [lindex $misplaced 0])"
+  foreach line $misplaced { puts "  $line" }
   exit 1
 }
+if {![llength $changed]} {
+  puts "input paths: FAIL, no buffered input in $::env(INPUT_ODB)"
+  exit 1
+}
+puts "input paths: [llength $changed] inputs drive one buffer within $pin_reach um of the pin, [llength $unread] drive nothing ([join $unread { }])"
 set changed [lsort -dictionary -unique $changed]
 
 # PARASITICS AND CONSTRAINTS

@@ -1,5 +1,3 @@
-"""Renders a DEF (with the kit's LEF views) or a GDS of the block to a small PNG for the run records."""
-
 import argparse
 import os
 import sys
@@ -9,7 +7,7 @@ import klayout.lay as lay
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF or GDS file")
     parser.add_argument("png", help="output picture")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files for a DEF, technology first")

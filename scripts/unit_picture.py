@@ -1,5 +1,3 @@
-"""Draws the placed cells of btx coloured by unit, with the macros, as a small PNG."""
-
 import argparse
 import sys
 
@@ -21,7 +19,7 @@ LABELS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("boxes", help="unit boxes from scripts/unit_boxes.tcl")
     parser.add_argument("png", help="output picture")
     parser.add_argument("--width", type=int, default=800)

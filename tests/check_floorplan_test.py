@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""check_floorplan.py passes the built floorplan and fails a bad config and a mutated database."""
-
 import os
 import subprocess
 import sys
