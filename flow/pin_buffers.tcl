@@ -6,8 +6,11 @@
 # 0.36 pF). The flow's buffer_ports therefore buffers outputs only, and before global placement
 # each input gets its buffer on the free legal site nearest its pin, held FIRM so that the placer
 # and the legalizer work around it. sg13g2_buf_4 has twice the drive of the sg13g2_buf_2 that the
-# SDC assumes for the chip; repair_design buffers the wire from it to the loads. The buffer is
-# dont_touch, so that timing repair neither removes nor resizes it. Clock ports stay bare: each
+# SDC assumes for the chip; repair_design buffers the wire from it to the loads. The buffer and
+# the port's net are dont_touch, so that timing repair neither removes nor resizes the buffer and
+# puts its hold buffers after it (with the port's net free, hold repair on sym_data tried to buffer
+# that net, whose one load is the untouchable buffer, and stopped with RSZ-3009). Clock ports stay
+# bare: each
 # drives the trunk's first sg13g2_buf_16, and a stage in front would add to the insertion delay.
 # Scan inputs drive nothing until the chains are stitched, which buffers them at their pins.
 set block [ord::get_db_block]
@@ -52,10 +55,16 @@ proc btx_pin_site {target_x target_y} {
   return $best
 }
 
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+if {[llength $clock_ports] != 2} { error "pin_buffers: expected two clock ports, found [join $clock_ports {, }]" }
+
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
   set iterms [$net getITerms]
   if {![llength $iterms]} continue
 
@@ -80,6 +89,7 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
   $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
   lappend occupied [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
   incr buffered
 }
