@@ -10,8 +10,8 @@
 # the port's net are dont_touch, so that timing repair neither removes nor resizes the buffer and
 # puts its hold buffers after it (with the port's net free, hold repair on sym_data tried to buffer
 # that net, whose one load is the untouchable buffer, and stopped with RSZ-3009). Clock ports stay
-# bare: each
-# drives the trunk's first sg13g2_buf_16, and a stage in front would add to the insertion delay.
+# bare: each drives the trunk's first sg13g2_buf_16, and a stage in front would add to the
+# insertion delay.
 # Scan inputs drive nothing until the chains are stitched, which buffers them at their pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

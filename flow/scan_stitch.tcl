@@ -238,7 +238,9 @@ for {set index 0} {$index < 8} {incr index} {
 # PORT BUFFERS
 # buffer_ports ran before the chains existed, when most scan inputs drove nothing and the outputs
 # were tied, so it left those ports bare. Each scan port that does not yet meet a lone buffer gets
-# one beside its pin, and detailed placement legalises it.
+# one beside its pin, and detailed placement legalises it. An input's buffer and port net are
+# dont_touch, so that hold repair puts its delay cells after the buffer (run r17 had one between
+# scan_in[0] and its buffer).
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 proc btx_buffer_port {bterm master} {
   set block [ord::get_db_block]
@@ -267,6 +269,10 @@ proc btx_buffer_port {bterm master} {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
   return 1
 }
 
