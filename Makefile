@@ -425,12 +425,14 @@ check-handoff:
 
 # PIN TABLE
 # The pin table of the integration notes, from the hand-off LEF with the input loads of the slow
-# view. For example: make pin-table RUN=r11
+# and the fast view. For example: make pin-table RUN=r11
 PIN_TABLE_LIBERTY ?= $(HANDOFF_DIR)/btx_$(SLOW_CORNER)_max.lib
+PIN_TABLE_LIBERTY_FAST ?= $(HANDOFF_DIR)/btx_$(FAST_CORNER)_max.lib
 PIN_TABLE ?= doc/pin_table.rst
 pin-table:
 	$(if $(RUN),,$(error RUN must name the run whose views are read))
-	$(PYTHON) scripts/pin_table.py --lef $(HANDOFF_DIR)/btx.lef --liberty $(PIN_TABLE_LIBERTY) --run $(RUN) \
+	$(PYTHON) scripts/pin_table.py --lef $(HANDOFF_DIR)/btx.lef --liberty $(PIN_TABLE_LIBERTY) \
+	  --liberty-fast $(PIN_TABLE_LIBERTY_FAST) --run $(RUN) \
 	  --out $(PIN_TABLE)
 
 # The bad views: a LEF of the wrong size, the slow corner's Liberty given as the fast one, a shift

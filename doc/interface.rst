@@ -34,8 +34,8 @@ mode only.
      - in
      - 1
      -
-     - period 8.68 ns
-     - Sample clock, 115.2 MHz, from the DAC clock divider
+     - period 8.68 ns or 7.8125 ns
+     - Sample clock from the DAC clock divider, 115.2 MHz or 128 MHz by grade
    * - ``clk_fabric``
      - in
      - 1
