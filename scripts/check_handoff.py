@@ -1,6 +1,8 @@
 import argparse
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 from liberty_pins import LibertyError, natural, read_pins
@@ -158,6 +160,76 @@ def slacks(path, result):
     return values, ports
 
 
+def read_rst_tables(path):
+    # Simple tables: a rule of '=' runs, the header, a rule, the rows and a closing rule.
+    tables = []
+    lines = path.read_text().splitlines()
+    index = 0
+    while index < len(lines):
+        if not re.fullmatch(r"=+( +=+)*", lines[index]):
+            index += 1
+            continue
+        spans = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[index])]
+
+        def cells(line):
+            return [line[start:end if column + 1 < len(spans) else None].strip()
+                    for column, (start, end) in enumerate(spans)]
+
+        header = cells(lines[index + 1])
+        rows = []
+        index += 3
+        while index < len(lines) and not re.fullmatch(r"=+( +=+)*", lines[index]):
+            rows.append(cells(lines[index]))
+            index += 1
+        tables.append((header, rows))
+        index += 1
+    return tables
+
+
+def check_pin_table(views, committed, result):
+    # The LEF's pins, generated into a table as the integration notes have it, against the committed
+    # table. Pin loads follow the layout and are not compared.
+    print(f"LEF pins against the committed pin table {committed}")
+    committed = Path(committed)
+    if not committed.is_file():
+        result.miss(f"pin table: {committed} is missing")
+        return
+    with tempfile.TemporaryDirectory() as folder:
+        generated = Path(folder) / "pin_table.rst"
+        command = [sys.executable, str(Path(__file__).with_name("pin_table.py")), "--lef", str(views / "btx.lef"),
+                   "--liberty", str(views / "btx_slow_1p08V_125C_max.lib"),
+                   "--liberty-fast", str(views / "btx_fast_1p32V_m40C_max.lib"), "--run", "check", "--out", str(generated)]
+        done = subprocess.run(command, capture_output=True, text=True)
+        if done.returncode != 0 or not generated.is_file():
+            result.miss(f"pin table: cannot generate a table from the views: {done.stdout.strip()} {done.stderr.strip()}")
+            return
+        built, given = read_rst_tables(generated), read_rst_tables(committed)
+    if len(built) != 2 or len(given) != 2:
+        result.miss(f"pin table: {len(given)} tables in {committed} and {len(built)} from the views, not 2")
+        return
+    compared = 0
+    for number, ((built_header, built_rows), (given_header, given_rows)) in enumerate(zip(built, given)):
+        columns = [name for name in given_header if "(pF)" not in name]
+        if any(name not in built_header for name in columns):
+            result.miss(f"pin table: table {number + 1} has columns {given_header} in {committed} and {built_header} from the views")
+            continue
+        def keyed(header, rows):
+            return {row[0]: [row[header.index(name)] for name in columns] for row in rows}
+        built_keyed, given_keyed = keyed(built_header, built_rows), keyed(given_header, given_rows)
+        for port in sorted(set(built_keyed) | set(given_keyed)):
+            if port not in built_keyed:
+                result.miss(f"pin table: {port} is in {committed} but not in the LEF")
+            elif port not in given_keyed:
+                result.miss(f"pin table: {port} is in the LEF but not in {committed}")
+            elif built_keyed[port] != given_keyed[port]:
+                changed = [f"{name} {given_value!r} to {built_value!r}" for name, given_value, built_value
+                           in zip(columns, given_keyed[port], built_keyed[port]) if given_value != built_value]
+                result.miss(f"pin table: {port} {', '.join(changed)}")
+            else:
+                compared += 1
+    print(f"  {compared} rows of signal and supply pins equal the committed table")
+
+
 def check_liberty(work, tolerance, result):
     for corner in CORNERS:
         print(f"Liberty view against the routed block, {corner} corner, tolerance {tolerance * 1000:.0f} ps")
@@ -268,11 +340,19 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance-ns", type=float, default=0.010)
     parser.add_argument("--load", required=True, nargs=3, action="append", metavar=("CORNER", "MAX", "MIN"))
+    parser.add_argument("--pin-table", required=True, help="the committed pin table")
+    parser.add_argument("--outline", required=True, nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
     result = Result()
     views, work = Path(args.views), Path(args.work)
     lef_inputs = check_lef(views, work, result)
+    size, _, _ = read_lef(views / "btx.lef", Result())
+    outline = (round(args.outline[0], 3), round(args.outline[1], 3))
+    print(f"LEF size {size} against the frozen outline {outline}")
+    if size != outline:
+        result.miss(f"LEF: size {size} against the frozen outline {outline[0]} x {outline[1]}")
+    check_pin_table(views, args.pin_table, result)
     corners = [corner for corner, _, _ in args.load]
     if sorted(corners) != sorted(CORNERS):
         result.miss(f"pin load: views given for {', '.join(corners)}, not for each of {', '.join(CORNERS)}")
