@@ -523,8 +523,12 @@ pins in the south:
   the Horner stages towards the south.
 * South and southwest. Ramp and gain, then the NCO and the mixer, next to the DAC pins
   on the west half of the south edge and the clock entry.
-* West centre. The slot timer, between the time-reference pins and the shaper, so
-  that the restart copies reach all of the datapath within about 0.8 mm.
+* East, beside the descriptor queue. The placer puts the slot timer there, next to
+  the shadow start time that it compares in every cycle, about 1.5 mm from the
+  time-reference pins. We leave it there. The restart decision reaches its farthest
+  copy with 1.85 ns to spare at 7.8125 ns (run r17's layout timed at 128 MHz, record
+  r18), and the time reference, buffered at its pins, crosses the block inside its
+  3.0 ns budget.
 
 Macros keep a 20 um halo. The bank channel is at least 80 um high and has no
 placement blockage, because the capture, address and write-data registers (about 260

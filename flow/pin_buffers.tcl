@@ -61,6 +61,11 @@ foreach clock [all_clocks] {
 }
 if {[llength $clock_ports] != 2} { error "pin_buffers: expected two clock ports, found [join $clock_ports {, }]" }
 
+# global_connect leaves dont_touch cells alone, so the buffers get their supplies here.
+set supply_vdd [$block findNet VDD]
+set supply_vss [$block findNet VSS]
+if {$supply_vdd eq "NULL" || $supply_vss eq "NULL"} { error "pin_buffers: no VDD or VSS net" }
+
 set buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -85,6 +90,8 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $inner
+  [$buffer findITerm VDD] connect $supply_vdd
+  [$buffer findITerm VSS] connect $supply_vss
   $buffer setOrient $orient
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM

@@ -240,7 +240,8 @@ for {set index 0} {$index < 8} {incr index} {
 # were tied, so it left those ports bare. Each scan port that does not yet meet a lone buffer gets
 # one beside its pin, and detailed placement legalises it. An input's buffer and port net are
 # dont_touch, so that hold repair puts its delay cells after the buffer (run r17 had one between
-# scan_in[0] and its buffer).
+# scan_in[0] and its buffer), and the buffer gets its supplies here, as global_connect leaves
+# dont_touch cells alone.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 proc btx_buffer_port {bterm master} {
   set block [ord::get_db_block]
@@ -270,6 +271,8 @@ proc btx_buffer_port {bterm master} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
   }
