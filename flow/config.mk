@@ -94,9 +94,11 @@ export HOLD_SLACK_MARGIN = 0.08
 # Setup margin of the functional pass after the tree, which lifts the weak arithmetic stages by
 # sizing alone. At 2.5 ns the stages spread over 1.04 ns at global routing (stage balance on a
 # trial from run r08's placement), and the branch filters lose about 0.7 ns more to extraction.
-# The flow now times the 128 MHz grade, whose period is 0.8675 ns shorter, so the same paths are
-# sized when the margin falls by as much: 2.5 - 0.8675 = 1.63 ns.
-export BTX_STAGE_MARGIN = 1.63
+# The flow times the 128 MHz grade, whose period is 0.8675 ns shorter. At 1.63 ns, the same paths
+# as at 2.5 ns in release 1.1, the stages spread over 1.513 ns on run r20's routed design, from
+# horner_stage4 (+2.136 ns at 8.68 ns) to horner_stage2 (+3.649 ns), over the limit of 1.5 ns. At
+# 2.0 ns the pass also lifts the stages that routing leaves 0.4 ns under the old margin.
+export BTX_STAGE_MARGIN = 2.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl

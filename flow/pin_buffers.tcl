@@ -12,7 +12,9 @@
 # that net, whose one load is the untouchable buffer, and stopped with RSZ-3009). Clock ports stay
 # bare: each drives the trunk's first sg13g2_buf_16, and a stage in front would add to the
 # insertion delay.
-# Scan inputs drive nothing until the chains are stitched, which buffers them at their pins.
+# Scan inputs drive nothing until the chains are stitched, and their buffers wait for the chains
+# (after global placement the legalizer put scan_in[4]'s buffer 31.7 um from its pin, run r20).
+# Unread inputs stay bare.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -71,7 +73,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
   set iterms [$net getITerms]
-  if {![llength $iterms]} continue
+  if {![llength $iterms] && ![string match {scan_in\[*\]} [$bterm getName]]} continue
 
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set core [$block getCoreArea]
