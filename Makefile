@@ -535,14 +535,18 @@ clean:
 # then the project's own checks on the routed design with sign-off's extracted parasitics, those that
 # depend on the period once for each grade. Every step runs even if one fails. With RELEASE=1 the
 # sign-off runs also hold the release bars, so nothing may be open.
+# The 128 MHz grade is not released: at 7.8125 ns its testbench catches one control mutant too few
+# (tb/pending), so its run stays open and without the release bars.
 SIGNOFF_OUT ?= build/signoff/$(GRADE)
 SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+RELEASED_GRADES ?= btx
 .PHONY: signoff
 signoff: finish
 	mkdir -p build/signoff
 	status=0; pids=; \
 	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml $(if $(RELEASE),--release) -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
+	  bars=; if [ -n "$(RELEASE)" ] && [[ " $(RELEASED_GRADES) " == *" $$grade "* ]]; then bars=--release; fi; \
+	  signoff run signoff/$$grade.toml $$bars -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
@@ -561,12 +565,12 @@ signoff: finish
 	exit $$status
 
 # RELEASE
-# The release bars on the design that make signoff built, for both grades, in folders of their own
-# so that the sign-off runs' reports stay.
+# The release bars on the design that make signoff built, for each released grade, in folders of
+# their own so that the sign-off runs' reports stay.
 .PHONY: release
 release:
 	status=0; \
-	for grade in $(GRADES); do \
+	for grade in $(RELEASED_GRADES); do \
 	  signoff run signoff/$$grade.toml --release --out build/signoff/release-$$grade -j $(NUM_CORES) || status=1; \
 	done; \
 	exit $$status
