@@ -48,6 +48,11 @@ $buffer setLocation $x $y
 $buffer setOrient $orient
 $buffer setPlacementStatus PLACED
 set loads_net [odb::dbNet_create $block pin_buffer_0_net]
+# The flow holds each input's net and pin buffer dont_touch.
+$port_net setDoNotTouch 0
+foreach iterm [$port_net getITerms] {
+  [$iterm getInst] setDoNotTouch 0
+}
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $loads_net

@@ -11,16 +11,21 @@ proc pin_buffer {block port} {
 }
 
 # MOVED
+# The flow holds each pin buffer FIRM and dont_touch, so both are released first.
 set buffer [pin_buffer $block {tref_time[0]}]
 lassign [$buffer getLocation] x y
+$buffer setPlacementStatus PLACED
 $buffer setLocation [expr {$x + 100 * $dbu}] $y
 write_db $::env(MOVED_ODB)
 $buffer setLocation $x $y
+$buffer setPlacementStatus FIRM
 
 # BYPASSED
 set port_net [[$block findBTerm {ahb_hwdata[0]}] getNet]
 set buffer [pin_buffer $block {ahb_hwdata[0]}]
 set inner [[$buffer findITerm X] getNet]
+$port_net setDoNotTouch 0
+$buffer setDoNotTouch 0
 foreach iterm [$inner getITerms] {
   if {[$iterm getInst] eq $buffer} continue
   $iterm disconnect
