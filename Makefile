@@ -441,8 +441,8 @@ pin-table:
 
 # The bad views: a LEF of the wrong size, the slow corner's Liberty given as the fast one, a shift
 # SDC whose fabric clock has lost its port, a copy of the slow views in which sym_valid loads
-# 0.5 pF, and a committed pin table with tref_load moved. The heavy copy is read for pin loads
-# alone, so that the slow view's timing stays as built.
+# 0.5 pF, and, read with the good views, a committed pin table with tref_load moved. The heavy
+# copy is read for pin loads alone, so that the slow view's timing stays as built.
 test-check-handoff:
 	rm -rf $(TEST_HOME)/handoff_views
 	mkdir -p $(TEST_HOME)/handoff_views
@@ -460,13 +460,16 @@ test-check-handoff:
 	sed -E 's/^(``tref_load`` +input +Metal3 +west +)[0-9]+\.[0-9]+/\1999.99/' $(PIN_TABLE_COMMITTED) > $(TEST_HOME)/handoff_views/pin_table.rst
 	grep -q '^``tref_load`` .* 999.99 ' $(TEST_HOME)/handoff_views/pin_table.rst
 	if $(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(TEST_HOME)/handoff_views CHECKS_HOME=$(TEST_HOME) \
-	    PIN_TABLE_COMMITTED=$(TEST_HOME)/handoff_views/pin_table.rst \
 	    PIN_LOAD_SLOW="$(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_max.lib $(TEST_HOME)/handoff_views/heavy_pin/btx_$(SLOW_CORNER)_min.lib" \
 	    > $(TEST_HOME)/check_handoff.log 2>&1; then \
 	  echo "test-check-handoff: FAIL, the bad views passed"; exit 1; fi
 	grep -q '^  miss: LEF: size' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: LEF: size .* against the frozen outline 1802.1 x 1441.68$$' $(TEST_HOME)/check_handoff.log
-	grep -q "^  miss: pin table: \`\`tref_load\`\` centre along the edge (um) '999.99' to '620.25'$$" $(TEST_HOME)/check_handoff.log
+	if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(TEST_HOME)/handoff --load slow $(PIN_LOAD_SLOW) \
+	    --load fast $(PIN_LOAD_FAST) --pin-table $(TEST_HOME)/handoff_views/pin_table.rst --outline $(DIE_UM) \
+	    > $(TEST_HOME)/check_handoff.pin_table.log 2>&1; then \
+	  echo "test-check-handoff: FAIL, the moved pin in the table passed"; exit 1; fi
+	grep -q "^  miss: pin table: \`\`tref_load\`\` centre along the edge (um) '999.99' to '620.25'$$" $(TEST_HOME)/check_handoff.pin_table.log
 	grep -q '^  miss: Liberty fast:' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: SDC btx_shift slow: [0-9]* unconstrained endpoints written against' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: pin load slow: sym_valid 0.5000 pF over 0.020 pF$$' $(TEST_HOME)/check_handoff.log
