@@ -473,7 +473,7 @@ test-check-handoff:
 	grep -q '^  miss: Liberty fast:' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: SDC btx_shift slow: [0-9]* unconstrained endpoints written against' $(TEST_HOME)/check_handoff.log
 	grep -q '^  miss: pin load slow: sym_valid 0.5000 pF over 0.020 pF$$' $(TEST_HOME)/check_handoff.log
-	echo "test-check-handoff: PASS, the bad LEF, Liberty, SDC and pin load each failed the check"
+	echo "test-check-handoff: PASS, the bad LEF, Liberty, SDC, pin load and pin table each failed the check"
 
 # TRUNK CLONES
 # The flow's own guard after the tree (flow/trunk_clones.tcl), on any database with a tree.

@@ -251,7 +251,7 @@ against the requirements, sign-off's timing rules and the specification as built
        1.1's measured path of 2.75 ns. The integration notes state how each budget
        counts.
      - Port budgets in ``btx128`` sign-off at the slow corner. The DAC and
-       ``sym_ready`` paths in the record of run RUNID.
+       ``sym_ready`` paths in the record of run r22.
    * - G2
      - A reset counted in sample cycles at 115.2 MHz (5 cycles, 43.4 ns) ends after
        39.1 ns at 128 MHz, before the fabric half clears its request toggle, so a
@@ -287,4 +287,5 @@ against the requirements, sign-off's timing rules and the specification as built
 The SRAM reads, the restart path, the time-reference input, hold, scan shift and
 the synchronizers' MTBF were also worked through at 7.8125 ns, and none showed a
 fault. The 512x32 read met the shorter period only narrowly with release 1.1's clock
-arrivals, so the SRAM clock pins now lead the registers (Specification, Clock trees).
+arrivals, so the SRAM clock pins are now aimed ahead of the registers (Specification,
+Clock trees), and in run r22 the read keeps +0.180 ns at 7.8125 ns.

@@ -9,15 +9,12 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-Release 2.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and signed off in run
-RUNID as two grades of the block, one at 115.2 MHz and one at 128 MHz.
-
-The measured figures in these notes are release 1.1's, from run r17 on that release's
-layout at 115.2 MHz, a ``make signoff RELEASE=1`` of commit d76e91b from a clean
-checkout, unless a paragraph names another run. Its database passes every sign-off check with the
-release bars and the project's own checks.
-
-.. FIGURES: run RUNID's figures for release 2.0 at each place below that quotes run r14 or r17
+Release 2.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and built in run
+r22, a ``make signoff RELEASE=1`` from a clean checkout. It is signed off as the
+115.2 MHz grade. The 128 MHz grade passed every check of its own sign-off run,
+timing at 7.8125 ns included, except the testbench's mutant score, and is not signed
+off (README, Known weaknesses). The measured figures in these notes are run r22's
+unless a paragraph names another run.
 
 Grades
 ------
@@ -88,7 +85,17 @@ of the registers, so the SRAM reads get more of the period (Specification, Clock
 trees), and the descriptor queue's seed step no longer waits on a 32-bit carry chain
 (Specification, Queue, prefetch and arming).
 
-.. FIGURES: release 2.0 input pin loads from run RUNID, slow and fast view, by input group as in the 1.1 table below, and both clock pins
+The input pin loads of release 2.0 (run r22), by group:
+
+========================== ====== =========================== ====================
+inputs                     pins   1.1, run r17, slow (pF)     2.0, slow and fast (pF)
+========================== ====== =========================== ====================
+``tref_time``              48     0.005 to 0.006              0.0054, 0.0052 to 0.0055
+``sym_data``               24     up to 0.0166                0.0082, 0.0056 to 0.0077
+other signal inputs        65     up to 0.009                 at most 0.0056
+``clk_sample``             1      0.0191                      0.0191, 0.0209
+``clk_fabric``             1      0.0188                      0.0188, 0.0206
+========================== ====== =========================== ====================
 
 Changes from 1.0
 ----------------
@@ -227,10 +234,9 @@ Each signal input that the block reads drives one buffer beside its pin, and eve
 signal input presents at most 20 fF in both the slow and the fast view. The two clock pins are bare, because each drives the first
 sg13g2_buf_16 of its clock trunk directly, and a buffer there would only add its delay
 to an insertion delay that is capped at 2.7 ns. They have a bar of their own, 25 fF.
-In release 1.1 (run r17) every input was at most 19.1 fF at the slow corner
-(``clk_sample``), and the fast view gave the clock pins 20.9 and 20.6 fF.
-
-.. FIGURES: heaviest signal input and the two clock pins in the slow and the fast view of run RUNID
+In run r22 the heaviest signal input is ``sym_data[9]`` at 8.2 fF in the slow view and
+7.7 fF in the fast view, and the clock pins are 19.1 and 18.8 fF in the slow view and
+20.9 and 20.6 fF in the fast view.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -257,14 +263,19 @@ SDC whose fabric clock has lost its port, and an input of 0.5 pF.
   within 2 ps of the project's own mode file (``flow/btx_func.sdc``,
   ``flow/btx128_func.sdc`` or ``flow/btx_shift.sdc``), read as sign-off reads it.
 
-On run r17 (release 1.1) the LEF matched the database (222 ports, 291 pin shapes), the heaviest of the
-147 inputs was ``clk_sample`` at 0.0191 pF, and the views matched the routed block in
-all 428 port checks at each corner, to within 0.01 ps.
-The written SDCs of both modes left no endpoint unconstrained and gave the project's
-worst slacks, among them +0.632 ns of setup and +0.131 ns of hold on ``clk_sample``
-at the slow corner and +0.054 ns of hold at the fast corner in the functional mode.
+On run r22 the LEF matched the database (222 ports, 291 pin shapes), the frozen
+outline and the committed pin table of release 1.1 (31 rows), no input was over its
+bar, and the views matched the routed block in all 428 port checks at each corner, to
+within 0.01 ps. The written SDCs of both grades and of the shift mode left no endpoint
+unconstrained and gave the project's worst slacks, among them these on
+``clk_sample`` in the functional mode:
 
-.. FIGURES: check-handoff results of run RUNID (LEF ports and pin shapes, heaviest input, port checks per corner, worst slacks of the written SDCs of both grades)
+=========== ======================== ======================== ======================
+grade       setup, slow corner       hold, slow corner        hold, fast corner
+=========== ======================== ======================== ======================
+115.2 MHz   +1.047 ns                +0.159 ns                +0.060 ns
+128 MHz     +0.180 ns                +0.159 ns                +0.060 ns
+=========== ======================== ======================== ======================
 
 In the shift mode the reset pins reach the first stages of the reset-level
 synchronizers in ``u_desc_cdc`` through the test-mode bypass. The shift SDCs give
@@ -274,12 +285,11 @@ are constrained.
 Pins
 ----
 
-The pins below are generated from the hand-off LEF and the slow Liberty view by
-``scripts/pin_table.py``. Signal pins are 0.20 um wide and 0.80 um deep. Positions are
-the centres of the pin shapes, from the block's southwest corner, and the capacitance
-is each input's whole port net, wire included, at the slow corner.
-
-.. FIGURES: pin_table.rst regenerated from release 2.0's hand-off views of run RUNID
+The pins below are generated from the hand-off LEF and the slow and fast Liberty views
+by ``scripts/pin_table.py`` (run r22). Signal pins are 0.20 um wide and 0.80 um deep.
+Positions are the centres of the pin shapes, from the block's southwest corner, and
+the capacitance is each input's whole port net, wire included, at each corner. The
+pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table.
 
 .. include:: pin_table.rst
 
@@ -307,16 +317,17 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, shared between the block and the chip, because the drops of
-the two levels add. Sign-off's IR analysis of run r17 gave the block's own share:
+the two levels add. Sign-off's IR analysis of run r22 gave the block's own share, at
+the workload's activity and each grade's clock:
 
-====== ============= ========== ======================================
-rail   worst drop    of 3.0%    conditions
-====== ============= ========== ======================================
-VDD    1.10 mV       0.09%      62.6 mW, typical corner (1.2 V)
-VSS    0.73 mV       0.06%      as above
-====== ============= ========== ======================================
-
-.. FIGURES: static IR drop and power of run RUNID, at the activity of each grade
+====== ========== ============= ========== ======================================
+grade  rail       worst drop    of 3.0%    conditions
+====== ========== ============= ========== ======================================
+115.2  VDD        0.99 mV       0.08%      62.6 mW, typical corner (1.2 V)
+115.2  VSS        0.62 mV       0.05%      as above
+128    VDD        1.10 mV       0.09%      69.4 mW, typical corner (1.2 V)
+128    VSS        0.69 mV       0.06%      as above
+====== ========== ============= ========== ======================================
 
 The chip therefore has about 2.9% of each rail for its grid down to the TopMetal1
 pins. Sign-off feeds the block along the whole length of every TopMetal1 strap. A
@@ -336,17 +347,17 @@ Clocks
   needs no timing between them.
 * In the shift mode both clocks run at 25 MHz from the tester, in both grades.
 
-Insertion delay per domain, from ``make clock-report`` on run r17 with sign-off's
+Insertion delay per domain, from ``make clock-report`` on run r22 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
 (latest arrival at each register and macro clock pin):
 
 ============== ====== ======= ========= ========= ========== ==========
 clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 ============== ====== ======= ========= ========= ========== ==========
-``clk_sample`` slow   6,388   2.142     2.642     2.357      0.500
-``clk_fabric`` slow   577     1.642     1.957     1.810      0.315
-``clk_sample`` fast   6,388   0.940     1.121     1.030      0.181
-``clk_fabric`` fast   577     0.735     0.885     0.819      0.150
+``clk_sample`` slow   6,389   2.176     2.495     2.363      0.318
+``clk_fabric`` slow   577     1.631     1.927     1.791      0.296
+``clk_sample`` fast   6,389   0.962     1.106     1.039      0.145
+``clk_fabric`` fast   577     0.726     0.867     0.802      0.140
 ============== ====== ======= ========= ========= ========== ==========
 
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
@@ -357,17 +368,16 @@ derates, and give these rising-edge clock tree paths:
 ============== ====== ============= =============
 clock          corner min (ns)      max (ns)
 ============== ====== ============= =============
-``clk_sample`` slow   1.816         2.507
-``clk_fabric`` slow   1.364         1.822
-``clk_sample`` fast   0.804         1.070
-``clk_fabric`` fast   0.620         0.834
+``clk_sample`` slow   1.846         2.359
+``clk_fabric`` slow   1.354         1.793
+``clk_sample`` fast   0.824         1.055
+``clk_fabric`` fast   0.612         0.816
 ============== ====== ============= =============
 
-The latest sinks of ``clk_sample`` in release 1.1 were the SRAM clock pins. In release
-2.0 these are balanced 0.2 ns ahead of the mean arrival of the free registers
-(Specification, Clock trees).
-
-.. FIGURES: clock-report table of run RUNID (sinks, min, max, mean, skew per clock and corner) and the views' clock tree paths
+The SRAM clock pins are aimed 0.2 ns ahead of the mean arrival of the free registers
+(Specification, Clock trees). The aim is set on placement estimates, and after routing
+the latest sink of ``clk_sample`` is again an SRAM clock pin (symbol bank 3, 2.495 ns),
+205 ps under the 2.7 ns limit.
 
 DAC port
 ~~~~~~~~
@@ -376,19 +386,15 @@ The DAC port is timed against ``clk_sample`` at the block's pin, not against the
 arrival inside, because the DAC takes its clock from the same divider. The chip must
 therefore deliver the divider's clock to the DAC and to the block's pin with the same
 phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
-registers sit within 0.029 ns of the mean arrival of ``clk_sample`` (run r17).
+registers sit within 0.024 ns of the mean arrival of ``clk_sample``.
 
-Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates, the DAC
-outputs change 2.423 to 2.754 ns after the clock at the slow corner and 1.057 to
-1.191 ns after it at the fast corner (run r14, from the hand-off check's timing of the
-routed block). The ECO touched no output path and no clock net, so these figures stand
-for release 1.1. The block may use the period less the 3.5 ns output delay and 0.26 ns
-of uncertainty, which is 4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns. On release 1.1's
-path 2.17 ns of setup slack remain at the slow corner at 8.68 ns, and 1.30 ns would
-remain at 7.8125 ns. Hold slack at the fast corner is 1.01 ns against a minimum delay
-of 0 ns, and hold does not depend on the grade.
-
-.. FIGURES: DAC register spread about the mean arrival, DAC clock-to-output at both corners and DAC setup slack in both grades and hold slack, from run RUNID
+Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates and
+sign-off's parasitics, the DAC outputs change 2.56 to 2.91 ns after the clock at the
+slow corner and 1.12 to 1.26 ns after it at the fast corner. The block may use the
+period less the 3.5 ns output delay and 0.26 ns of uncertainty, which is 4.92 ns at
+8.68 ns and 4.05 ns at 7.8125 ns, so 2.01 ns and 1.14 ns of setup slack remain at the
+slow corner. Hold slack at the fast corner is 1.07 ns against a minimum delay of 0 ns,
+and hold does not depend on the grade.
 
 Timing at the ports
 -------------------
@@ -498,15 +504,12 @@ Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
 domains, so the block has no lockup latches. A chip test controller that joins chains
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
-scan shift simulation of run r17 on the routed netlist:
-
-.. FIGURES: chain lengths from the scan shift simulation of run RUNID
+scan shift simulation of run r22 on the routed netlist:
 
 ======== ============== =========
 chain    clock          flops
 ======== ============== =========
-0        ``clk_sample`` 911
-1 to 6   ``clk_sample`` 912 each
+0 to 6   ``clk_sample`` 912 each
 7        ``clk_fabric`` 577
 ======== ============== =========
 

@@ -526,9 +526,9 @@ pins in the south:
 * East, beside the descriptor queue. The placer puts the slot timer there, next to
   the shadow start time that it compares in every cycle, about 1.5 mm from the
   time-reference pins. We leave it there. The restart decision reaches its farthest
-  copy with 1.85 ns to spare at 7.8125 ns (run r17's layout timed at 128 MHz, record
-  r18), and the time reference, buffered at its pins, crosses the block inside its
-  3.0 ns budget.
+  copy with 1.85 ns to spare at 7.8125 ns on release 1.1's layout (record r18) and
+  1.90 ns on the first layout closed at that period (run r20), and the time
+  reference, buffered at its pins, keeps at least +3.1 ns of setup slack there.
 
 Macros keep a 20 um halo. The bank channel is at least 80 um high and has no
 placement blockage, because the capture, address and write-data registers (about 260
@@ -613,7 +613,11 @@ mean, as in release 1.1, the SRAM pins arrived last (2.642 ns, 58 ps under the 2
 cap), which left the read little room at 7.8125 ns. An earlier clock only eases the
 hold of the SRAM's inputs.
 
-.. FIGURES: SRAM clock pin arrival against the free-register mean and the 512x32 read setup slack at 7.8125 ns, slow corner, run RUNID
+The aim is set on placement estimates, and routing adds to the delay chains unevenly.
+In run r22 symbol bank 3's clock pin arrives at 2.495 ns at the slow corner, 0.13 ns
+after the registers' mean of 2.363 ns, and its read into the capture registers keeps
++0.180 ns at 7.8125 ns, the block's worst setup path. In run r20 the same pins came
+out about 0.02 ns before the mean and the read kept +0.376 ns.
 
 The DAC output registers are not tapped early and stay within 0.3 ns of the mean
 arrival. The DAC path from the clock pin is then about 3.4 ns, against 4.92 ns
@@ -629,9 +633,10 @@ both modes. A second pass in the functional mode then sizes the arithmetic stage
 towards a 2.5 ns margin at 8.68 ns, so that every stage ends within 1.5 ns of the
 worst. The branch filters lose about 0.7 ns between the placement estimate and
 extraction, and the strongest stages end near 3.2 ns, so 2.5 ns leaves the weakest
-about 1.2 ns below the strongest at sign-off. At 7.8125 ns the pass takes that margin
-less the 0.8675 ns between the two periods, which sizes the same paths.
-That pass does not buffer, because buffering strung long rebuffer chains that slowed
+about 1.2 ns below the strongest at sign-off. At 7.8125 ns the pass first took that
+margin less the 0.8675 ns between the two periods (1.63 ns), which sizes the same
+paths, but the stages then spread over 1.513 ns (run r20). It now runs at 2.0 ns,
+and the spread is 1.237 ns (run r22). That pass does not buffer, because buffering strung long rebuffer chains that slowed
 the stages beside them (run r08).
 
 Hold is repaired with a 0.08 ns margin on estimated wires. Run r08, at 0.03 ns,
@@ -659,14 +664,19 @@ as well.
 
 Each signal input that the block reads therefore drives one sg13g2_buf_4 at the core
 edge beside its pin, and that buffer drives the wire to the loads
-(``flow/pin_buffers.tcl``). The buffers are put in right after global placement and
-scan stitching, where the placer can no longer pull them towards their loads, and are
-marked dont_touch so that repair neither removes nor resizes them. The resizer then
-buffers the wire behind them like any other net. An sg13g2_buf_4 has twice the drive
-of the sg13g2_buf_2 that the constraints assume for the chip's driver, so the long
-wire is driven at least as hard as it would be from the pin. The flow's own port
-buffers serve the outputs only, and each scan input keeps the buffer that scan
-stitching places beside its pin.
+(``flow/pin_buffers.tcl``). The buffers are put in before global placement, each on
+the free legal site nearest its pin, and held FIRM, so the placer and the legalizer
+work around them. Placed after global placement they were pulled up to 31.7 um away by
+legalization, and one synthesis inverter at a pin was taken for a buffer (runs r18 and
+r20). The buffers and the ports' nets are marked dont_touch, so that repair neither
+removes nor resizes a buffer and hold repair works behind it, and the buffers get
+their supplies by script, since ``global_connect`` leaves dont_touch cells alone. The
+resizer buffers the wire behind them like any other net. An sg13g2_buf_4 has twice the
+drive of the sg13g2_buf_2 that the constraints assume for the chip's driver, so the
+long wire is driven at least as hard as it would be from the pin. The scan inputs get
+theirs in the same step, before their chains exist, and the flow's own port buffers
+serve the outputs only. The buffers sit 13 to about 27 um from their pins; the tail is
+``sym_data``, 24 pins at a pitch of 1.44 um, which needs three rows of buffers.
 
 The two clock pins are bare. Each drives the first sg13g2_buf_16 of its trunk
 directly, because a buffer there would only add its delay to an insertion delay that

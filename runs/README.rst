@@ -29,6 +29,11 @@ r15   r14, slew target 1.0 ns  GDS, sign-off  +0.622       0.00       +0.044    
 r16   release, clean repeat    GDS, sign-off  +0.633       0.00       +0.054     0         0       1,050,247 + macros
 r17t  ECO trials on r16        GDS, sign-off  +0.632       0.00       +0.054     not run   0       1,051,075 + macros
 r17   release 1.1, ECO         GDS, sign-off  +0.632       0.00       +0.054     0         0       1,051,075 + macros
+r18   1.1 at 7.8125 ns, flow   stopped, tree  -0.24        -1.07      not read   not run   not run not read
+r19   trial, 6 threads         placement      not read     not read   not read   not read  not run not read
+r20   first 7.8125 ns layout   GDS, sign-off  +0.376       0.00       +0.055     0         0       1,047,610 + macros
+r21   fixed flow               GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
+r22   release 2.0              GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -79,3 +84,10 @@ r17t took r16's routed database through the input buffer ECO, one change at a ti
 until the ECO comparison passed. Its sign-off ran without the release bars, so the
 kit's extra DRC rules ran too. r17 was the clean release run of 1.1: the same layout
 as r16 built again, the ECO applied, and sign-off with the release bars.
+
+From r18 on the flow closes at 7.8125 ns, and WNS is sign-off's setup slack of the
+128 MHz grade (``btx128``); the 115.2 MHz grade's is 0.8675 ns higher. r18's WNS and TNS
+are release 1.1's routed design timed at 7.8125 ns, before its flow stopped in the tree
+step. r19 ran an earlier commit of r20's flow at 6 threads, and only its placement was
+read.
+
