@@ -20,6 +20,11 @@ shift through the eight chains, four-state, no TopMetal2, utilization (58.05%),
 restart fanout (21 of 24), the unit picture, the hand-off views and their check, and,
 for each grade, the path excerpts, the clock report and the stage balance.
 
+The bad-input tests of the checks that changed for this release (input paths,
+hand-off views, ECO comparison) and of the clock report, restart fanout, utilization,
+stage balance, no TopMetal2 and trunk clones each passed on run r21's build, whose
+layout this run repeats; the seed zero proof's test runs in CI.
+
 Worst paths
 -----------
 
