@@ -44,16 +44,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bus",
+      "+test=bus +fabric_ns=20.033 +walk",
       "+test=rates",
       "+test=params",
-      "+test=overlap",
-      "+test=sample_reset",
-      "+test=fabric_reset",
-      "+test=queue_full",
-      "+test=reset_push",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2",
+      "+test=overlap +fabric_ns=20.026 +walk",
+      "+test=sample_reset +fabric_ns=20.038 +walk",
+      "+test=fabric_reset +fabric_ns=20.046 +walk",
+      "+test=queue_full +fabric_ns=20.058 +walk",
+      "+test=reset_push +fabric_ns=20.062 +walk",
+      "+test=reset_random +seed=1 +fabric_ns=20.074 +walk",
+      "+test=reset_random +seed=2 +fabric_ns=20.086 +fabric_phase_ns=7.7 +walk",
       "+test=discard_wrap"
     ]
   },

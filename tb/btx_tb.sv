@@ -12,10 +12,20 @@ module btx_tb;
     forever #(sample_period / 2.0) clk_sample = ~clk_sample;
   end
 
+  // The fabric clock's period and phase are read here as well, before its first edge, since
+  // the two processes start in either order. The fabric period may lie 0 to 1% above 20 ns.
   initial begin
+    void'($value$plusargs("fabric_ns=%f", fabric_period));
+    void'($value$plusargs("fabric_phase_ns=%f", fabric_phase));
+    walk_check = $test$plusargs("walk");
+    if (fabric_period < 20.0 || fabric_period > 20.2)
+      fail($sformatf("fabric period %0.4f ns outside 20 to 20.2 ns", fabric_period));
     #(fabric_phase);
     forever #(fabric_period / 2.0) clk_fabric = ~clk_fabric;
   end
+
+  always @(posedge clk_sample)
+    sample_rise = $realtime;
 
   always @(posedge clk_sample)
     sample_cycle = sample_cycle + 1;
@@ -66,6 +76,16 @@ module btx_tb;
   always @(negedge bus.rst_fabric_n)
     fabric_up = 0;
 
+  // PHASE WALK MONITOR
+  // A transfer's address phase is taken at the rising fabric edge where HSEL, a NONSEQ or SEQ
+  // transfer and HREADY are all high.
+  always @(posedge clk_fabric)
+    if (hsel_pin && htrans_pin[1] && ahb_hreadyout)
+      transfer_bins[phase_bin($realtime)]++;
+
+  always @(bus.rst_sample_n or bus.rst_fabric_n)
+    reset_bins[phase_bin($realtime)]++;
+
   // DUT
   logic        sym_valid;
   logic [23:0] sym_data;
@@ -84,6 +104,7 @@ module btx_tb;
   // that reads such a signal, so one process copies them to the ports in the same time step.
   logic        rst_sample_n_pin;
   logic        rst_fabric_n_pin;
+  logic        test_mode_pin;
   logic        tref_load_pin;
   logic [47:0] tref_time_pin;
   logic        hsel_pin;
@@ -98,6 +119,7 @@ module btx_tb;
   always begin
     rst_sample_n_pin = bus.rst_sample_n;
     rst_fabric_n_pin = bus.rst_fabric_n;
+    test_mode_pin = bus.test_mode;
     tref_load_pin = bus.tref_load;
     tref_time_pin = bus.tref_time;
     hsel_pin = bus.hsel;
@@ -108,7 +130,7 @@ module btx_tb;
     hburst_pin = bus.hburst;
     hprot_pin = bus.hprot;
     hwdata_pin = bus.hwdata;
-    @(bus.rst_sample_n or bus.rst_fabric_n or bus.tref_load or bus.tref_time or bus.hsel or bus.haddr or bus.htrans or bus.hwrite or bus.hsize or bus.hburst or bus.hprot or bus.hwdata);
+    @(bus.rst_sample_n or bus.rst_fabric_n or bus.test_mode or bus.tref_load or bus.tref_time or bus.hsel or bus.haddr or bus.htrans or bus.hwrite or bus.hsize or bus.hburst or bus.hprot or bus.hwdata);
   end
 
   btx dut (
@@ -117,7 +139,7 @@ module btx_tb;
     .rst_sample_n  (rst_sample_n_pin),
     .rst_fabric_n  (rst_fabric_n_pin),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode_pin),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .tref_load     (tref_load_pin),

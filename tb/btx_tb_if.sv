@@ -5,6 +5,7 @@ interface btx_tb_if (
   // driven by the bench
   logic        rst_sample_n = 1;
   logic        rst_fabric_n = 1;
+  logic        test_mode = 0;
   logic        tref_load = 0;
   logic [47:0] tref_time = '0;
   logic        hsel = 0;

@@ -86,6 +86,32 @@ package btx_tb_pkg;
   real fabric_phase = 3.1;
   bit irq_quiet = 0;                // no event may raise irq now
 
+  // PHASE WALK
+  // clk_fabric and clk_sample are asynchronous. A fabric period of exactly 20 ns against a
+  // sample period of 7.8125 ns repeats its alignment every 500 ns and takes only 25 phases,
+  // so runs that cross clocks may set the fabric period slightly above 20 ns (+fabric_ns) and
+  // the phase of its first edge (+fabric_phase_ns), which walks the alignment through the
+  // whole sample period. Each fabric edge that takes an AHB address phase, and each edge of a
+  // reset pin, is binned by its position after the latest rising edge of clk_sample. With +walk
+  // a run fails unless bus transfers fell in every bin.
+  localparam int PHASE_BINS = 32;
+  int transfer_bins [PHASE_BINS];
+  int reset_bins [PHASE_BINS];
+  bit walk_check = 0;
+  real sample_rise = 0.0;           // time of the latest rising edge of clk_sample
+
+  function automatic int phase_bin(real t);
+    real offset = t - sample_rise;
+    int bin;
+    if (offset < 0.0)
+      offset = 0.0;
+    bin = int'($floor(offset / sample_period * PHASE_BINS));
+    if (bin >= PHASE_BINS)
+      bin = PHASE_BINS - 1;
+    return bin;
+  endfunction
+
+
   // The fabric clock falls at fabric_phase + k * fabric_period and rises half a period later.
   function automatic real fabric_position(real t);
     return t - fabric_phase - fabric_period * $floor((t - fabric_phase + 0.001) / fabric_period);
@@ -108,6 +134,21 @@ package btx_tb_pkg;
       $display("BENCH FAIL: too many errors in %s", test_name);
       $finish;
     end
+  endfunction
+
+  function automatic void phase_walk_report();
+    int transfers = 0;
+    int resets = 0;
+    foreach (transfer_bins[i]) begin
+      if (transfer_bins[i] > 0)
+        transfers++;
+      if (reset_bins[i] > 0)
+        resets++;
+    end
+    $display("phase walk: fabric period %0.4f ns, fabric phase %0.3f ns; bus transfers in %0d and reset pin edges in %0d of %0d bins of the sample period",
+             fabric_period, fabric_phase, transfers, resets, PHASE_BINS);
+    if (walk_check && transfers < PHASE_BINS)
+      fail($sformatf("phase walk: bus transfers fell in only %0d of %0d bins of the sample period", transfers, PHASE_BINS));
   endfunction
 
   function automatic void note(string message);

@@ -508,6 +508,23 @@ package btx_tb_tests_pkg;
         fail($sformatf("%s: snapshot %0d outside the counter's %0d to %0d while it was requested", what, value, earliest, latest));
     endtask
 
+    // A snapshot command, issued at or after earliest and acknowledged by now, holds a counter
+    // value from that span, whatever transfers followed the command's write.
+    task automatic snapshot_taken(input longint earliest, input string what);
+      longint latest = now();
+      logic [31:0] low;
+      logic [31:0] high;
+      longint value;
+      read_status();
+      if (!status_snap_valid())
+        fail($sformatf("%s: SNAP_VALID not set after the acknowledge", what));
+      bus_read(REG_SNAP_LO, low);
+      bus_read(REG_SNAP_HI, high);
+      value = {high[15:0], low};
+      if (value < earliest || value > latest)
+        fail($sformatf("%s: snapshot %0d outside the counter's %0d to %0d while it was requested", what, value, earliest, latest));
+    endtask
+
     // FINAL CHECKS
     task automatic final_checks(input string what);
       logic [31:0] irq_status;
@@ -651,6 +668,7 @@ package btx_tb_tests_pkg;
       // writes refused while a request is outstanding
       begin
         transfer_list_t list;
+        longint earliest = now();
         list[0] = bus_word(REG_CTRL, 1, CTRL_SNAPSHOT);
         list[1] = bus_word(REG_STAGE0, 1, 32'h0);
         list[2] = bus_word(REG_CTRL, 1, CTRL_DISABLE);
@@ -670,12 +688,14 @@ package btx_tb_tests_pkg;
         read_status();
         if (status_level() != 0)
           fail("the refused PUSH was counted");
+        snapshot_taken(earliest, "snapshot followed by refused writes");
       end
       command(CTRL_DISABLE, "disable");
 
       // a CTRL write of 0 is taken while PENDING; a refused ENABLE or FLUSH does nothing
       begin
         transfer_list_t list;
+        longint earliest = now();
         list[0] = bus_word(REG_CTRL, 1, CTRL_SNAPSHOT);
         list[1] = bus_word(REG_CTRL, 1, 32'h0);
         list[2] = bus_word(REG_CTRL, 1, CTRL_ENABLE);
@@ -691,6 +711,32 @@ package btx_tb_tests_pkg;
         read_status();
         if (status_pending())
           fail("a refused command left a request outstanding");
+        snapshot_taken(earliest, "snapshot followed by CTRL writes of 0 and refused commands");
+      end
+
+      // A CTRL write that is not a word is refused at once with a plain two-cycle ERROR, also
+      // while a request is outstanding, where a word write would wait for its data; the master
+      // fails a longer ERROR or one that ends with HRESP low.
+      begin
+        transfer_list_t list;
+        longint earliest = now();
+        list[0] = bus_word(REG_CTRL, 1, CTRL_SNAPSHOT);
+        list[1] = bus_word(REG_CTRL, 1, CTRL_ENABLE);
+        list[1].size = 3'd0;
+        list[2] = bus_word(REG_CTRL + 12'd2, 1, CTRL_FLUSH);
+        list[3] = bus_word(REG_CTRL, 1, 32'h0);
+        list[3].size = 3'd1;
+        list[4] = bus_word(REG_CTRL, 1, CTRL_ENABLE);
+        list[4].size = 3'd1;
+        ahb.run(list, 5);
+        if (ahb.result_resp[0])
+          fail("snapshot command got ERROR");
+        for (int i = 1; i < 5; i++)
+          if (!ahb.result_resp[i])
+            fail($sformatf("CTRL write of size %0d at 0x%03x while PENDING got OKAY", list[i].size, list[i].addr));
+        wait_request_done("snapshot before CTRL writes that are not words");
+        snapshot_taken(earliest, "snapshot followed by CTRL writes that are not words");
+        read_expect(REG_CTRL, 0, 32'h7, "CTRL writes that are not words took effect");
       end
       read_expect(REG_CTRL, 0, 32'h7, "disabled");
       read_expect(REG_IRQ_STATUS, 32'h40, 32'hFF, "IRQ_STATUS after requests");
@@ -1084,6 +1130,15 @@ package btx_tb_tests_pkg;
           fail($sformatf("%s: STATUS.SAMPLE_RESET not set", what));
         write_error(REG_PUSH, 32'h1, $sformatf("%s: PUSH during the sample reset", what));
         write_error(REG_CTRL, CTRL_ENABLE, $sformatf("%s: CTRL during the sample reset", what));
+        begin
+          transfer_t t = bus_word(REG_CTRL, 1, CTRL_ENABLE);
+          logic resp;
+          logic [31:0] unused;
+          t.size = 3'd0;
+          ahb.single(t, resp, unused);
+          if (!resp)
+            fail($sformatf("%s: byte write to CTRL during the sample reset got OKAY", what));
+        end
         write_okay(REG_STAGE0 + 12'd28, 32'h0000_7777, $sformatf("%s: STAGE7 during the sample reset", what));
       end
       wait_release();
@@ -1242,6 +1297,157 @@ package btx_tb_tests_pkg;
         push_first(SR_EARLY, start, what);
         wait_bursts(int'(after(SR_EARLY, start, 0) - now()) + 300, what);
       end
+
+      // RESET IN EACH CYCLE OF THE RESTART WINDOW
+      // The pin falls in each cycle from M - 1 to M + 19, at a quarter, half or three quarters
+      // of the cycle: before the restart loads, while the delayed restart copies load the later
+      // stages, and once the burst has reached the DAC port (M + 18). Up to the edge that ends
+      // M the reset discards the descriptor and no started event is counted. Later the burst
+      // has restarted, and its started event may be lost with the reset only while it crosses:
+      // the count rises by 0 or 1, by 1 if the burst reached the DAC port, and LAST_TAG
+      // follows the count. The next burst is bit-exact.
+      note("sample reset in each cycle of the restart window");
+      for (int j = -1; j <= 19; j++) begin
+        real fraction = 0.25 * real'(1 + (j + 1) % 3);
+        string what = $sformatf("sample reset %0.2f cycles into cycle M%s%0d", fraction, j < 0 ? "" : "+", j);
+        longint match;
+        logic [31:0] events_before;
+        logic [31:0] events_after;
+        logic [31:0] tag_before;
+        logic [31:0] tag_after;
+        int seen_before;
+        int counted;
+        int seen;
+        fabric_cycles(12);
+        bus_read(REG_EVENTS0, events_before);
+        bus_read(REG_LAST_TAG, tag_before);
+        seen_before = bursts_started;
+        start = now() + 400;
+        push_okay(SR_CUT, start, SEND);
+        match = match_cycle(start, sample_cycle + 1000);
+        if (match < 0 || sample_cycle >= match - 1)
+          fail($sformatf("%s: the match cycle is not ahead", what));
+        while (sample_cycle < match - 1)
+          @(negedge bus.clk_sample);
+        delay_clear_of_edges(sample_period * (0.5 + real'(j) + fraction));
+        seen = bursts_started - seen_before;
+        pulse_reset(RESET_SAMPLE);
+        mapper_append(desc_symbol_offset(SR_EARLY), desc_length(SR_EARLY));
+        wait_resync(what);
+        sample_cycles(100);
+        bus_read(REG_EVENTS0, events_after);
+        bus_read(REG_LAST_TAG, tag_after);
+        counted = int'(8'(events_after[7:0] - events_before[7:0]));
+        if ((j <= 0 && counted != 0) || counted > 1 || counted < seen || (j >= 19 && seen != 1))
+          fail($sformatf("%s: started count rose by %0d, with %0d bursts seen at the DAC port", what, counted, seen));
+        if (events_after[31:8] != events_before[31:8] || (counted == 0 && tag_after[15:0] != tag_before[15:0]) ||
+            (counted == 1 && tag_after[15:0] != 16'(desc_tag(SR_CUT))))
+          fail($sformatf("%s: EVENTS0 0x%08x and LAST_TAG 0x%04x after, 0x%08x and 0x%04x before", what,
+                         events_after, tag_after[15:0], events_before, tag_before[15:0]));
+        started_base += seen - counted;
+        command(CTRL_ENABLE, what);
+        start = now() + 600;
+        push_first(SR_EARLY, start, what);
+        wait_bursts(int'(after(SR_EARLY, start, 0) - now()) + 300, what);
+      end
+
+      // TIME LOADS AT THE RELEASE OF A SAMPLE RESET
+      // The counter is 0 in the first cycle after the reset (Specification, Time counter). The
+      // edge that releases the reset ends the last cycle in reset, and a load there is not taken;
+      // a load at the next edge, the first that ends a cycle out of reset, is. The pin falls
+      // clear of edges, so the second rising edge after it releases the synchronizer.
+      note("time loads at the release of a sample reset");
+      for (int k = 0; k < 2; k++) begin
+        string what = k == 0 ? "time load at the edge that releases a sample reset" : "time load at the first edge after a sample reset";
+        fabric_cycles(12);
+        delay_clear_of_edges(1.0);
+        assert_reset(RESET_SAMPLE);
+        #(8.0 * fabric_period);
+        delay_clear_of_edges(1.0);
+        release_reset();
+        @(posedge bus.clk_sample);
+        @(negedge bus.clk_sample);
+        #0.1;
+        if (sample_up)
+          fail($sformatf("%s: the domain left reset at the first edge after the pin", what));
+        bus.tref_time = TIME_BASE * 5;
+        bus.tref_load = k == 0;
+        @(negedge bus.clk_sample);
+        #0.1;
+        if (!sample_up || sample_cycle != sample_up_cycle)
+          fail($sformatf("%s: the domain did not leave reset at the second edge after the pin", what));
+        bus.tref_load = k == 1;
+        if (k == 1)
+          counter_segment(sample_cycle + 3, TIME_BASE * 5);
+        @(negedge bus.clk_sample);
+        #0.1;
+        bus.tref_load = 0;
+        bus.tref_time = '0;
+        wait_resync(what);
+        snapshot_check(what);
+      end
+
+      // EARLIEST BURST WITH ITS START STAGED BEFORE THE RESET
+      // The host stages the next descriptor before the reset, with a start counted from the
+      // counter's restart at 0. After the release it repeats the ENABLE write, then the PUSH
+      // write, until each is taken; a refused write has no effect. The strobes go on at Fs/64
+      // after the release, so a burst that restarts within two of them finds the cut burst's
+      // symbols in the newest history positions, and its restart must clear them (Specification,
+      // History). The staged start moves one cycle earlier after a burst that started and two
+      // later after a late one, so it stays at the earliest start that the engine meets while
+      // the reset sweeps each cycle of a symbol period, twice.
+      note("earliest burst with its start staged before the reset");
+      begin
+        int staged_start = 140;
+        int early = 0;
+        int earliest_met = 1 << 30;
+        command(CTRL_ENABLE, "enable");
+        for (int k = 0; k < 128; k++) begin
+          string what = $sformatf("burst staged before a sample reset %0d cycles into a symbol, start %0d", k % 64, staged_start);
+          logic resp;
+          int tries;
+          int this_start = staged_start;
+          start = now() + 400;
+          first = bursts_started;
+          push_okay(SR_CUT, start, SEND);
+          stage(SR_EARLY, this_start);
+          wait_started_sample(first, 300 + k % 64, 2000, what);
+          delay_clear_of_edges(1.0);
+          pulse_reset(RESET_SAMPLE);
+          mapper_append(desc_symbol_offset(SR_EARLY), desc_length(SR_EARLY));
+          tries = 0;
+          do begin
+            bus_write(REG_CTRL, CTRL_ENABLE, resp);
+            tries++;
+          end while (resp && tries < 100);
+          if (resp)
+            fail($sformatf("%s: ENABLE still refused after %0d writes", what, tries));
+          tries = 0;
+          do begin
+            bus_write(REG_PUSH, 32'h1, resp);
+            tries++;
+          end while (resp && tries < 100);
+          if (resp)
+            fail($sformatf("%s: PUSH still refused after %0d writes", what, tries));
+          settle_push(SR_EARLY, this_start, SILENT);
+          expect_burst(desc_expect(SR_EARLY), SR_EARLY, this_start);
+          wait_request_done(what);
+          sample_cycles(int'(after(SR_EARLY, this_start, 0) - now()) + 60);
+          if (burst_queue.size() > 0) begin
+            burst_queue.delete();
+            late_expected++;
+            staged_start += 2;
+          end else begin
+            early++;
+            staged_start -= 1;
+            if (this_start < earliest_met)
+              earliest_met = this_start;
+          end
+        end
+        note($sformatf("earliest burst with its start staged: %0d of 128 started, the earliest at counter value %0d", early, earliest_met));
+        if (early == 0)
+          fail("no burst staged before a sample reset started");
+      end
       fabric_cycles(12);
       check_events("sample reset");
       final_checks("sample reset");
@@ -1368,6 +1574,45 @@ package btx_tb_tests_pkg;
       wait_bursts(int'(start - now()) + 300, "bursts pushed before fabric resets");
       fabric_cycles(12);
       check_events("fabric reset");
+
+      // THE FABRIC RESET IN THE TEST MODE
+      // In the test mode the reset synchronizers are bypassed (Specification, Resets), so the
+      // fabric domain leaves reset with its pin: a write at the first fabric edge after the
+      // release is taken, where in the functional mode the first two edges still fall in reset
+      // (the runs' other fabric resets). IRQ_ENABLE takes a write while the resync request is
+      // outstanding. The mode is changed with both pins high and the synchronizers released.
+      note("fabric reset in the test mode");
+      begin
+        logic resp;
+        logic [31:0] unused;
+        longint released_edge;
+        @(negedge bus.clk_fabric);
+        bus.test_mode = 1;
+        fabric_cycles(2);
+        @(negedge bus.clk_fabric);
+        #1.1;
+        reset_background(RESET_FABRIC, 8.0 * fabric_period);
+        fabric_cycles(1);
+        write_okay(REG_IRQ_ENABLE, 32'hFF, "test mode: IRQ_ENABLE during the reset");
+        wait_release();
+        released_edge = fabric_cycle + 1;
+        ahb.single(bus_word(REG_IRQ_ENABLE, 1, 32'h5A), resp, unused);
+        if (resp || ahb.result_edge[0] != released_edge)
+          fail($sformatf("test mode: IRQ_ENABLE write at fabric edge %0d, the first after the release is %0d, response %0d", ahb.result_edge[0], released_edge, resp));
+        read_expect(REG_IRQ_ENABLE, 32'h5A, 32'hFF, "test mode: IRQ_ENABLE written at the first fabric edge after the release");
+        read_expect(REG_ID, ID_VALUE, '1, "test mode: ID");
+        write_okay(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+        @(negedge bus.clk_fabric);
+        bus.test_mode = 0;
+        wait_resync("fabric reset in the test mode", 0);
+        check_fabric_reset_values("fabric reset in the test mode");
+        read_expect(REG_CTRL, 32'h1, 32'h7, "the engine stays enabled through a fabric reset in the test mode");
+        start = now() + 1000;
+        push_okay(FR_AFTER, start, SEND);
+        wait_bursts(int'(after(FR_AFTER, start, 0) - now()) + 300, "burst after the fabric reset in the test mode");
+        fabric_cycles(12);
+        check_events("fabric reset in the test mode");
+      end
       final_checks("fabric reset");
     endtask
 
@@ -1954,6 +2199,7 @@ package btx_tb_tests_pkg;
         endcase
       end
 
+      phase_walk_report();
       if (bursts_started > 0)
         $display("FIGURE burst_latency_cycles %0d", latency_max);
       $display("%s: %0d bursts checked, %0d of %0d samples matched, %0d sample cycles, %0d errors",
