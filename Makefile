@@ -74,7 +74,7 @@ test-check-floorplan:
 # PROJECT CHECKS
 # Each check takes its database, netlist or GDS as a variable and fails when it cannot read it.
 # For example: make clock-report CLOCK_ODB=build/flow/results/ihp-sg13g2/btx/base/4_cts.odb
-.PHONY: scan-shift four-state clock-report no-topmetal2 utilization stage-balance restart-fanout \
+.PHONY: test-bench-walk scan-shift four-state clock-report no-topmetal2 utilization stage-balance restart-fanout \
         test-scan-shift test-four-state test-clock-report test-no-topmetal2 test-utilization \
         test-stage-balance test-restart-fanout trunk-clones test-trunk-clones register-nets \
         eco-compare test-eco-compare
@@ -530,6 +530,30 @@ test-proof-seed-zero:
 	grep -q '^seed zero proof: FAIL, a counterexample is in ' $(TEST_HOME)/seed_zero.log
 	echo "test-proof-seed-zero: PASS, the zero test without the carry in failed the proof"
 
+# TESTBENCH PHASE WALK
+# The bench's own phase-walk assertion (+walk) fails a run whose bus transfers miss a bin of the
+# sample period. The good input is the bus run as the design file gives it, at 7.8125 ns; the bad
+# input is a fabric clock of exactly 20 ns against a sample clock of 10 ns, which has one alignment.
+BENCH_WALK_HOME = $(TEST_HOME)/bench_walk
+BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_BUS_RUN = $(shell $(PYTHON) -c "import json; print([a for a in json.load(open('design.json'))['bench']['plusargs'] if a.startswith('+test=bus ')][0])")
+test-bench-walk:
+	rm -rf $(BENCH_WALK_HOME)
+	mkdir -p $(BENCH_WALK_HOME)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --top-module btx_tb -o bench \
+	  --Mdir $(BENCH_WALK_HOME)/obj -j $(CHECK_THREADS) $(SRAM_MODELS) $(CLOCK_GATE_MODEL) $(BENCH_RTL) $(BENCH_TB) \
+	  > $(BENCH_WALK_HOME)/build.log 2>&1
+	$(BENCH_WALK_HOME)/obj/bench $(BENCH_BUS_RUN) +period_ns=7.8125 > $(BENCH_WALK_HOME)/good.log 2>&1
+	grep -q '^phase walk: .*bus transfers in 32 and' $(BENCH_WALK_HOME)/good.log
+	grep -qx 'BENCH PASS' $(BENCH_WALK_HOME)/good.log
+	! grep -q 'BENCH FAIL' $(BENCH_WALK_HOME)/good.log
+	$(BENCH_WALK_HOME)/obj/bench +test=bus +walk +period_ns=10.0 > $(BENCH_WALK_HOME)/bad.log 2>&1
+	grep -q '^BENCH FAIL: phase walk: bus transfers fell in only 1 of 32 bins' $(BENCH_WALK_HOME)/bad.log
+	grep -qx 'BENCH FAIL' $(BENCH_WALK_HOME)/bad.log
+	echo "test-bench-walk: PASS, the bus run walks all 32 bins at 7.8125 ns and the phase walk fails on one alignment"
+
 clean:
 	rm -rf $(WORK_HOME)
 
@@ -538,11 +562,10 @@ clean:
 # then the project's own checks on the routed design with sign-off's extracted parasitics, those that
 # depend on the period once for each grade. Every step runs even if one fails. With RELEASE=1 the
 # sign-off runs also hold the release bars, so nothing may be open.
-# The 128 MHz grade is not released: at 7.8125 ns its testbench catches one control mutant too few
-# (tb/pending), so its run stays open and without the release bars.
+# Both grades are released, each with the release bars.
 SIGNOFF_OUT ?= build/signoff/$(GRADE)
 SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-RELEASED_GRADES ?= btx
+RELEASED_GRADES ?= btx btx128
 .PHONY: signoff
 signoff: finish
 	mkdir -p build/signoff

@@ -283,6 +283,27 @@ against the requirements, sign-off's timing rules and the specification as built
        shift SDC at 40 ns and one set of Liberty views serve both.
      - Sign-off's ``sdc`` check of each configuration (``btx``, ``btx128``). The
        hand-off view check of each grade's SDC (``make check-handoff``).
+   * - G5
+     - The testbench's phase coverage of the asynchronous clocks at 7.8125 ns. A
+       20 ns fabric clock against 7.8125 ns repeats its alignment every 500 ns with
+       25 phases, and the host's handshakes take a fixed number of fabric cycles,
+       which is more sample cycles at 128 MHz. Release 2.0's bench caught 13 of 20
+       control mutants there: a command followed within 40 ns by a transfer with
+       other data, and a burst restarted within two Fs/64 strobes of a sample
+       reset's release, were never reached at 7.8125 ns.
+     - medium
+     - The testbench, not the design. The runs that cross clocks set the fabric
+       period 0.13 to 0.43% above 20 ns, so the alignment walks through the whole
+       sample period, and each fails unless its bus transfers fall in all 32 bins
+       of the sample period. Added checks: the snapshot after pipelined writes, a
+       CTRL write that is not a word while a request is blocked, the sample reset
+       in each cycle of the restart window, a burst staged before a sample reset
+       at the earliest start the engine meets, time loads at the reset's release,
+       and the fabric reset in the test mode.
+     - ``bus``, ``overlap``, ``sample_reset``, ``fabric_reset``, ``queue_full``,
+       ``reset_push`` and both ``reset_random`` runs under ``btx`` and ``btx128``,
+       in sign-off's bench and mutants checks and in CI. The record of run r23
+       lists each change with what it reaches.
 
 The SRAM reads, the restart path, the time-reference input, hold, scan shift and
 the synchronizers' MTBF were also worked through at 7.8125 ns, and none showed a

@@ -275,7 +275,9 @@ Time counter
 The time counter is 48 bits, unsigned, and counts one per sample clock. Cycle c runs
 from rising edge c to edge c + 1. If ``tref_load`` is high at edge c, the counter
 holds the ``tref_time`` sampled at that edge during cycle c + 2, and counts on from
-there. The counter is 0 in the first cycle after a sample-domain reset.
+there. The counter is 0 in the first cycle after a sample-domain reset. The edge that
+releases the reset, which starts that cycle, still ends a cycle in reset, so a
+``tref_load`` high at that edge is not taken; one at the next edge is.
 A start time is compared with the counter's value in the next cycle, and a load
 therefore takes effect on matches from that next cycle on.
 

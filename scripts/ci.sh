@@ -23,11 +23,12 @@ step() {
 }
 
 # SOURCES
-# Both grades run the bench at their own period; coverage and mutants follow the RTL, not the period.
+# Both grades run the bench and the mutants at their own period; coverage follows the RTL, not the period.
 step model python3 model/test_model.py
 step design-files python3 scripts/compare_designs.py design.json designs/btx128.json
 step signoff-sources signoff run signoff/btx.toml --only lock,design,bench,coverage,mutants --out build/ci/sources -j "$cores"
-step signoff-sources-128 signoff run signoff/btx128.toml --only lock,design,bench --out build/ci/sources128 -j "$cores"
+step signoff-sources-128 signoff run signoff/btx128.toml --only lock,design,bench,mutants --out build/ci/sources128 -j "$cores"
+step bench-walk-bad-input make test-bench-walk CHECKS_HOME=build/ci/checks CHECK_THREADS="$cores"
 step proof-seed-zero make proof-seed-zero CHECKS_HOME=build/ci/checks
 step proof-seed-zero-bad-input make test-proof-seed-zero CHECKS_HOME=build/ci/checks
 
