@@ -9,12 +9,12 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-Release 2.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and built in run
-r22, a ``make signoff RELEASE=1`` from a clean checkout. It is signed off as the
-115.2 MHz grade. The 128 MHz grade passed every check of its own sign-off run,
-timing at 7.8125 ns included, except the testbench's mutant score, and is not signed
-off (README, Known weaknesses). The measured figures in these notes are run r22's
-unless a paragraph names another run.
+Release 2.1 is one layout, closed with ``clk_sample`` at 7.8125 ns and signed off as
+both grades, 115.2 MHz and 128 MHz, in run r23, a ``make signoff RELEASE=1`` from a
+clean checkout with the release bars for both. The layout is release 2.0's (run r22),
+rebuilt with a byte-identical final DEF, so the views and every measured figure are the
+same. The measured figures in these notes are run r22's unless a paragraph names
+another run; run r23 gave the same.
 
 Grades
 ------
@@ -64,6 +64,12 @@ with ``flow/btx_func.sdc``) and ``btx128`` (``signoff/btx128.toml`` with
 ``flow/btx128_func.sdc``). Both mode files set the period in one place and source
 ``flow/btx_common.sdc``, so the port budgets, uncertainties and derates are the same.
 The shift mode uses ``flow/btx_shift.sdc`` in both.
+
+Changes from 2.0
+----------------
+
+None that the chip sees. Release 2.1 signs off the 128 MHz grade (run r23), which
+release 2.0 left open on the testbench's mutant score; the views are release 2.0's.
 
 Changes from 1.1
 ----------------

@@ -34,6 +34,7 @@ r19   trial, 6 threads         placement      not read     not read   not read  
 r20   first 7.8125 ns layout   GDS, sign-off  +0.376       0.00       +0.055     0         0       1,047,610 + macros
 r21   fixed flow               GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
 r22   release 2.0              GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
+r23   release 2.1              GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -91,3 +92,6 @@ are release 1.1's routed design timed at 7.8125 ns, before its flow stopped in t
 step. r19 ran an earlier commit of r20's flow at 6 threads, and only its placement was
 read.
 
+r23 was the clean release run of 2.1: release 2.0's sources with the new testbench and
+both grades released. Its final DEF is byte-identical to r22's, and both sign-off runs
+passed with the release bars.
