@@ -83,7 +83,7 @@ Additions, each only added to release 2.0's bench. Against commit 793d5c8,
 ``git diff 793d5c8 -- tb`` changes two lines of the bench, the ``test_mode`` tie into a
 driven pin and the port copy's sensitivity list, which gains ``test_mode``; every other
 line is added. ``tb/pending`` lost its one row, which nothing fails under now. The design
-files change only the eight crossing runs' plusargs:
+files change only the eight crossing runs' plusargs. The additions:
 
 ======================================= ======================= ================================================
 addition                                run                     reaches
@@ -119,6 +119,9 @@ bench check (sign-off's ``rtl_simulation_s``), against 3.29 s and 3.25 s in run 
 well inside the 40 s bound. The sample_reset run grew most (about 1.8 s). Each run is
 bit-exact with a latency of 18 in every burst, and the gate-level runs of both grades
 passed (24 of 24 each).
+
+No new run, alignment or check found a fault in the design, so the RTL is release
+2.0's.
 
 Mutants
 -------
