@@ -184,6 +184,25 @@ test-utilization:
 	grep -q 'points from 54.0%' $(TEST_HOME)/utilization.log
 	echo "test-utilization: PASS, the floorplan off its target failed the check"
 
+# POWER BREAKDOWN
+# Sign-off's workload power of one grade by kind and unit, the clock tree, the clock gates' duties
+# and the idle fraction. The session reads the sign-off folder's own layout, parasitics, activity
+# and macro views, and fails unless it gives sign-off's figures.
+# For example: make power-breakdown GRADE=btx128 POWER_SIGNOFF=/path/to/signoff/btx128
+POWER_SIGNOFF ?= build/signoff/$(GRADE)
+POWER_HOME = $(CHECKS_HOME)/power_breakdown/$(GRADE)
+.PHONY: power-breakdown
+power-breakdown: CHECK_THREADS = 2
+power-breakdown:
+	rm -rf $(POWER_HOME)
+	mkdir -p $(POWER_HOME)
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_LIBERTY=$(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib POWER_WORK=$(POWER_HOME) \
+	  $(OPENROAD_CHECK) scripts/power_breakdown.tcl > $(POWER_HOME)/session.log 2>&1 \
+	  || { tail -n 5 $(POWER_HOME)/session.log; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --work $(POWER_HOME) \
+	  --liberty $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --wire-rc flow/set_rc.tcl \
+	  --workload-cases tests/cases/workload_desc.hex
+
 # STAGE BALANCE
 # Ideal clocks before the tree (2_* and 3_* databases), propagated after it.
 BALANCE_ODB ?= $(RESULTS)/6_final.odb

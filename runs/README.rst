@@ -35,6 +35,7 @@ r20   first 7.8125 ns layout   GDS, sign-off  +0.376       0.00       +0.055    
 r21   fixed flow               GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
 r22   release 2.0              GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
 r23   release 2.1              GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
+r24   power breakdown of r23   r23 sign-off   not run      not run    not run    not run   not run not run
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -95,3 +96,6 @@ read.
 r23 was the clean release run of 2.1: release 2.0's sources with the new testbench and
 both grades released. Its final DEF is byte-identical to r22's, and both sign-off runs
 passed with the release bars.
+
+r24 ran no flow. It read run r23's two sign-off folders and broke the workload power
+down by unit and by kind before any release 3.0 change was built.
