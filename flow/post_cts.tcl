@@ -50,6 +50,20 @@ foreach pass {0 1} {
   }
 }
 
+# LEAF BUFFERS
+# A leaf buffer drives at most eight registers within 60 um. sg13g2_buf_4 drives that at half the
+# internal energy of sg13g2_buf_8 and with less than half its input capacitance, and the leaves
+# drew half of the clock network's power in release 2.1 (run r24).
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaves 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    $inst swapMaster $leaf_master
+    incr leaves
+  }
+}
+puts "post_cts: $leaves leaf buffers to sg13g2_buf_4"
+
 # TREE BALANCE
 # Gated branches are balanced on the propagated tree before the constraints are read again, so that
 # the port budgets count from the final mean arrival.

@@ -147,6 +147,20 @@ module btx_shaper #(
     assign history[position] = history_q;
   end
 
+  // BRANCH FILTER LOADS
+  // A history load in one cycle is taken by branch stage 1 in the next, and each later stage one
+  // cycle after the stage before it.
+
+  logic [3:1] branch_load_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      branch_load_q <= '0;
+    end else begin
+      branch_load_q <= {branch_load_q[2:1], strobe_q | restart_copy_q[LOAD_GATE / 20]};
+    end
+  end
+
   // MU DELAY
 
   logic [MU_DELAY:1][15:0] mu_delay_q;
@@ -318,9 +332,11 @@ module btx_shaper #(
         .SPAN(SPAN),
         .M   (m)
       ) u_branch (
-        .clk    (clk),
-        .history(taps),
-        .v      (v[m])
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .stage_load(branch_load_q),
+        .history   (taps),
+        .v         (v[m])
       );
     end
 

@@ -4,6 +4,8 @@ module btx_shaper_branch #(
   parameter int M    = 0
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic [3:1]            stage_load,   // stage k takes its input in this cycle
   input  logic [SPAN-1:0][11:0] history,
   output logic [17:0]           v
 );
@@ -170,6 +172,21 @@ module btx_shaper_branch #(
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // STAGE CLOCK GATES
+  // The history changes at most every fourth clock, so each stage is clocked only in the cycle
+  // after its input changed and holds its value otherwise.
+
+  logic [3:1] stage_clk;
+
+  for (genvar stage = 1; stage <= 3; stage++) begin : gen_stage_gate
+    btx_clock_gate u_gate (
+      .clk    (clk),
+      .enable (stage_load[stage]),
+      .scan_en(scan_en),
+      .gclk   (stage_clk[stage])
+    );
+  end
+
   // FILTER INPUTS
 
   logic [INPUTS-1:0][INPUT_WIDTH-1:0] tap;
@@ -223,7 +240,7 @@ module btx_shaper_branch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     branch_stage1_row_q <= gen_level1[LEVELS1].row;
   end
 
@@ -256,7 +273,7 @@ module btx_shaper_branch #(
   assign sum_row = gen_level2[LEVELS2].row;
   assign low_sum = (SPLIT - SHIFT + 1)'(({1'b0, sum_row[0][SPLIT-1:0]} + {1'b0, sum_row[1][SPLIT-1:0]}) >> SHIFT);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     branch_stage2_sum_q <= sum_row[0][WIDTH-1:SPLIT];
     branch_stage2_carry_q <= sum_row[1][WIDTH-1:SPLIT];
     branch_stage2_low_q <= low_sum;
@@ -271,7 +288,7 @@ module btx_shaper_branch #(
   assign high_sum = branch_stage2_sum_q + branch_stage2_carry_q + (WIDTH - SPLIT)'(branch_stage2_low_q[SPLIT-SHIFT]);
   assign rounded = {high_sum, branch_stage2_low_q[SPLIT-SHIFT-1:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (rounded[HIGH-1:17] == '0 || rounded[HIGH-1:17] == '1) begin
       branch_stage3_v_q <= rounded[17:0];
     end else begin

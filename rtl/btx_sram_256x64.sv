@@ -18,10 +18,25 @@ module btx_sram_256x64 (
   logic        macro_enable;
 
   // PIN REGISTERS
+  // The macro reads its address and data only while enabled, so those registers load only for an
+  // access. The enable, write and read registers stay on the free clock, because the macro enable
+  // must fall in the cycle after an access.
+  logic pin_clk;
+
+  btx_clock_gate u_pin_gate (
+    .clk    (clk),
+    .enable (men),
+    .scan_en(scan_en),
+    .gclk   (pin_clk)
+  );
+
   always_ff @(posedge clk) begin
-    men_q  <= men;
-    wen_q  <= wen;
-    ren_q  <= ren;
+    men_q <= men;
+    wen_q <= wen;
+    ren_q <= ren;
+  end
+
+  always_ff @(posedge pin_clk) begin
     addr_q <= addr;
     din_q  <= din;
   end
