@@ -51,18 +51,34 @@ foreach pass {0 1} {
 }
 
 # LEAF BUFFERS
-# A leaf buffer drives at most eight registers within 60 um. sg13g2_buf_4 drives that at half the
-# internal energy of sg13g2_buf_8 and with less than half its input capacitance, and the leaves
-# drew half of the clock network's power in release 2.1 (run r24).
+# A leaf buffer drives at most eight registers, mostly within 60 um. sg13g2_buf_4 drives that at
+# half the internal energy of sg13g2_buf_8 and with less than half its input capacitance, and the
+# leaves drew about half of the clock network's power in release 2.1 (run r24). A leaf that also
+# clocks a gate or a macro keeps sg13g2_buf_8, because the tree builder gives such a pin a leaf net
+# of up to 1.3 mm, and so does a leaf whose registers spread over more than leaf_span_um.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_span_um 150
+set dbu [$block getDbUnitsPerMicron]
 set leaves 0
+set kept 0
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set box [$net getTermBBox]
+  set small [expr {[$box dx] + [$box dy] <= $leaf_span_um * $dbu}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_slgcp_* [$master getName]]} { set small 0 }
+  }
+  if {$small} {
     $inst swapMaster $leaf_master
     incr leaves
+  } else {
+    incr kept
   }
 }
-puts "post_cts: $leaves leaf buffers to sg13g2_buf_4"
+puts "post_cts: $leaves leaf buffers to sg13g2_buf_4, $kept kept"
 
 # TREE BALANCE
 # Gated branches are balanced on the propagated tree before the constraints are read again, so that
