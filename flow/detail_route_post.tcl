@@ -23,8 +23,10 @@ set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_ratio [sta::max_slew_check_slack_limit]
 puts "detail_route_post: worst hold $worst_hold ns, worst slew [format %.3f $slew_ratio] of its limit to spare"
 report_check_types -min_delay -max_slew -violators > $::env(REPORTS_DIR)/5_route_unmended.rpt
+source flow/macro_lead.tcl
 
-if {$worst_hold >= $::env(BTX_ROUTE_HOLD_MARGIN) && $slew_ratio >= $::env(BTX_ROUTE_SLEW_MARGIN) / 100.0} {
+if {$worst_hold >= $::env(BTX_ROUTE_HOLD_MARGIN) && $slew_ratio >= $::env(BTX_ROUTE_SLEW_MARGIN) / 100.0
+    && ![llength $lead_cells]} {
   puts "detail_route_post: nothing to mend"
   return
 }
@@ -41,6 +43,20 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# SRAM CLOCK LEAD
+# Given no instance, remove_buffers strips every buffer of the design, the clock tree too, so it is
+# called only with the delay cells that flow/macro_lead.tcl found.
+if {[llength $lead_cells]} {
+  set removed [lmap inst $lead_cells { sta::sta_to_db_inst $inst }]
+  remove_buffers {*}$lead_cells
+  foreach name $lead_cell_names {
+    if {[$block findInst $name] ne "NULL"} { error "detail_route_post: delay cell $name is still in the design" }
+  }
+  set unlocked [lmap inst $unlocked { if {$inst in $removed} continue; set inst }]
+  puts "detail_route_post: [llength $removed] SRAM clock delay cells removed"
+}
+
 repair_design -slew_margin $::env(BTX_ROUTE_SLEW_MARGIN) -cap_margin $::env(BTX_ROUTE_SLEW_MARGIN) -match_cell_footprint
 
 # The flow counts antenna diodes as fanout and sign-off does not, so repair_design strings weak
