@@ -110,8 +110,10 @@ foreach port {clk_sample clk_fabric} {
 # CTS_ARGS replaces the flow's own arguments, so the fanout limit and distances are repeated. The
 # tree builder skips a net whose driver is one of its own buffers, so the tree is built in
 # sg13g2_buf_8 and its top levels are resized after it. The builder's own rule is left off, because
-# flow/global_route_pre.tcl gives the trunks theirs once timing is repaired.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# flow/global_route_pre.tcl gives the trunks theirs once timing is repaired. The builder's dummy
+# loads are left out: in release 2.1 its 417 load cells drew 0.98 mW (run r24), and on run r26's
+# placement the tree without them had 5 ps less skew and insertion.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -root_buf sg13g2_buf_8 -buf_list sg13g2_buf_8 \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
