@@ -477,6 +477,46 @@ sinks, counted through buffers and inverters with scan inputs included. The
 comparator therefore feeds ceil(loads / 20) restart copies, each owning 20 loads at
 most.
 
+Power
+-----
+
+The workload run (``+test=workload``) at the typical corner is the power reference. It
+keeps a burst in the datapath in about 99% of its cycles, and the history takes a new
+symbol in 12% of them, so the power lies in the registers that are clocked every cycle
+and in the clock tree that drives them. Release 2.1 drew 62.6 mW at 115.2 MHz and
+69.4 mW at 128 MHz on it. Release 3.0 must draw at least 15% less, at most 53.2 mW and
+59.0 mW, with no change that the chip sees besides the power.
+
+Every clock gate is a ``btx_clock_gate`` (sg13g2_slgcp_1) with its test enable on
+``scan_en``, so the gates are open in the shift mode. The gated registers are:
+
+================================== ===== ==============================================
+registers                          gates clocked at the edge after
+================================== ===== ==============================================
+history, one position a gate       6     a strobe or a restart
+branch filter stage 1              8     a history load
+branch filter stage 2              8     a stage 1 load
+branch filter stage 3              8     a stage 2 load
+SRAM address and data              5     an access request (``men``)
+rate, gain, step, Doppler, armed   32    a command, a burst start or a symbol write,
+burst, descriptor words, crossing        as in release 2.1
+snapshot and tag, AHB stages,
+symbol FIFO and head
+================================== ===== ==============================================
+
+Each branch filter stage loads whenever its input has changed, on the same edge as a
+free-running stage would, so results and latency are unchanged. The enables are the
+history gate's enable (``strobe_q`` or the restart copy) registered once for stage 1 and
+once more for each later stage (``branch_load_q``). The SRAM enable, write and read
+registers stay on the free clock, because the macro enable must fall in the cycle after
+an access, and the macros read their address and data only while enabled. The gate
+enable of the SRAM pin registers is the access request itself, about ten gate levels
+from registers, and its setup to the gate is timed with every other path.
+
+The Horner, ramp and gain, NCO and mixer take a new sample in every cycle of a burst
+and are not gated. On the workload they are idle in about 1.1 to 1.3% of the cycles,
+which is worth about 0.2 mW at 115.2 MHz (run r24).
+
 Floorplan and clocking
 ----------------------
 
@@ -593,7 +633,19 @@ sg13g2_buf_16 every 400 to 600 um (about 0.5 ns/mm) with double width and double
 spacing. That brings the path to about 2.3 ns, 0.4 ns under the limit. Clock gates
 sit at the leaves. The rule is set on the trunk nets and the two levels below each
 tap just before global routing, on Metal2 to Metal5, because no way was found to hold
-these nets alone to Metal4 and Metal5.
+these nets alone to Metal4 and Metal5. The trunk wires switch only about 0.16 mW on
+the workload (run r24), so the rule costs no power worth a change.
+
+The leaves carry most of the tree's power. In release 2.1 the leaf buffers, all
+sg13g2_buf_8, drew 11.3 of the clock network's 18.9 mW at 115.2 MHz (run r24). A leaf
+drives at most eight registers, mostly within 60 um, so after the tree is built each
+leaf becomes sg13g2_buf_4, which has half the internal energy and less than half the
+input capacitance. A leaf that also drives a clock gate or a macro, or whose registers
+spread over more than 150 um, keeps sg13g2_buf_8, because the tree builder gives such
+a pin a leaf net of up to 1.3 mm. The builder's dummy load cells are left out (0.98 mW
+in release 2.1), which left skew and insertion unchanged on placement estimates. A gate
+drives a subtree of its own, built by the tree builder from the gate's output, and the
+gate is placed among its registers.
 
 The sinks of ``clk_fabric`` sit in the east, so its trunk runs along the south edge.
 The tree builder clusters the sinks of every clock net it starts from, and any group
@@ -615,11 +667,16 @@ mean, as in release 1.1, the SRAM pins arrived last (2.642 ns, 58 ps under the 2
 cap), which left the read little room at 7.8125 ns. An earlier clock only eases the
 hold of the SRAM's inputs.
 
-The aim is set on placement estimates, and routing adds to the delay chains unevenly.
-In run r22 symbol bank 3's clock pin arrives at 2.495 ns at the slow corner, 0.13 ns
-after the registers' mean of 2.363 ns, and its read into the capture registers keeps
-+0.180 ns at 7.8125 ns, the block's worst setup path. In run r20 the same pins came
-out about 0.02 ns before the mean and the read kept +0.376 ns.
+The aim is first set on placement and global-route estimates, and routing adds to the
+delay chains unevenly. In run r22 symbol bank 3's clock pin arrived at 2.495 ns at the
+slow corner, 0.13 ns after the registers' mean of 2.363 ns, and its read into the
+capture registers kept only +0.180 ns at 7.8125 ns, the block's worst setup path. The
+lead is therefore set again on the routed, extracted tree (``flow/macro_lead.tcl``). A
+pin more than 0.05 ns later than its aim gives up the delay cells of its own chain that
+bring it nearest the aim, and the routed design's mend step removes them and routes
+the joined net. On run r23's routed database (record r27) this removed five delay cells, bank 3
+came to 0.16 ns before the mean, and the worst setup slack at 7.8125 ns rose to
++0.351 ns. A pin that comes out early is left, since it only eases the read.
 
 The DAC output registers are not tapped early and stay within 0.3 ns of the mean
 arrival. The DAC path from the clock pin is then about 3.4 ns, against 4.92 ns

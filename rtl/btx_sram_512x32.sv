@@ -1,12 +1,14 @@
 // Symbol bank: one 512x32 single-port SRAM macro with registered inputs at its pins.
-module btx_sram_512x32 (
+module btx_sram_512x32 #(
+  parameter int DATA_BITS = 32   // data bits written; the macro's upper bits are written as zero
+) (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
   input  logic [8:0]  addr,
-  input  logic [31:0] din,
+  input  logic [DATA_BITS-1:0] din,
   output logic [31:0] dout
 );
 
@@ -14,7 +16,7 @@ module btx_sram_512x32 (
   logic        wen_q;
   logic        ren_q;
   logic [8:0]  addr_q;
-  logic [31:0] din_q;
+  logic [DATA_BITS-1:0] din_q;
   logic        macro_enable;
 
   // PIN REGISTERS
@@ -50,7 +52,7 @@ module btx_sram_512x32 (
     .A_WEN      (wen_q),
     .A_REN      (ren_q),
     .A_ADDR     (addr_q),
-    .A_DIN      (din_q),
+    .A_DIN      (32'(din_q)),
     .A_DLY      (1'b1),
     .A_DOUT     (dout),
     .A_BM       ({32{1'b1}}),

@@ -120,14 +120,16 @@ module btx_sym_buffer (
     assign write = in_valid_q & (wr_ptr_q[1:0] == 2'(b));
     assign read  = read_issue & (rd_ptr_q[1:0] == 2'(b));
 
-    btx_sram_512x32 u_bank (
+    btx_sram_512x32 #(
+      .DATA_BITS(24)
+    ) u_bank (
       .clk    (clk),
       .scan_en(scan_en),
       .men    (write | read),
       .wen    (write),
       .ren    (read),
       .addr   (write ? wr_ptr_q[10:2] : rd_ptr_q[10:2]),
-      .din    ({8'd0, in_data_q}),
+      .din    (in_data_q),
       .dout   (dout)
     );
 
