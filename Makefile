@@ -603,6 +603,7 @@ signoff: finish
 	  $$grade_make input-paths || status=1; \
 	  $$grade_make clock-report CLOCK_SPEF_SLOW=$$spef/$(SLOW_CORNER).spef CLOCK_SPEF_FAST=$$spef/$(FAST_CORNER).spef || status=1; \
 	  $$grade_make stage-balance BALANCE_SPEF=$$spef/$(SLOW_CORNER).spef || status=1; \
+	  $$grade_make power-breakdown POWER_SIGNOFF=build/signoff/$$grade || status=1; \
 	done; \
 	for check in proof-seed-zero scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

@@ -310,3 +310,68 @@ the synchronizers' MTBF were also worked through at 7.8125 ns, and none showed a
 fault. The 512x32 read met the shorter period only narrowly with release 1.1's clock
 arrivals, so the SRAM clock pins are now aimed ahead of the registers (Specification,
 Clock trees), and in run r22 the read keeps +0.180 ns at 7.8125 ns.
+
+Review of the power recovery
+----------------------------
+
+The power recovery of release 3.0 (Specification, Power) was reviewed the same way,
+before it was built, for faults that new clock gates bring anywhere in the design.
+The branch-filter gating, the restart fanout, latency, scan shift, insertion and skew
+gave no failing case. Run r24's breakdown then showed that the datapath is idle in only
+1.1 to 1.3% of the workload's cycles, worth about 0.2 mW, so the idle-datapath gates
+that P1 to P3 are about were not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - Burst B restarts in the cycle in which burst A's last sample leaves the
+       restart stage. A gate closed by a count of cycles after A's end shuts the
+       Horner and the NCO before B's first sample reaches them, so B's samples and
+       carrier are A's last values and the DAC valid can stay on after B.
+     - high
+     - No datapath gate was built (run r24: idle in 1.1 to 1.3% of cycles, 0.2 mW).
+       The branch filters' gates open on every history load, which a restart
+       causes too, so a restart always clocks them.
+     - ``params`` and ``overlap`` runs, bursts back to back and with gaps, every
+       parameter changed, bit-exact on the gated RTL under ``btx`` and ``btx128``
+       in runs r25 and r28.
+   * - P2
+     - A gate opened by a delayed restart copy misses registers that the restart
+       loads earlier (the fraction delay line, the ramp counters, the gain and step
+       registers), so samples 1 and 2 after an idle gap and the ramp and gain of
+       the burst before are used.
+     - high
+     - No datapath gate was built. The branch filters' stage 1 opens in the cycle
+       after the history load that the restart itself makes, and stages 2 and 3
+       follow it one cycle apart, the edges on which their inputs change.
+     - ``rates`` and ``params`` runs bit-exact at both grades (runs r25 and r28);
+       mutants of the new enables in both draws at both grades.
+   * - P3
+     - From a two-state random start with the synchronized reset low, a register
+       with an asynchronous reset behind a new gate gets neither a reset edge nor a
+       clock, and a mixer valid that starts at 1 drives the DAC until the first
+       burst.
+     - medium
+     - No register with an asynchronous reset sits behind a new gate: the branch
+       filter stages and the SRAM address and data registers have no reset, and the
+       enables (``branch_load_q``) are reset and on the free clock.
+     - Sign-off's gate-level runs from three random starts and all ones, 24 of 24 at
+       each grade, and ``make four-state`` (runs r25 and r28).
+   * - P4
+     - With the SRAM control registers gated, ``men_q`` and ``wen_q`` stay high
+       after a write and the macro rewrites every cycle, and the bank request is
+       about ten gate levels deep for a gate enable.
+     - medium
+     - Only the address and data registers are gated; the enable, write and read
+       registers stay on the free clock. The gate enable is the access request,
+       about ten levels from registers, which sign-off times like any path.
+     - Macro power 0.129 mW in run r23, 0.092 mW in run r25 and the figure of run
+       r28 in its record; the gates' setup in sign-off's slack check at both
+       grades.

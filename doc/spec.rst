@@ -674,7 +674,7 @@ capture registers kept only +0.180 ns at 7.8125 ns, the block's worst setup path
 lead is therefore set again on the routed, extracted tree (``flow/macro_lead.tcl``). A
 pin more than 0.05 ns later than its aim gives up the delay cells of its own chain that
 bring it nearest the aim, and the routed design's mend step removes them and routes
-the joined net. On run r23's routed database (record r27) this removed five delay cells, bank 3
+the joined net. On run r23's routed database (record r26) this removed five delay cells, bank 3
 came to 0.16 ns before the mean, and the worst setup slack at 7.8125 ns rose to
 +0.351 ns. A pin that comes out early is left, since it only eases the read.
 
