@@ -50,6 +50,44 @@ foreach pass {0 1} {
   }
 }
 
+# REGISTERS ON BRANCH NETS
+# The tree builder can hang a register on a branch net beside the leaf buffers that the net feeds,
+# hundreds of microns from its driver. In run r28 one such register saw a 172 ps clock slew at the
+# typical corner, over sign-off's 150 ps. Each register on a net that also feeds tree buffers gets
+# a sg13g2_buf_4 of its own beside it, which also puts it at the depth of the leaves.
+set register_leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set register_leaves 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clk_(sample|fabric)_trunk_)} [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      incr buffers
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_slgcp_* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} continue
+  foreach iterm $registers {
+    set buffer [odb::dbInst_create $block $register_leaf_master clkbuf_register_$register_leaves]
+    set inner [odb::dbNet_create $block clknet_register_$register_leaves]
+    $inner setSigType [$net getSigType]
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr register_leaves
+  }
+}
+puts "post_cts: $register_leaves registers on branch nets given a leaf buffer"
+
 # LEAF BUFFERS
 # A leaf buffer drives at most eight registers, mostly within 60 um. sg13g2_buf_4 drives that at
 # half the internal energy of sg13g2_buf_8 and with less than half its input capacitance, and the
