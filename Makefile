@@ -77,7 +77,7 @@ test-check-floorplan:
 .PHONY: test-bench-walk scan-shift four-state clock-report no-topmetal2 utilization stage-balance restart-fanout \
         test-scan-shift test-four-state test-clock-report test-no-topmetal2 test-utilization \
         test-stage-balance test-restart-fanout trunk-clones test-trunk-clones register-nets \
-        eco-compare test-eco-compare
+        eco-compare test-eco-compare test-power-breakdown
 
 CHECK_THREADS ?= 4
 CHECKS_HOME ?= build/checks
@@ -202,6 +202,21 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --work $(POWER_HOME) \
 	  --liberty $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --wire-rc flow/set_rc.tcl \
 	  --workload-cases tests/cases/workload_desc.hex
+
+# The bad input: the same sign-off folder with its power_mw raised by 0.02 mW, which the session's
+# sum no longer matches.
+test-power-breakdown:
+	rm -rf $(TEST_HOME)/power_signoff
+	mkdir -p $(TEST_HOME)/power_signoff
+	for entry in $(abspath $(POWER_SIGNOFF))/*; do ln -s $$entry $(TEST_HOME)/power_signoff/; done
+	rm $(TEST_HOME)/power_signoff/report.json
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["checks"]["power"]["figures"]["power_mw"]["value"] += 0.02; json.dump(r, open(sys.argv[2], "w"))' \
+	  $(POWER_SIGNOFF)/report.json $(TEST_HOME)/power_signoff/report.json
+	if $(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF=$(TEST_HOME)/power_signoff CHECKS_HOME=$(TEST_HOME) \
+	    > $(TEST_HOME)/power_breakdown.log 2>&1; then \
+	  echo "test-power-breakdown: FAIL, a power_mw 0.02 mW off the instances passed"; exit 1; fi
+	grep -q 'power breakdown: FAIL' $(TEST_HOME)/power_breakdown.log
+	echo "test-power-breakdown: PASS, the altered power_mw failed the check"
 
 # STAGE BALANCE
 # Ideal clocks before the tree (2_* and 3_* databases), propagated after it.
