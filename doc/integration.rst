@@ -9,12 +9,24 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-Release 2.1 is one layout, closed with ``clk_sample`` at 7.8125 ns and signed off as
-both grades, 115.2 MHz and 128 MHz, in run r23, a ``make signoff RELEASE=1`` from a
-clean checkout with the release bars for both. The layout is release 2.0's (run r22),
-rebuilt with a byte-identical final DEF, so the views and every measured figure are the
-same. The measured figures in these notes are run r22's unless a paragraph names
-another run; run r23 gave the same.
+Release 3.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and run through
+sign-off as both grades, 115.2 MHz and 128 MHz, in run r28. Run r28 was a ``make
+signoff`` from a clean checkout, built from synthesis on, and its sign-off runs did
+not hold the release bars. Sign-off gave SIGNOFF FAIL for both grades (``btx`` and
+``btx128``), with 28 checks passed and two failed in each:
+
+* The ``clocks`` check found one clock pin over the 150 ps slew limit at the typical
+  corner, in the functional and the shift mode. It is the clock pin of the capture
+  register for bit 16 of symbol bank 2, at 172 ps. The other 6,931 clock pins are
+  within the limit, and the slow and fast corners pass.
+* The ``record`` check found the power, the setup slack and the number of excepted
+  endpoints moved from the figures recorded for release 2.1.
+
+Release 3.0 is therefore not signed off by run r28. Every project check that ``make
+signoff`` runs after sign-off passed in run r28, among them the clock report, stage
+balance, input paths, scan shift, four-state simulation, restart fanout and the
+hand-off views and their check. The measured figures in these notes are run r28's
+unless a paragraph names another run.
 
 Grades
 ------
@@ -64,6 +76,60 @@ with ``flow/btx_func.sdc``) and ``btx128`` (``signoff/btx128.toml`` with
 ``flow/btx128_func.sdc``). Both mode files set the period in one place and source
 ``flow/btx_common.sdc``, so the port budgets, uncertainties and derates are the same.
 The shift mode uses ``flow/btx_shift.sdc`` in both.
+
+Changes from 2.1
+----------------
+
+Release 3.0 is a new layout from synthesis on, made to cut the block's power. The
+function, ports, pin positions, outline, supply pins, routing layers and grades are
+release 2.1's, and ``make check-handoff`` on run r28 found the LEF's pins equal to the
+committed pin table. Inside the block:
+
+* The three pipeline stages of the branch filters and the address and data registers
+  at the five SRAMs' pins are clocked through clock gates, 29 new sg13g2_slgcp_1
+  cells in all. The SRAMs' enable, write and read registers stay on the free clock.
+* The leaf buffers of the clock tree are sg13g2_buf_4, except leaves that drive a
+  clock gate or a macro or whose registers span over 150 um. The tree has no dummy
+  load cells.
+* The SRAM clock lead is set again on the routed, extracted tree (Clocks).
+* Data bits 31:24 of the symbol banks are tied to zero at the macro, so the banks
+  have 32 fewer registers and scan chains 0 to 6 are 4 or 5 flops shorter (Test).
+
+The chip receives a new GDS, LEF, Liberty views, netlists (``btx.v`` and
+``btx_pg.v``), SPEF files and SDC views. Every timing arc, pin load and clock figure
+of the views changes with the layout. Workload power at the typical corner falls by
+about 22% in both grades:
+
+====== ==================== ==================== ==========
+grade  2.1, run r23 (mW)    3.0, run r28 (mW)    change
+====== ==================== ==================== ==========
+115.2  62.59                48.99                -21.7%
+128    69.42                54.33                -21.7%
+====== ==================== ==================== ==========
+
+The pin loads move by at most 1.3 fF on any input. The heaviest signal input is still
+``sym_data[9]``, now 7.7 fF in the slow view and 7.3 fF in the fast view (8.2 and
+7.7 fF in 2.1), and the clock pins are unchanged at 19.1 and 18.8 fF slow and 20.9
+and 20.6 fF fast. Clock insertion and the timing at the ports, with setup at the slow
+corner and hold at the fast corner:
+
+======================================== ======================== ========================
+figure                                   2.1, run r23             3.0, run r28
+======================================== ======================== ========================
+``clk_sample`` insertion and skew, slow  2.176 to 2.495, 0.318 ns 2.019 to 2.419, 0.400 ns
+``clk_fabric`` insertion and skew, slow  1.631 to 1.927, 0.296 ns 1.702 to 1.974, 0.272 ns
+DAC clock-to-output, slow                2.56 to 2.91 ns          2.47 to 2.84 ns
+DAC clock-to-output, fast                1.12 to 1.26 ns          1.07 to 1.22 ns
+DAC setup slack, 115.2 and 128 MHz       2.01 and 1.14 ns         2.08 and 1.22 ns
+DAC hold slack                           1.07 ns                  1.02 ns
+``sym_ready`` setup slack, 128 MHz       2.49 ns                  2.39 ns
+buffered inputs, setup, 115.2 and 128    +1.588 and +0.721 ns     +1.719 and +0.851 ns
+buffered inputs, hold                    +0.081 ns                +0.097 ns
+======================================== ======================== ========================
+
+The worst buffered input for setup is ``sym_valid`` in both releases (``make
+input-paths``). The block's static IR drop rises slightly on ``VDD``, to 1.02 mV
+at 115.2 MHz and 1.13 mV at 128 MHz (Static IR drop).
 
 Changes from 2.0
 ----------------
@@ -124,9 +190,9 @@ resets                     2      0.039, 0.039             0.006, 0.005
 ``tref_load``              1      0.032                    0.005
 ========================== ====== ======================== =====================
 
-The buffered inputs keep at least 3.78 ns of setup slack at the slow corner and
-0.146 ns of hold slack at the fast corner in both modes, against the budgets of Timing
-at the ports (``make input-paths``).
+In run r17 the buffered inputs kept at least 3.78 ns of setup slack at the slow corner
+and 0.146 ns of hold slack at the fast corner in both modes, against the budgets of
+Timing at the ports (``make input-paths``).
 
 Hand-off views
 --------------
@@ -240,8 +306,8 @@ Each signal input that the block reads drives one buffer beside its pin, and eve
 signal input presents at most 20 fF in both the slow and the fast view. The two clock pins are bare, because each drives the first
 sg13g2_buf_16 of its clock trunk directly, and a buffer there would only add its delay
 to an insertion delay that is capped at 2.7 ns. They have a bar of their own, 25 fF.
-In run r22 the heaviest signal input is ``sym_data[9]`` at 8.2 fF in the slow view and
-7.7 fF in the fast view, and the clock pins are 19.1 and 18.8 fF in the slow view and
+In run r28 the heaviest signal input is ``sym_data[9]`` at 7.7 fF in the slow view and
+7.3 fF in the fast view, and the clock pins are 19.1 and 18.8 fF in the slow view and
 20.9 and 20.6 fF in the fast view.
 
 Checks of the views
@@ -269,7 +335,7 @@ SDC whose fabric clock has lost its port, and an input of 0.5 pF.
   within 2 ps of the project's own mode file (``flow/btx_func.sdc``,
   ``flow/btx128_func.sdc`` or ``flow/btx_shift.sdc``), read as sign-off reads it.
 
-On run r22 the LEF matched the database (222 ports, 291 pin shapes), the frozen
+On run r28 the LEF matched the database (222 ports, 291 pin shapes), the frozen
 outline and the committed pin table of release 1.1 (31 rows), no input was over its
 bar, and the views matched the routed block in all 428 port checks at each corner, to
 within 0.01 ps. The written SDCs of both grades and of the shift mode left no endpoint
@@ -279,8 +345,8 @@ unconstrained and gave the project's worst slacks, among them these on
 =========== ======================== ======================== ======================
 grade       setup, slow corner       hold, slow corner        hold, fast corner
 =========== ======================== ======================== ======================
-115.2 MHz   +1.047 ns                +0.159 ns                +0.060 ns
-128 MHz     +0.180 ns                +0.159 ns                +0.060 ns
+115.2 MHz   +1.259 ns                +0.173 ns                +0.050 ns
+128 MHz     +0.391 ns                +0.173 ns                +0.050 ns
 =========== ======================== ======================== ======================
 
 In the shift mode the reset pins reach the first stages of the reset-level
@@ -295,7 +361,10 @@ The pins below are generated from the hand-off LEF and the slow and fast Liberty
 by ``scripts/pin_table.py`` (run r22). Signal pins are 0.20 um wide and 0.80 um deep.
 Positions are the centres of the pin shapes, from the block's southwest corner, and
 the capacitance is each input's whole port net, wire included, at each corner. The
-pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table.
+pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table. On run
+r28 every layer, edge, position and pitch in it was found equal. The capacitance
+columns are still run r22's and were not generated again from run r28's views, which
+differ from them by at most 1.3 fF on any input (Timing views).
 
 .. include:: pin_table.rst
 
@@ -323,17 +392,21 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, shared between the block and the chip, because the drops of
-the two levels add. Sign-off's IR analysis of run r22 gave the block's own share, at
+the two levels add. Sign-off's IR analysis of run r28 gave the block's own share, at
 the workload's activity and each grade's clock:
 
 ====== ========== ============= ========== ======================================
 grade  rail       worst drop    of 3.0%    conditions
 ====== ========== ============= ========== ======================================
-115.2  VDD        0.99 mV       0.08%      62.6 mW, typical corner (1.2 V)
-115.2  VSS        0.62 mV       0.05%      as above
-128    VDD        1.10 mV       0.09%      69.4 mW, typical corner (1.2 V)
-128    VSS        0.69 mV       0.06%      as above
+115.2  VDD        1.02 mV       0.085%     49.0 mW, typical corner (1.2 V)
+115.2  VSS        0.60 mV       0.050%     as above
+128    VDD        1.13 mV       0.095%     54.3 mW, typical corner (1.2 V)
+128    VSS        0.67 mV       0.056%     as above
 ====== ========== ============= ========== ======================================
+
+The worst ``VDD`` drop is slightly higher than release 2.1's (0.99 and 1.10 mV in run
+r23) although the power is lower. It sits at a leaf buffer of the ``clk_sample`` tree
+in both grades.
 
 The chip therefore has about 2.9% of each rail for its grid down to the TopMetal1
 pins. Sign-off feeds the block along the whole length of every TopMetal1 strap. A
@@ -353,17 +426,17 @@ Clocks
   needs no timing between them.
 * In the shift mode both clocks run at 25 MHz from the tester, in both grades.
 
-Insertion delay per domain, from ``make clock-report`` on run r22 with sign-off's
+Insertion delay per domain, from ``make clock-report`` on run r28 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
 (latest arrival at each register and macro clock pin):
 
 ============== ====== ======= ========= ========= ========== ==========
 clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 ============== ====== ======= ========= ========= ========== ==========
-``clk_sample`` slow   6,389   2.176     2.495     2.363      0.318
-``clk_fabric`` slow   577     1.631     1.927     1.791      0.296
-``clk_sample`` fast   6,389   0.962     1.106     1.039      0.145
-``clk_fabric`` fast   577     0.726     0.867     0.802      0.140
+``clk_sample`` slow   6,360   2.019     2.419     2.256      0.400
+``clk_fabric`` slow   577     1.702     1.974     1.839      0.272
+``clk_sample`` fast   6,360   0.896     1.082     0.994      0.186
+``clk_fabric`` fast   577     0.765     0.898     0.833      0.133
 ============== ====== ======= ========= ========= ========== ==========
 
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
@@ -374,16 +447,18 @@ derates, and give these rising-edge clock tree paths:
 ============== ====== ============= =============
 clock          corner min (ns)      max (ns)
 ============== ====== ============= =============
-``clk_sample`` slow   1.846         2.359
-``clk_fabric`` slow   1.354         1.793
-``clk_sample`` fast   0.824         1.055
-``clk_fabric`` fast   0.612         0.816
+``clk_sample`` slow   1.704         2.284
+``clk_fabric`` slow   1.418         1.840
+``clk_sample`` fast   0.765         1.031
+``clk_fabric`` fast   0.647         0.847
 ============== ====== ============= =============
 
 The SRAM clock pins are aimed 0.2 ns ahead of the mean arrival of the free registers
-(Specification, Clock trees). The aim is set on placement estimates, and after routing
-the latest sink of ``clk_sample`` is again an SRAM clock pin (symbol bank 3, 2.495 ns),
-205 ps under the 2.7 ns limit.
+(Specification, Clock trees). From release 3.0 the aim is set again on the routed,
+extracted tree, and in run r28 this step removed one delay cell from the clock chains
+of symbol banks 1 and 3. The latest sink of ``clk_sample`` is now a capture register
+of symbol bank 0 (2.419 ns) and no longer an SRAM clock pin, 281 ps under the 2.7 ns
+limit.
 
 DAC port
 ~~~~~~~~
@@ -392,15 +467,16 @@ The DAC port is timed against ``clk_sample`` at the block's pin, not against the
 arrival inside, because the DAC takes its clock from the same divider. The chip must
 therefore deliver the divider's clock to the DAC and to the block's pin with the same
 phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
-registers sit within 0.024 ns of the mean arrival of ``clk_sample``.
+registers sit within 0.035 ns of the mean arrival of ``clk_sample`` (run r28, slow
+corner).
 
 Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates and
-sign-off's parasitics, the DAC outputs change 2.56 to 2.91 ns after the clock at the
-slow corner and 1.12 to 1.26 ns after it at the fast corner. The block may use the
-period less the 3.5 ns output delay and 0.26 ns of uncertainty, which is 4.92 ns at
-8.68 ns and 4.05 ns at 7.8125 ns, so 2.01 ns and 1.14 ns of setup slack remain at the
-slow corner. Hold slack at the fast corner is 1.07 ns against a minimum delay of 0 ns,
-and hold does not depend on the grade.
+sign-off's parasitics of run r28, the DAC outputs change 2.47 to 2.84 ns after the
+clock at the slow corner and 1.07 to 1.22 ns after it at the fast corner. The block
+may use the period less the 3.5 ns output delay and 0.26 ns of uncertainty, which is
+4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns, so 2.08 ns and 1.22 ns of setup slack
+remain at the slow corner. Hold slack at the fast corner is 1.02 ns against a minimum
+delay of 0 ns, and hold does not depend on the grade.
 
 Timing at the ports
 -------------------
@@ -510,12 +586,14 @@ Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
 domains, so the block has no lockup latches. A chip test controller that joins chains
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
-scan shift simulation of run r22 on the routed netlist:
+scan shift simulation of run r28 on the routed netlist, which shifted every chain
+without an error:
 
 ======== ============== =========
 chain    clock          flops
 ======== ============== =========
-0 to 6   ``clk_sample`` 912 each
+0        ``clk_sample`` 907
+1 to 6   ``clk_sample`` 908 each
 7        ``clk_fabric`` 577
 ======== ============== =========
 
