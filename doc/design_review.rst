@@ -341,7 +341,7 @@ that P1 to P3 are about were not built.
        causes too, so a restart always clocks them.
      - ``params`` and ``overlap`` runs, bursts back to back and with gaps, every
        parameter changed, bit-exact on the gated RTL under ``btx`` and ``btx128``
-       in runs r25 and r28.
+       in runs r25 and r29.
    * - P2
      - A gate opened by a delayed restart copy misses registers that the restart
        loads earlier (the fraction delay line, the ramp counters, the gain and step
@@ -351,8 +351,8 @@ that P1 to P3 are about were not built.
      - No datapath gate was built. The branch filters' stage 1 opens in the cycle
        after the history load that the restart itself makes, and stages 2 and 3
        follow it one cycle apart, the edges on which their inputs change.
-     - ``rates`` and ``params`` runs bit-exact at both grades (runs r25 and r28);
-       mutants of the new enables in both draws at both grades.
+     - ``rates`` and ``params`` runs bit-exact at both grades (runs r25 and r29);
+       mutants of the new enables in both draws at both grades (runs r28 and r29).
    * - P3
      - From a two-state random start with the synchronized reset low, a register
        with an asynchronous reset behind a new gate gets neither a reset edge nor a
@@ -363,7 +363,7 @@ that P1 to P3 are about were not built.
        filter stages and the SRAM address and data registers have no reset, and the
        enables (``branch_load_q``) are reset and on the free clock.
      - Sign-off's gate-level runs from three random starts and all ones, 24 of 24 at
-       each grade, and ``make four-state`` (runs r25 and r28).
+       each grade, and ``make four-state`` (runs r25 and r29).
    * - P4
      - With the SRAM control registers gated, ``men_q`` and ``wen_q`` stay high
        after a write and the macro rewrites every cycle, and the bank request is
@@ -372,6 +372,6 @@ that P1 to P3 are about were not built.
      - Only the address and data registers are gated; the enable, write and read
        registers stay on the free clock. The gate enable is the access request,
        about ten levels from registers, which sign-off times like any path.
-     - Macro power 0.129 mW in run r23, 0.092 mW in run r25 and the figure of run
-       r28 in its record; the gates' setup in sign-off's slack check at both
-       grades.
+     - Macro power 0.129 mW in run r23 and 0.092 mW in runs r25 and r29 (power
+       breakdown); the gates' setup in sign-off's slack check at both grades,
+       +1.861 ns at 7.8125 ns in run r29.

@@ -9,24 +9,18 @@ ports and registers are in the Interface document, and the floorplan and clock t
 in the Specification (Floorplan and clocking). These notes cover the views that the
 chip receives and what the chip must provide.
 
-Release 3.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and run through
-sign-off as both grades, 115.2 MHz and 128 MHz, in run r28. Run r28 was a ``make
-signoff`` from a clean checkout, built from synthesis on, and its sign-off runs did
-not hold the release bars. Sign-off gave SIGNOFF FAIL for both grades (``btx`` and
-``btx128``), with 28 checks passed and two failed in each:
+Release 3.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and signed off as
+both grades, 115.2 MHz and 128 MHz, with the release bars in run r29. Sign-off gave
+SIGNOFF PASS for both grades (``btx`` and ``btx128``), with 30 checks passed in each,
+and the ``record`` check passed against the figures recorded from run r28's layout.
+Run r28 was the candidate whose one clock pin failed the 150 ps slew limit at the
+typical corner, and run r29 built the layout again from the clock tree step onward on
+run r28's placement.
 
-* The ``clocks`` check found one clock pin over the 150 ps slew limit at the typical
-  corner, in the functional and the shift mode. It is the clock pin of the capture
-  register for bit 16 of symbol bank 2, at 172 ps. The other 6,931 clock pins are
-  within the limit, and the slow and fast corners pass.
-* The ``record`` check found the power, the setup slack and the number of excepted
-  endpoints moved from the figures recorded for release 2.1.
-
-Release 3.0 is therefore not signed off by run r28. Every project check that ``make
-signoff`` runs after sign-off passed in run r28, among them the clock report, stage
-balance, input paths, scan shift, four-state simulation, restart fanout and the
-hand-off views and their check. The measured figures in these notes are run r28's
-unless a paragraph names another run.
+Every project check that ``make signoff`` runs after sign-off passed in run r29, among
+them the clock report, stage balance, input paths, scan shift, four-state simulation,
+restart fanout and the hand-off views and their check. The measured figures in these
+notes are run r29's unless a paragraph names another run.
 
 Grades
 ------
@@ -82,15 +76,16 @@ Changes from 2.1
 
 Release 3.0 is a new layout from synthesis on, made to cut the block's power. The
 function, ports, pin positions, outline, supply pins, routing layers and grades are
-release 2.1's, and ``make check-handoff`` on run r28 found the LEF's pins equal to the
+release 2.1's, and ``make check-handoff`` on run r29 found the LEF's pins equal to the
 committed pin table. Inside the block:
 
 * The three pipeline stages of the branch filters and the address and data registers
   at the five SRAMs' pins are clocked through clock gates, 29 new sg13g2_slgcp_1
   cells in all. The SRAMs' enable, write and read registers stay on the free clock.
 * The leaf buffers of the clock tree are sg13g2_buf_4, except leaves that drive a
-  clock gate or a macro or whose registers span over 150 um. The tree has no dummy
-  load cells.
+  clock gate or a macro or whose registers span over 150 um. A register that the tree
+  builder leaves on a branch net gets a leaf buffer of its own (21 registers in run
+  r29). The tree has no dummy load cells.
 * The SRAM clock lead is set again on the routed, extracted tree (Clocks).
 * Data bits 31:24 of the symbol banks are tied to zero at the macro, so the banks
   have 32 fewer registers and scan chains 0 to 6 are 4 or 5 flops shorter (Test).
@@ -101,10 +96,10 @@ of the views changes with the layout. Workload power at the typical corner falls
 about 22% in both grades:
 
 ====== ==================== ==================== ==========
-grade  2.1, run r23 (mW)    3.0, run r28 (mW)    change
+grade  2.1, run r23 (mW)    3.0, run r29 (mW)    change
 ====== ==================== ==================== ==========
-115.2  62.59                48.99                -21.7%
-128    69.42                54.33                -21.7%
+115.2  62.59                49.09                -21.6%
+128    69.42                54.44                -21.6%
 ====== ==================== ==================== ==========
 
 The pin loads move by at most 1.3 fF on any input. The heaviest signal input is still
@@ -114,22 +109,23 @@ and 20.6 fF fast. Clock insertion and the timing at the ports, with setup at the
 corner and hold at the fast corner:
 
 ======================================== ======================== ========================
-figure                                   2.1, run r23             3.0, run r28
+figure                                   2.1, run r23             3.0, run r29
 ======================================== ======================== ========================
-``clk_sample`` insertion and skew, slow  2.176 to 2.495, 0.318 ns 2.019 to 2.419, 0.400 ns
-``clk_fabric`` insertion and skew, slow  1.631 to 1.927, 0.296 ns 1.702 to 1.974, 0.272 ns
-DAC clock-to-output, slow                2.56 to 2.91 ns          2.47 to 2.84 ns
-DAC clock-to-output, fast                1.12 to 1.26 ns          1.07 to 1.22 ns
-DAC setup slack, 115.2 and 128 MHz       2.01 and 1.14 ns         2.08 and 1.22 ns
-DAC hold slack                           1.07 ns                  1.02 ns
-``sym_ready`` setup slack, 128 MHz       2.49 ns                  2.39 ns
-buffered inputs, setup, 115.2 and 128    +1.588 and +0.721 ns     +1.719 and +0.851 ns
-buffered inputs, hold                    +0.081 ns                +0.097 ns
+``clk_sample`` insertion and skew, slow  2.176 to 2.495, 0.318 ns 1.987 to 2.398, 0.411 ns
+``clk_fabric`` insertion and skew, slow  1.631 to 1.927, 0.296 ns 1.677 to 1.948, 0.271 ns
+DAC clock-to-output, slow                2.56 to 2.91 ns          2.45 to 2.82 ns
+DAC clock-to-output, fast                1.12 to 1.26 ns          1.06 to 1.21 ns
+DAC setup slack, 115.2 and 128 MHz       2.01 and 1.14 ns         2.10 and 1.23 ns
+DAC hold slack                           1.07 ns                  1.01 ns
+``sym_ready`` setup slack, 128 MHz       2.49 ns                  2.34 ns
+buffered inputs, setup, 115.2 and 128    +1.588 and +0.721 ns     +1.741 and +0.874 ns
+buffered inputs, hold                    +0.081 ns                +0.055 ns
 ======================================== ======================== ========================
 
 The worst buffered input for setup is ``sym_valid`` in both releases (``make
-input-paths``). The block's static IR drop rises slightly on ``VDD``, to 1.02 mV
-at 115.2 MHz and 1.13 mV at 128 MHz (Static IR drop).
+input-paths``), and for hold in run r29 it is ``scan_in[3]``. The block's static IR
+drop rises slightly on ``VDD``, to 1.01 mV at 115.2 MHz and 1.12 mV at 128 MHz
+(Static IR drop).
 
 Changes from 2.0
 ----------------
@@ -306,7 +302,7 @@ Each signal input that the block reads drives one buffer beside its pin, and eve
 signal input presents at most 20 fF in both the slow and the fast view. The two clock pins are bare, because each drives the first
 sg13g2_buf_16 of its clock trunk directly, and a buffer there would only add its delay
 to an insertion delay that is capped at 2.7 ns. They have a bar of their own, 25 fF.
-In run r28 the heaviest signal input is ``sym_data[9]`` at 7.7 fF in the slow view and
+In run r29 the heaviest signal input is ``sym_data[9]`` at 7.7 fF in the slow view and
 7.3 fF in the fast view, and the clock pins are 19.1 and 18.8 fF in the slow view and
 20.9 and 20.6 fF in the fast view.
 
@@ -335,7 +331,7 @@ SDC whose fabric clock has lost its port, and an input of 0.5 pF.
   within 2 ps of the project's own mode file (``flow/btx_func.sdc``,
   ``flow/btx128_func.sdc`` or ``flow/btx_shift.sdc``), read as sign-off reads it.
 
-On run r28 the LEF matched the database (222 ports, 291 pin shapes), the frozen
+On run r29 the LEF matched the database (222 ports, 291 pin shapes), the frozen
 outline and the committed pin table of release 1.1 (31 rows), no input was over its
 bar, and the views matched the routed block in all 428 port checks at each corner, to
 within 0.01 ps. The written SDCs of both grades and of the shift mode left no endpoint
@@ -345,8 +341,8 @@ unconstrained and gave the project's worst slacks, among them these on
 =========== ======================== ======================== ======================
 grade       setup, slow corner       hold, slow corner        hold, fast corner
 =========== ======================== ======================== ======================
-115.2 MHz   +1.259 ns                +0.173 ns                +0.050 ns
-128 MHz     +0.391 ns                +0.173 ns                +0.050 ns
+115.2 MHz   +1.325 ns                +0.174 ns                +0.050 ns
+128 MHz     +0.457 ns                +0.174 ns                +0.050 ns
 =========== ======================== ======================== ======================
 
 In the shift mode the reset pins reach the first stages of the reset-level
@@ -358,13 +354,13 @@ Pins
 ----
 
 The pins below are generated from the hand-off LEF and the slow and fast Liberty views
-by ``scripts/pin_table.py`` (run r22). Signal pins are 0.20 um wide and 0.80 um deep.
+by ``scripts/pin_table.py`` (run r29). Signal pins are 0.20 um wide and 0.80 um deep.
 Positions are the centres of the pin shapes, from the block's southwest corner, and
 the capacitance is each input's whole port net, wire included, at each corner. The
 pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table. On run
-r28 every layer, edge, position and pitch in it was found equal. The capacitance
-columns are still run r22's and were not generated again from run r28's views, which
-differ from them by at most 1.3 fF on any input (Timing views).
+r29 every layer, edge, position and pitch in it was found equal. The capacitance
+columns are run r29's. The check does not compare them, because they follow the
+layout.
 
 .. include:: pin_table.rst
 
@@ -392,16 +388,16 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, shared between the block and the chip, because the drops of
-the two levels add. Sign-off's IR analysis of run r28 gave the block's own share, at
+the two levels add. Sign-off's IR analysis of run r29 gave the block's own share, at
 the workload's activity and each grade's clock:
 
 ====== ========== ============= ========== ======================================
 grade  rail       worst drop    of 3.0%    conditions
 ====== ========== ============= ========== ======================================
-115.2  VDD        1.02 mV       0.085%     49.0 mW, typical corner (1.2 V)
-115.2  VSS        0.60 mV       0.050%     as above
-128    VDD        1.13 mV       0.095%     54.3 mW, typical corner (1.2 V)
-128    VSS        0.67 mV       0.056%     as above
+115.2  VDD        1.01 mV       0.084%     49.1 mW, typical corner (1.2 V)
+115.2  VSS        0.57 mV       0.047%     as above
+128    VDD        1.12 mV       0.094%     54.4 mW, typical corner (1.2 V)
+128    VSS        0.63 mV       0.053%     as above
 ====== ========== ============= ========== ======================================
 
 The worst ``VDD`` drop is slightly higher than release 2.1's (0.99 and 1.10 mV in run
@@ -426,17 +422,17 @@ Clocks
   needs no timing between them.
 * In the shift mode both clocks run at 25 MHz from the tester, in both grades.
 
-Insertion delay per domain, from ``make clock-report`` on run r28 with sign-off's
+Insertion delay per domain, from ``make clock-report`` on run r29 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
 (latest arrival at each register and macro clock pin):
 
 ============== ====== ======= ========= ========= ========== ==========
 clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 ============== ====== ======= ========= ========= ========== ==========
-``clk_sample`` slow   6,360   2.019     2.419     2.256      0.400
-``clk_fabric`` slow   577     1.702     1.974     1.839      0.272
-``clk_sample`` fast   6,360   0.896     1.082     0.994      0.186
-``clk_fabric`` fast   577     0.765     0.898     0.833      0.133
+``clk_sample`` slow   6,360   1.987     2.398     2.233      0.411
+``clk_fabric`` slow   577     1.677     1.948     1.814      0.271
+``clk_sample`` fast   6,360   0.870     1.049     0.973      0.179
+``clk_fabric`` fast   577     0.745     0.879     0.813      0.134
 ============== ====== ======= ========= ========= ========== ==========
 
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
@@ -447,18 +443,18 @@ derates, and give these rising-edge clock tree paths:
 ============== ====== ============= =============
 clock          corner min (ns)      max (ns)
 ============== ====== ============= =============
-``clk_sample`` slow   1.704         2.284
-``clk_fabric`` slow   1.418         1.840
-``clk_sample`` fast   0.765         1.031
-``clk_fabric`` fast   0.647         0.847
+``clk_sample`` slow   1.675         2.262
+``clk_fabric`` slow   1.396         1.813
+``clk_sample`` fast   0.742         0.998
+``clk_fabric`` fast   0.628         0.828
 ============== ====== ============= =============
 
 The SRAM clock pins are aimed 0.2 ns ahead of the mean arrival of the free registers
 (Specification, Clock trees). From release 3.0 the aim is set again on the routed,
-extracted tree, and in run r28 this step removed one delay cell from the clock chains
-of symbol banks 1 and 3. The latest sink of ``clk_sample`` is now a capture register
-of symbol bank 0 (2.419 ns) and no longer an SRAM clock pin, 281 ps under the 2.7 ns
-limit.
+extracted tree, and in run r29 this step removed one delay cell from the clock chains
+of symbol banks 1 and 3. The latest sink of ``clk_sample`` is now a branch filter
+register (``u_shaper/gen_rail[0].gen_branch[1].u_branch/v[17]``, 2.398 ns) and no
+longer an SRAM clock pin, 302 ps under the 2.7 ns limit.
 
 DAC port
 ~~~~~~~~
@@ -467,15 +463,15 @@ The DAC port is timed against ``clk_sample`` at the block's pin, not against the
 arrival inside, because the DAC takes its clock from the same divider. The chip must
 therefore deliver the divider's clock to the DAC and to the block's pin with the same
 phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
-registers sit within 0.035 ns of the mean arrival of ``clk_sample`` (run r28, slow
+registers sit within 0.035 ns of the mean arrival of ``clk_sample`` (run r29, slow
 corner).
 
 Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates and
-sign-off's parasitics of run r28, the DAC outputs change 2.47 to 2.84 ns after the
-clock at the slow corner and 1.07 to 1.22 ns after it at the fast corner. The block
+sign-off's parasitics of run r29, the DAC outputs change 2.45 to 2.82 ns after the
+clock at the slow corner and 1.06 to 1.21 ns after it at the fast corner. The block
 may use the period less the 3.5 ns output delay and 0.26 ns of uncertainty, which is
-4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns, so 2.08 ns and 1.22 ns of setup slack
-remain at the slow corner. Hold slack at the fast corner is 1.02 ns against a minimum
+4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns, so 2.10 ns and 1.23 ns of setup slack
+remain at the slow corner. Hold slack at the fast corner is 1.01 ns against a minimum
 delay of 0 ns, and hold does not depend on the grade.
 
 Timing at the ports
@@ -586,7 +582,7 @@ Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
 domains, so the block has no lockup latches. A chip test controller that joins chains
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
-scan shift simulation of run r28 on the routed netlist, which shifted every chain
+scan shift simulation of run r29 on the routed netlist, which shifted every chain
 without an error:
 
 ======== ============== =========
@@ -614,3 +610,7 @@ Not checked
 * The IR-drop share rests on sign-off's feed along the whole of every TopMetal1 strap,
   and on activity from a simulation without cell delays, which leaves out glitch power.
 * The written SDCs name inner pins, so they hold only with this netlist.
+* Sign-off's DRC of run r29 ran the kit's main rules (590) and left out its extra
+  rules, which sign-off skips in a release of over 10,000 cells. They last ran on run
+  r28's layout (862 rules, no marker), and run r29 built the clock tree and the
+  routing again.

@@ -485,7 +485,8 @@ keeps a burst in the datapath in about 99% of its cycles, and the history takes 
 symbol in 12% of them, so the power lies in the registers that are clocked every cycle
 and in the clock tree that drives them. Release 2.1 drew 62.6 mW at 115.2 MHz and
 69.4 mW at 128 MHz on it. Release 3.0 must draw at least 15% less, at most 53.2 mW and
-59.0 mW, with no change that the chip sees besides the power.
+59.0 mW, with no change that the chip sees besides the power. Release 3.0 draws
+49.1 mW and 54.4 mW (run r29).
 
 Every clock gate is a ``btx_clock_gate`` (sg13g2_slgcp_1) with its test enable on
 ``scan_en``, so the gates are open in the shift mode. The gated registers are:

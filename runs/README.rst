@@ -37,9 +37,10 @@ r22   release 2.0              GDS, sign-off  +0.180       0.00       +0.060    
 r23   release 2.1              GDS, sign-off  +0.180       0.00       +0.060     0         0       1,050,900 + macros
 r24   power breakdown of r23   r23 sign-off   not run      not run    not run    not run   not run not run
 r25   gated RTL, buf_4 leaves  GDS, sign-off  +0.379       0.00       +0.051     0         0       1,056,999 + macros
-r26   leaf rule trials         stopped, route +0.351 (r26l) not read   not read   0         0 (r26l) not read
+r26   leaf rule trials         stopped, route +0.351, r26l not read   not read   0         0, r26l not read
 r27   dummy loads out          stopped, place not timed    not timed  not timed  not run   not run not read
 r28   release candidate        GDS, sign-off  +0.391       0.00       +0.050     0         0       1,051,751 + macros
+r29   release 3.0              GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -108,4 +109,5 @@ From r25 on the RTL has the power recovery's clock gates. r25 built the first ga
 layout, r26 tried the leaf rule with two trials beside it (r26t, the tree without
 dummy loads, and r26l, the SRAM lead set on r23's routed database), r27 was stopped
 when r25's rtl check failed, and r28 was the first candidate. Its one failing clock
-pin sent r29 back to the tree step on r28's placement.
+pin sent r29 back to the tree step on r28's placement, and r29 was signed off as
+release 3.0 with the release bars at both grades.
