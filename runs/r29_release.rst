@@ -109,6 +109,7 @@ Not run and open
   release commit was run from an empty build folder. The flow repeated its layout
   byte for byte at fixed inputs and threads in runs r21 to r23, which is what the
   release's rebuild from committed files rests on.
-- The release bars skip the kit's extra DRC rules, as in release 2.1, and they were
-  not run separately on this GDS.
+- The release bars skip the kit's extra DRC rules, as in release 2.1. A separate
+  ``signoff run signoff/btx128.toml --only drc`` without the release bars on this
+  GDS ran all 862 rules and passed (``ran 862 KLayout rules``, 1,498 s).
 - The record holds run r28's figures; r29's lie within its 2%.
