@@ -610,7 +610,6 @@ Not checked
 * The IR-drop share rests on sign-off's feed along the whole of every TopMetal1 strap,
   and on activity from a simulation without cell delays, which leaves out glitch power.
 * The written SDCs name inner pins, so they hold only with this netlist.
-* Sign-off's DRC of run r29 ran the kit's main rules (590) and left out its extra
-  rules, which sign-off skips in a release of over 10,000 cells. They last ran on run
-  r28's layout (862 rules, no marker), and run r29 built the clock tree and the
-  routing again.
+* Sign-off's release run of r29 ran the kit's main DRC rules (590) and left out its
+  extra rules, which sign-off skips in a release of over 10,000 cells. A separate DRC
+  run without the release bars on r29's GDS ran all 862 rules and found nothing.
