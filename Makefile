@@ -591,6 +591,26 @@ test-bench-walk:
 clean:
 	rm -rf $(WORK_HOME)
 
+# RELEASE 3.1 SOURCES
+# Release 3.1 is an ECO on release 3.0. Its RTL, model and testbench are the 3.0 sources with the
+# patches in eco/ applied, in a copy under build/eco/src. Files whose content did not change keep
+# their dates, so later steps rerun only on a real change.
+ECO_HOME ?= build/eco
+ECO_SRC = $(ECO_HOME)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_HOME)/src.new
+	mkdir -p $(ECO_HOME)/src.new
+	cp -r rtl tb model $(ECO_HOME)/src.new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_HOME)/src.new < $$patch || exit 1; \
+	done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_HOME)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_HOME)/src.new
+	echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command for both grades side by side and
 # then the project's own checks on the routed design with sign-off's extracted parasitics, those that
