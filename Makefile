@@ -77,7 +77,7 @@ test-check-floorplan:
 .PHONY: test-bench-walk scan-shift four-state clock-report no-topmetal2 utilization stage-balance restart-fanout \
         test-scan-shift test-four-state test-clock-report test-no-topmetal2 test-utilization \
         test-stage-balance test-restart-fanout trunk-clones test-trunk-clones register-nets \
-        eco-compare test-eco-compare test-power-breakdown
+        test-power-breakdown
 
 CHECK_THREADS ?= 4
 CHECKS_HOME ?= build/checks
@@ -262,42 +262,6 @@ test-restart-fanout:
 	  echo "test-restart-fanout: FAIL, an overloaded restart copy passed"; exit 1; fi
 	grep -q ' over$$' $(TEST_HOME)/restart_fanout.log
 	echo "test-restart-fanout: PASS, the overloaded restart copy failed the check"
-
-# ECO COMPARISON
-# An ECO database against the routed database that it started from. Fill cells are counted, not
-# compared, because an ECO removes and places them again. The release has no ECO, so the check
-# runs on its test cases alone until the next ECO names its database.
-# For example: make eco-compare ECO_AFTER_ODB=/path/to/eco/6_final.odb
-ECO_BEFORE_ODB ?= $(RESULTS)/6_final.odb
-ECO_AFTER_ODB ?=
-ECO_TIMEOUT ?= 900
-OPENROAD_PYTHON = openroad -python -no_splash -exit -threads $(CHECK_THREADS)
-eco-compare:
-	mkdir -p $(CHECKS_HOME)/eco_compare
-	timeout $(ECO_TIMEOUT) $(PYTHON) scripts/eco_compare.py --before $(ECO_BEFORE_ODB) --after $(ECO_AFTER_ODB) \
-	  --threads $(CHECK_THREADS) --report $(CHECKS_HOME)/eco_compare/report.txt
-
-# The stand-in ECO (a buffer on one input, wires destroyed) must pass and name exactly its two nets.
-# The bad databases, made from the routed design: a flop moved by one site, and a flop's clock net
-# with one segment moved by one track.
-test-eco-compare:
-	mkdir -p $(TEST_HOME)/eco_compare
-	GOOD_ODB=$(ECO_BEFORE_ODB) ECO_ODB=$(TEST_HOME)/eco_compare/pin_buffer.odb $(OPENROAD_CHECK) tests/cases/eco_pin_buffer.tcl
-	if ! $(MAKE) --no-print-directory eco-compare ECO_AFTER_ODB=$(TEST_HOME)/eco_compare/pin_buffer.odb \
-	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/eco_compare.pin_buffer.log 2>&1; then \
-	  tail -n 5 $(TEST_HOME)/eco_compare.pin_buffer.log; echo "test-eco-compare: FAIL, the stand-in ECO failed the check"; exit 1; fi
-	grep -q '^eco-compare: PASS, .* 1 new, 2 nets changed, 1 rewired,' $(TEST_HOME)/eco_compare.pin_buffer.log
-	GOOD_ODB=$(ECO_BEFORE_ODB) BAD_ODB=$(TEST_HOME)/eco_compare/moved_cell.odb $(OPENROAD_CHECK) tests/cases/eco_moved_cell.tcl
-	if $(MAKE) --no-print-directory eco-compare ECO_AFTER_ODB=$(TEST_HOME)/eco_compare/moved_cell.odb \
-	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/eco_compare.moved_cell.log 2>&1; then \
-	  echo "test-eco-compare: FAIL, a moved cell passed"; exit 1; fi
-	grep -q '^miss: instance moved: ' $(TEST_HOME)/eco_compare.moved_cell.log
-	GOOD_ODB=$(ECO_BEFORE_ODB) BAD_ODB=$(TEST_HOME)/eco_compare/clock_reroute.odb $(OPENROAD_PYTHON) tests/cases/eco_clock_reroute.py
-	if $(MAKE) --no-print-directory eco-compare ECO_AFTER_ODB=$(TEST_HOME)/eco_compare/clock_reroute.odb \
-	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/eco_compare.clock_reroute.log 2>&1; then \
-	  echo "test-eco-compare: FAIL, a rerouted clock net passed"; exit 1; fi
-	grep -q '^miss: clock net changed: .* (wire)$$' $(TEST_HOME)/eco_compare.clock_reroute.log
-	echo "test-eco-compare: PASS, the stand-in ECO passed, and the moved cell and the rerouted clock net each failed the check"
 
 # INPUT PATHS
 # Every signal input drives one buffer beside its pin. The paths from the inputs, setup at the slow
