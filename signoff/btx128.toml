@@ -2,6 +2,11 @@
 include = ["signoff/btx128.limits.toml", "signoff/btx_layout.toml"]
 design = "designs/btx128.json"
 
+[files]
+synth = "build/flow/results/ihp-sg13g2/btx/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/btx/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/btx/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["flow/btx128_func.sdc"]

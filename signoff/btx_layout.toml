@@ -1,11 +1,6 @@
-# Shared by both grades' configurations (signoff/btx.toml, signoff/btx128.toml): one layout,
-# signed off at each grade's functional period.
+# Shared by every configuration: one layout, signed off at each grade's functional period, and
+# release 3.1's ECO of it.
 patience = 4
-
-[files]
-synth = "build/flow/results/ihp-sg13g2/btx/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/btx/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/btx/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
