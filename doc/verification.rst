@@ -1,0 +1,224 @@
+Verification
+============
+
+The block is verified by one self-checking testbench of the top ``btx``, which
+sign-off runs on the RTL, on the netlists and under mutation at the sample period of
+each grade. Every run is bit-exact against the model's case data in ``tests/cases/``
+and checks the latency of every burst (18 cycles). The project's own scripts cover
+what the ``signoff`` command does not measure, and each of them has a bad-input test.
+
+Testbench runs
+--------------
+
+``tb/`` holds twelve runs, chosen by ``+test=NAME`` in the design files' plusargs.
+Sign-off adds the grade's sample period. ``model/gen_cases.py`` writes the case data.
+
+================ ============ ====================================================================
+run              fabric (ns)  what it drives
+================ ============ ====================================================================
+workload         20.0         the descriptors in order as in service; power's activity
+bus              20.033       AHB-Lite rules, refusals while blocked, commands in pipelined writes
+rates            20.0         every rate and fraction, rate limits, invalid descriptors, disable
+params           20.0         back-to-back bursts with every parameter changed
+overlap          20.026       overlapping starts, flushes, underrun, time loads, discards
+sample_reset     20.038       sample resets mid-burst, idle, after a push, through the restart
+                              window, before a staged burst, and at time loads
+fabric_reset     20.046       fabric resets mid-burst, with 40 queued, after a push, test mode
+queue_full       20.058       pushes at levels 62 to 64, sustained fill
+reset_push       20.062       resets stepped through a push and a snapshot, each domain and both
+reset_random     20.074,      resets from random traffic (seeds 1 and 2; seed 2 also starts the
+                 20.086       fabric clock 7.7 ns in)
+discard_wrap     20.0         the discard count's limit with the mapper stalled
+================ ============ ====================================================================
+
+The workload run is the sustained workload. It gives the throughput figure and the
+activity that sign-off's power analysis reads.
+
+``clk_fabric`` and ``clk_sample`` are asynchronous. At exactly 20 ns against
+7.8125 ns their alignment repeats every 500 ns with 25 phases, so the eight runs that
+cross clocks set the fabric period 0.13 to 0.43% above 20 ns (``+fabric_ns``). That
+walks the alignment through the whole sample period. With ``+walk`` each of these
+runs fails unless its bus transfers fell in all 32 bins of the sample period, and
+``make test-bench-walk`` shows the assertion failing on a 10 ns sample clock. The
+workload, rates, params and discard_wrap runs keep the design files' 20 ns. Every
+run prints its phase coverage.
+
+Note that the bench runs at a time resolution of 1 ps, so the 7.8125 ns sample clock
+runs at 7.812 ns (half periods of 3.906 ns), 0.006% fast. Sign-off's bench check
+reports this as the period applied.
+
+Changes by release
+------------------
+
+Release 2.1 added to release 2.0's testbench only. Against commit 793d5c8 two lines
+of the bench changed (the ``test_mode`` tie became a driven pin, and the port copy's
+sensitivity list gained ``test_mode``), and every other change is an added line. The
+record of run r23 lists each addition with what it reaches. The twelve runs took
+4.06 s under ``btx`` and 4.13 s under ``btx128`` in that run (sign-off's
+``rtl_simulation_s``), against 3.29 s and 3.25 s in run r22.
+
+Release 3.0 runs release 2.1's testbench and case data unchanged, with the same
+plusargs and power settings, so its figures compare with 2.1's. No new run,
+alignment or check in releases 2.1 and 3.0 found a fault in the design.
+
+Project checks
+--------------
+
+``make signoff`` runs these checks on the routed design after sign-off, with
+sign-off's extracted parasitics. The input paths, clock report, stage balance and
+power breakdown depend on the period, so they run once for each grade (``GRADE=btx``
+or ``GRADE=btx128``), as do the path excerpts, with their reports in
+``build/checks/btx`` and ``build/checks/btx128``. Each check has a ``test-``
+target that runs it on a bad input and passes only when the check fails there.
+
+=========================== ==============================================================
+target                      what it checks
+=========================== ==============================================================
+``make scan-shift``         a shift through all eight chains on the final netlist
+``make four-state``         no control output unknown after reset (Icarus)
+``make clock-report``       insertion, skew and DAC registers per corner and mode
+``make stage-balance``      arithmetic stages' worst slacks against each other
+``make restart-fanout``     sinks of every restart register
+``make no-topmetal2``       no TopMetal2 shape in the GDS
+``make utilization``        core utilization of a database
+``make check-floorplan``    the floorplan and scan targets on the placed design
+``make check-handoff``      the hand-off views against the routed database
+``make input-paths``        a buffer at every input pin, and the input paths in both modes
+``make trunk-clones``       no trunk repeater copied by the tree builder (flow guard)
+``make proof-seed-zero``    the seed step's zero test against a zero sum (Yosys SAT)
+``make power-breakdown``    sign-off's workload power by unit and kind, to 0.01 mW
+``make test-bench-walk``    the bench's phase-walk assertion on a good and a bad input
+``make eco-compare``        an ECO database against the routed design it started from
+=========================== ==============================================================
+
+The SDC sets no limit on clock-path slew, so no project script reads it. Sign-off's
+clocks check holds clock-pin slew to 150 ps at the typical corner. Burst latency on
+the final netlist is checked by the gate-level runs, because their bench checks the
+latency of every burst.
+
+Mutants
+-------
+
+Sign-off's mutants check draws 20 mutants in control logic and 30 across the modules.
+The bars are 14 of 20 and 26 of 30. Each draw also sets aside 12 mutants by rule,
+without proof, and draws others in their place. Each of those changed only a RAM's
+idle pins, unused reads or word order, or the scan mode. The default draw (seed 1)
+runs in CI and in every sign-off run. The second draw (``signoff run --only mutants
+--seed 2``) is run apart from CI and ``make signoff``, and the table gives it for
+releases 2.0 to 3.0.
+
+=========== ====== =================================== =================================== ===================================
+draw        grade  release 2.0's bench (97cb0d2)       release 2.1 (run r23)               release 3.0
+=========== ====== =================================== =================================== ===================================
+default     btx    30 of 30; 15 of 20 control,         30 of 30; 15 of 20 control,         30 of 30; 15 of 20 control, as
+                   survivors 100 102 103 108 109       survivors 100 102 103 108 109       in 2.1 (run r29)
+default     btx128 30 of 30; 13 of 20 control,         30 of 30; 15 of 20 control,         30 of 30; 15 of 20 control, as
+                   survivors 96 100 102 103 107 108    survivors 100 102 103 108 109       in 2.1 (run r29)
+                   109
+second      btx    25 of 30, survivors 3 4 6 10 14;    28 of 30, survivors 3 6;            28 of 30, survivors 3 6;
+                   20 of 20 control                    20 of 20 control                    20 of 20 control (record r28)
+second      btx128 25 of 30, survivors 3 4 6 10 14;    28 of 30, survivors 3 6;            28 of 30, survivors 3 6;
+                   20 of 20 control                    20 of 20 control                    20 of 20 control (record r28)
+=========== ====== =================================== =================================== ===================================
+
+In release 2.0 the bench caught 13 of 20 control mutants at 7.8125 ns, under the
+bar, so that grade was not signed off. Mutants 96 (the descriptor crossing's command
+capture enable stuck on) and 107 (history gate 1's restart copy stuck off) were caught
+at 8.68 ns only. Both causes are fixed latencies in fabric cycles, which count more
+sample cycles at 128 MHz, and no walk of the phase alone reaches them. Release 2.1's
+bus run catches 96 and its sample_reset run catches 107 at both periods (record r23),
+and no test reaches them at one period only.
+
+Release 2.1's tests also caught three survivors of release 2.0's second draw:
+
+- 4, the AHB register block's refusal flag in its hold logic, caught by a CTRL write
+  that is not a word while a request is blocked.
+- 10, the time-reference port load register without reset, caught by a load at the
+  edge that releases a sample reset.
+- 14, the test-mode bypass of the fabric reset synchronizer, caught by a fabric reset
+  with ``test_mode`` high.
+
+Release 3.0's RTL moved the draws a little. In the default draw, mutant 12 is now the
+branch filters' stage 2 enable stuck at 1 at a gate, which sign-off sets aside by its
+rule for clock-gate enables. In the second draw (release 3.0's RTL, commit 1ba9367)
+mutants 12 (a new gate's test enable inverted) and 14 (a bank's read register stuck
+at 1) are set aside by rule, and 5 (a constant bit of the mixer) is proved
+equivalent. The testbench did not change, so no new test answers a survivor, and the
+gated RTL brought no new one.
+
+Coverage
+--------
+
+Coverage runs in CI under ``btx`` and in every sign-off run. In run r23 it rose from
+98.48% to 98.78% of branches with release 2.1's bench, with 99.81% of lines in both.
+Runs r28 and r29 passed sign-off's coverage check on release 3.0's RTL, and their
+records do not give its figures.
+
+Known weaknesses
+----------------
+
+The weaknesses of the layout, the power figures and the hand-off views are kept in
+the Release notes. Those of verification follow.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+No test at the ports reaches the five control survivors of the default draw, at
+8.68 ns and at 7.8125 ns alike:
+
+- 100, the seed clock enable stuck on. It is equivalent. The seed is then negated in
+  every derivation step, and the 24 steps after it is loaded negate it an even number
+  of times before anything reads it. Sign-off's proof stops at 8 time frames, short
+  of the 42 steps that the difference lasts.
+- 102 and 103, the descriptor crossing's resync wait and the push flag that it reads.
+  Both act only on a resync request that arrives while a push is still writing. A
+  push taken before a fabric reset ends about 80 ns later, inside the 160 ns minimum
+  reset, and the request only follows the release through the synchronizers. In the
+  fabric_reset and reset_push runs, 301 requests arrived at least 208 ns after the
+  last push.
+- 108, the burst control's restart copies without their reset. It is equivalent while
+  ``clk_sample`` runs, which the specification requires during a reset, because the
+  restart input is held low in reset and the first sample edge clears the copies. The
+  sample_reset run drops the sample reset across the restart cycle, four times while
+  the restart registers are high, and the mutant still passes.
+- 109, the sample side's full-queue refusal stuck off. The fabric-side level never
+  lies below the sample side's count, so a push at a level of 64 gets ERROR first,
+  and the interface's OVERFLOW outcome for a full sample-side queue is unreachable.
+  The bench only checks that those flags never rise.
+
+The second draw leaves two module mutants alive at both periods, and no test at the
+ports reaches them:
+
+- 3, the crossing's captured command without its reset. The command register is read
+  only with ``request_start_q``, which is high only in the cycle after a capture, so
+  its reset value never reaches an output.
+- 6, ``seed_zero_q`` stuck at 0. The seed step runs only for a valid descriptor,
+  whose rate word of 2**26 to 2**30 plus the rounded fraction product (less than the
+  rate) never sums to zero modulo 2**32, so the flag is 0 in every derivation.
+
+What sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``signoff`` command reports what it left out or estimated, and these notes bear
+on the result (run r29, as in runs r22 and r23):
+
+- The kit's RC rules are nominal only, so the slow and fast corners take 1.12 and 0.88
+  times their capacitance.
+- The SRAMs are black boxes in LVS and are not checked inside.
+- The equivalence check compares the design with ``scan_en`` and ``test_mode`` at 0
+  only, and leaves the scan outputs out.
+- The crossings check is structural. Gray coding, pulse widths and data stability are
+  left to the testbench, and the shift mode is not searched.
+- Power comes from a run without cell delays, so glitch power is left out, and the IR
+  analysis is static with ideal supplies on every TopMetal1 pin shape.
+- The router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default
+  rule are held to the LEF's spacing rather than the rule's.
+- The resets are timed by ``set_max_delay`` alone, with no port budget.
+- The mutants check set aside 12 mutants by rule, without proof, and drew others in
+  their place.
+- The DRC run treats the SRAMs as black boxes, and the density rules were not checked.
+  In a release of over 10,000 cells the kit's extra rules are not run, so both grades'
+  release runs left them out (runs r23 and r29). On run r23's GDS, ``signoff run
+  signoff/btx128.toml --only drc`` without the release bars ran all 862 rules (590 at
+  the release bars) and passed. The same command on run r29's GDS ran all 862 rules
+  and passed.
