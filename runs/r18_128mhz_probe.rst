@@ -21,7 +21,7 @@ The seed step's path runs 33 alternating ``nor2``/``nand2`` stages from ``seed_q
 and then the 17-bit decrement into ``work_hi_q[25]``. Synthesis built the setup step's
 ``seed_q == 0`` from the carry chain of the seed's negate. The RTL now tests the seed
 sum for zero in the seed step, from the add's operands, and holds the flag in
-``seed_zero_q`` (commit 3ca5ec5, README, RTL freeze). On a synthesis of the new RTL
+``seed_zero_q`` (commit 3ca5ec5, Release notes, RTL freeze). On a synthesis of the new RTL
 with ideal clocks, the worst path into ``work_hi_q`` rose from +2.29 to +2.53 ns and
 now starts at ``work_hi_q[1]``, the division step. That path kept +0.60 ns on r17's
 routed design at 7.8125 ns.

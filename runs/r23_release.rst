@@ -147,9 +147,9 @@ Each draw also set aside 12 mutants by rule (a RAM's idle pins, unused reads or 
 order, or scan mode), and the second draw proved one equivalent (5). The bars are 26
 of 30 across the modules and 14 of 20 in control logic. Release 2.1 catches 96 with
 the bus run and 107 with the sample_reset run at both periods, and in the second draw
-4 with bus, 10 with sample_reset and 14 with fabric_reset. The README's Known
-weaknesses give the reason why no port test reaches 3, 6, 100, 102, 103, 108 and 109.
-Coverage rose from 98.48% to 98.78% of branches (lines 99.81% in both).
+4 with bus, 10 with sample_reset and 14 with fabric_reset. The known weaknesses in
+the Verification document give the reason why no port test reaches 3, 6, 100, 102,
+103, 108 and 109. Coverage rose from 98.48% to 98.78% of branches (lines 99.81% in both).
 
 Restart decision
 ----------------
