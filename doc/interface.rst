@@ -113,13 +113,13 @@ mode only.
      - 14
      - ``clk_sample``
      - out 3.5 ns from the clock pin
-     - Registered, in-phase sample, Q1.13
+     - Registered, in-phase sample, Q1.13, or the quadrature sample in an inverted burst
    * - ``dac_q[13:0]``
      - out
      - 14
      - ``clk_sample``
      - out 3.5 ns from the clock pin
-     - Registered, quadrature sample, Q1.13
+     - Registered, quadrature sample, Q1.13, or the in-phase sample in an inverted burst
    * - ``dac_txen``
      - out
      - 1
@@ -494,6 +494,30 @@ them one ``clk_fabric`` cycle later.
 OVERFLOW and REFUSED report the same refusal through different crossings, and can
 be set in different cycles.
 
+STAGE6
+~~~~~~
+
+STAGE6 holds bits 31:0 of descriptor word 3. STAGE7 holds bits 63:32, which are all
+reserved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - TAG
+     - Reported in LAST_TAG when the burst starts.
+   * - 16
+     - INVERT
+     - From release 3.1, the burst is sent with ``dac_i`` and ``dac_q`` exchanged
+       (DAC port, Spectral inversion). Reserved in release 3.0.
+   * - 31:17
+     - reserved
+     - Written as zero, ignored.
+
 Other registers
 ~~~~~~~~~~~~~~~
 
@@ -582,6 +606,63 @@ those N cycles. Without a load in between, the time counter reads s + 18 when sa
 zero. A burst that starts N samples after the previous one follows it with no gap,
 and ``dac_txen`` stays high. The samples are bit-exact against the model, underruns
 and ramps included.
+
+Spectral inversion
+~~~~~~~~~~~~~~~~~~
+
+From release 3.1 a burst whose descriptor has INVERT set (word 3 bit 16, STAGE6 bit
+16) is sent with ``dac_i`` and ``dac_q`` exchanged in every one of its N samples,
+ramps and underrun zeros included, so that ``dac_i`` carries the quadrature sample
+and ``dac_q`` the in-phase one (Specification, Spectral inversion). The cycles of the
+samples and of ``dac_txen`` are those of the same burst with INVERT clear. A burst
+with INVERT clear is bit-exact with release 3.0, so a host that writes the reserved
+bits as zero sees no change. Outside bursts the port is zero whatever the flags of
+the bursts around it. In release 3.0 the bit is reserved and ignored, and every
+burst is sent as with INVERT clear.
+
+Each sample carries the flag of its own burst, whatever the gap between bursts. When
+a burst follows the one before with no gap, the exchange changes between the last
+sample of the first burst and sample 0 of the second, in cycle M + 18 of the second
+burst.
+
+The flag is not reported in any register, and the register map, ID included, is
+release 3.0's. A descriptor shows its flag at the port only in the burst that it
+starts, so the events of the queue and the resets give these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - event
+     - flag at the DAC port
+   * - late or invalid descriptor
+     - It starts no burst, so its flag never appears. The active burst keeps its own
+       flag to its last sample, and the next burst has its own.
+   * - push refused (ERROR or REFUSED)
+     - No descriptor is written, so its flag never appears.
+   * - flush
+     - The cancelled descriptors start no burst. The active burst, and a descriptor
+       that restarts before the flush is handled, are sent with their own flags.
+       Descriptors pushed after the flush keep theirs.
+   * - DISABLE
+     - The active burst, the armed descriptor and a descriptor already in the shadow
+       are sent with their own flags. Descriptors left in the queue keep theirs until
+       they are sent after ENABLE.
+   * - sample reset
+     - The port falls to zero with the pin and the burst in progress is cut, whatever
+       its flag, in whichever cycle of the burst or of its restart the reset falls.
+       The queue, the shadow, the armed slot and the burst in progress are discarded,
+       so each later burst comes from a descriptor pushed after the resync and
+       carries that descriptor's flag. No flag of a cut or discarded burst reaches a
+       later burst.
+   * - fabric reset
+     - The queue, the armed descriptor and the bursts go on, each with its own flag.
+       A push in flight is lost or completed with the words as staged, INVERT
+       included. STAGE6 reads 0 after the reset, so the host must write INVERT
+       again before the next push that needs it.
+   * - ``tref_load``
+     - A load changes neither the active burst nor its flag. A descriptor that the
+       load makes late is handled as late.
 
 Test ports
 ----------
