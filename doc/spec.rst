@@ -199,6 +199,55 @@ Mixer
 The DAC samples are Q1.13 in 14 bits. ``dac_txen`` is high exactly for the N samples
 of each burst. Outside bursts ``dac_i`` and ``dac_q`` are zero.
 
+Spectral inversion
+~~~~~~~~~~~~~~~~~~
+
+From release 3.1 bit 16 of descriptor word 3 is INVERT. A burst with INVERT set leaves
+with the mixer's two results exchanged, for n = 0 to N - 1:
+
+    dac_i(n) = sat(round(z_i(n) * sin(n) + z_q(n) * cos(n), 17), 14)
+    dac_q(n) = sat(round(z_i(n) * cos(n) - z_q(n) * sin(n), 17), 14)
+
+A burst with INVERT clear follows the Mixer's equations and is bit-exact with release
+3.0. The rules at the DAC port across bursts, resets and the queue's events are in the
+Interface document (DAC port).
+
+The flag takes the path of the other burst parameters as far as the restart, and then
+the path of the samples:
+
+* It crosses with the staged descriptor and is written into the queue SRAM with word 3,
+  as all 64 bits of the word already are in release 3.0.
+* The shadow keeps it beside the tag, and the armed slot takes it with the tag.
+* The restart loads it into the active burst's flag in burst control, beside
+  ``sample_valid``, where it holds until the next restart.
+* A delay line carries it beside ``sample_valid`` through the same delay as the ramp and
+  gain's valid line (14 cycles) and the mixer's two valid stages, so that it reaches
+  the output end in the same cycle as its sample's valid bit.
+* The exchange is a 2:1 selection per bit between the two 14-bit results after the
+  mixer's round and saturate, 28 selections in one stage, driven by the flag beside
+  that stage's valid bit.
+
+That is about 20 flops and 28 selections, well under 0.5% of release 3.0's 60,074
+cells. The selection adds no register, so the latency stays 18 cycles. Every DAC output
+comes straight from a register, so the selection sits in front of either the mixer's
+stage 2 result registers or the DAC output registers, never behind them. The place is
+chosen on release 3.0's routed timing at 7.8125 ns. It is the one whose input paths
+keep more setup slack with one more gate level, and the mixer's stage 2 only if the
+stage spread then stays within 1.5 ns (1.384 ns in run r29). The selection is inserted
+between the 14-bit words and the gates or registers that read them in release 3.0, so
+that every release 3.0 gate stays in use and the ECO removes no cell.
+
+The active flag and its delay line are reset with the sample domain, like the valid
+bits beside them, so that no DAC bit depends on an unknown flag after a reset. The
+shadow's and the armed slot's bits have no reset, like the tag. None of the flag's
+registers carries a stage index in its name, because the stage-balance script would
+take such registers for an arithmetic stage of their own.
+
+The flag's load at the restart is one more load on one of burst control's restart
+copies, the copy with the fewest sinks in release 3.0's routed netlist. No copy is
+added, so the restart decision keeps its one cycle, and every copy must stay within
+24 sinks on the routed ECO netlist (21 at most in run r29).
+
 Word lengths and accuracy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -264,8 +313,11 @@ word   bits    field    meaning
 2      55:40   length   burst length L in symbols, unsigned
 2      63:56   ramp     ramp length K in samples, unsigned
 3      15:0    tag      reported in LAST_TAG when the burst starts
-3      63:16   reserved written as zero, ignored
+3      16      invert   from release 3.1, I and Q exchanged at the DAC port
+3      63:17   reserved written as zero, ignored
 ====== ======= ======== ==================================================
+
+In release 3.0 bit 16 of word 3 is reserved like bits 63:17.
 
 A descriptor is invalid if R is below 2**26 or above 2**30, or if L is zero.
 
@@ -772,7 +824,93 @@ that layout as they were:
   has left that corridor free, joined to the buffer by a block of guides on every
   layer. With new guides alone, 82 shorts against held wires remained on Metal3.
 
-``make eco-compare`` checks that every cell of the routed design keeps its master,
-place and orientation, that only the changed nets have new wires, and that no clock
-net changed. Sign-off's frozen check holds the same database to its start for ports,
-pins, placement, logic and the clock tree.
+Sign-off's frozen check held the database to its start for ports, pins, placement,
+logic and the clock tree. A comparison of the project's own (``make eco-compare``) also
+required that every cell keep its master, place and orientation, that only the changed
+nets had new wires, and that no clock net changed. It failed every clock net that
+gained a pin, so it could not pass an ECO that adds flops, and it repeated sign-off's
+check, so it was retired with release 3.1 (Release 3.1 ECO).
+
+Release 3.1 ECO
+---------------
+
+Release 3.1 adds the spectral inversion (Spectral inversion) as an ECO on release
+3.0's routed database, so that release 3.0's placement, clock tree and wiring carry
+over and only the new logic is placed and routed.
+
+Sources
+~~~~~~~
+
+``rtl/``, ``tb/``, the flow scripts and release 3.0's case data in ``tests/cases/``
+stay as they are, so ``make`` still rebuilds release 3.0. The changes to the RTL, the
+model and the testbench are patches in ``eco/``. ``make eco-source`` copies ``rtl/``,
+``tb/`` and ``model/`` to ``build/eco/src`` and applies the patches there, and the
+ECO's design files (``designs/btx_eco.json``, ``designs/btx128_eco.json``) read that
+copy.
+
+The patched testbench keeps release 3.0's twelve runs, which leave INVERT clear and
+stay bit-exact at both grades on the ECO's netlist. Its new runs take their case data
+from the patched model and cover back-to-back bursts that alternate the flag at the
+shortest gap and at each rate limit, the flag with ramps of both extreme lengths,
+bits 63:17 of word 3 set at random, the flag on late, invalid and flushed
+descriptors, and a sample reset in an inverted burst and in its restart cycle.
+
+ECO stage
+~~~~~~~~~
+
+The ECO is a script on release 3.0's routed database, in these steps:
+
+#. Synthesize the patched RTL as release 3.0 is synthesized. Sign-off's equivalence
+   check compares the ECO database with this netlist.
+#. Copy into the database the fan-in cones of the registers that the patch adds or
+   changes, back to registers and nets that release 3.0 already has. Register names
+   match between the two netlists, and gate and net names do not. No release 3.0 cell
+   is removed.
+#. Place each new cell in free sites near its logic. Every release 3.0 cell stays where
+   it is, and fill gives way where a new cell goes.
+#. Stitch each new flop into one of the sample clock's chains 0 to 6, next to the
+   nearest flop of that chain, so that no chain mixes domains and the scan ports stay
+   as they are. A new flop takes its clock from the clock net of the release 3.0
+   register that it runs beside (the tag's for the shadow's and the armed slot's
+   bits, the valid bits' for the active flag and the delay line), so the tree gains
+   sinks and no clock cell.
+#. Route only the new nets and the nets whose connections change. Every other net
+   keeps its wiring and is held while the router works, as in release 1.1's stage
+   (Release 1.1 ECO), because a router allowed to rework nets also rewires the
+   clock trunks near the DAC corner and would undo the SRAM clock lead that was set on
+   release 3.0's routed tree.
+#. Repair antennas, fill, and write the database, the netlist and the GDS.
+
+Sign-off
+~~~~~~~~
+
+Each grade has its own ECO configuration, ``signoff/btx_eco.toml`` and
+``signoff/btx128_eco.toml``. Each includes that grade's locked limits unchanged, with
+release 3.0's modes, constraints and power goal (53.2 and 59.0 mW). Its ``[frozen]``
+table compares the ECO database with release 3.0's routed database and keeps the pins,
+the pin order, the outline, the placement and the clock tree. The ECO's own goals are
+these:
+
+================= ==============================================================
+figure            goal
+================= ==============================================================
+cells_moved       0
+cells_added       at most twice the patch's synthesized size, which is the number
+                  of cells that step 2 copies
+nets_rerouted     at most the number of nets whose connections the ECO changes,
+                  new nets included
+================= ==============================================================
+
+The ECO script prints the number of cells that it copies and the number of nets whose
+connections it changes. The frozen table's ``except`` lists only what the first
+frozen run prints as failing, the clock nets that take the new sinks, and the ECO
+script generates it from its own list of added sinks. The frozen check counts no fill
+and allows added buffers, and an entry that matches nothing fails, so nothing else is
+listed. Sign-off's frozen check is the ECO's comparison with its start, and the
+project keeps no comparison of its own.
+
+``make signoff`` rebuilds release 3.0 from a clean checkout, runs the ECO on its
+routed database, and signs off both releases at both grades. The project's checks
+also run on the ECO database, among them the restart fanout, the stage balance, the
+clock report (the DAC output registers within 0.3 ns of the mean arrival), the scan
+shift through every chain and the four-state simulation.
