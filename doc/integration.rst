@@ -20,7 +20,8 @@ run r28's placement.
 Every project check that ``make signoff`` runs after sign-off passed in run r29, among
 them the clock report, stage balance, input paths, scan shift, four-state simulation,
 restart fanout and the hand-off views and their check. The measured figures in these
-notes are run r29's unless a paragraph names another run.
+notes are run r29's unless a paragraph names another run. Release 3.1, an ECO on this
+layout, is not yet built (Changes from 3.0).
 
 Grades
 ------
@@ -70,6 +71,41 @@ with ``flow/btx_func.sdc``) and ``btx128`` (``signoff/btx128.toml`` with
 ``flow/btx128_func.sdc``). Both mode files set the period in one place and source
 ``flow/btx_common.sdc``, so the port budgets, uncertainties and derates are the same.
 The shift mode uses ``flow/btx_shift.sdc`` in both.
+
+Changes from 3.0
+----------------
+
+Release 3.1 is release 3.0's layout with spectral inversion added by an ECO on its
+routed database (Specification, Release 3.1 ECO). The chip sees one descriptor bit
+with a new meaning. Bit 16 of descriptor word 3 (STAGE6 bit 16), reserved and ignored
+in release 3.0, is INVERT, which sends a burst with ``dac_i`` and ``dac_q`` exchanged
+(Interface, DAC port). Software that writes the reserved bits as zero gets release
+3.0's output. The ID register reads 0x42545801 in both releases and a release 3.0 part
+ignores the bit, so the chip's software must know which release it drives before it
+sets INVERT.
+
+Ports, pin positions and pin order, the outline, the supply pins, the register map,
+both grades, the burst latency of 18 cycles, the throughput and the constraints are
+release 3.0's. The ECO adds about 20 scan flops and 28 selections in free sites beside
+the logic that they join, from the descriptor queue to the DAC output registers. Every
+release 3.0 cell keeps its place, and every net that the ECO does not change keeps
+its wiring.
+
+The chip receives a new GDS, LEF, Liberty views, netlists (``btx.v`` and ``btx_pg.v``)
+and SPEF files, which ``make handoff`` builds from the ECO database. The timing arcs,
+pin loads and clock figures of the views follow that database. The SDC views carry
+release 3.0's constraints unchanged, and each names the register nearest the mean
+clock arrival as its reference (``-reference_pin``), chosen again on the ECO database,
+so a view can differ from release 3.0's in that name alone. Scan chains 0 to 6 grow
+by the new flops, and their lengths are those of the scan shift simulation on the ECO
+netlist.
+
+The figures in these notes stay release 3.0's until the ECO's release run. That run
+will sign off both grades under ``signoff/btx_eco.toml`` and
+``signoff/btx128_eco.toml``, whose ``frozen`` check holds the pins, pin order, outline,
+placement and clock tree to release 3.0's routed database, with the goals
+``cells_moved``, ``cells_added`` and ``nets_rerouted``. It will then build the views
+and check them with ``make check-handoff``, which holds the LEF to the pin table.
 
 Changes from 2.1
 ----------------
