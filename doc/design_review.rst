@@ -375,3 +375,52 @@ that P1 to P3 are about were not built.
      - Macro power 0.129 mW in run r23 and 0.092 mW in runs r25 and r29 (power
        breakdown); the gates' setup in sign-off's slack check at both grades,
        +1.861 ns at 7.8125 ns in run r29.
+
+Review of the spectral inversion ECO
+------------------------------------
+
+The spectral inversion of release 3.1 (Specification, Spectral inversion and Release
+3.1 ECO) was reviewed the same way, with the requirements, the plan and release 3.0's
+documents and RTL, working the flag path, back-to-back bursts, resets, the restart
+fanout and the ECO's checks. The flag path held in every case worked. The exchange
+switches on the second burst's first sample, a flag left from an earlier burst rides
+only with zero samples, and the worst restart copy would go from 21 to at most 23
+sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The new cells sit beside the DAC output registers at the southwest corner,
+       next to the ``clk_sample`` entry and its trunk. In release 1.1's trial (run
+       r17t) a router allowed to rework nets rewired 97 signal and 31 clock nets,
+       both clock roots and every double-width trunk net among them. Routing alone
+       once made symbol bank 3's clock 0.13 ns late (run r22), and that read is
+       release 3.0's worst path at 7.8125 ns. The project's own ECO comparison also
+       failed every rewired net and every clock net that gained a pin, so even a
+       clean ECO that adds flops would have failed it.
+     - medium
+     - Only new nets and nets whose connections change are routed, and every other
+       net keeps its wiring, held while the router works. The ECO is judged by
+       sign-off's frozen check against release 3.0's routed database and a goal on
+       ``nets_rerouted``, and the project's comparison, which repeated that check, is
+       retired.
+     - Sign-off's ``frozen`` check and its goals (``cells_moved``, ``cells_added``,
+       ``nets_rerouted``) under ``signoff/btx_eco.toml`` and
+       ``signoff/btx128_eco.toml``. The clock report on the ECO database.
+   * - E2
+     - The plan listed fill and repair buffers under the frozen table's ``except``.
+       The frozen check counts no fill, its logic and placement items allow added
+       buffers, and an ``except`` entry that matches nothing fails, as release 1.1's
+       trial did on a fill entry alone (run r17t).
+     - low
+     - ``except`` lists only what the first frozen run prints as failing, and the
+       ECO script generates it from its own list of added sinks.
+     - Sign-off's ``frozen`` check under ``signoff/btx_eco.toml`` and
+       ``signoff/btx128_eco.toml``.
