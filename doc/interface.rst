@@ -113,13 +113,15 @@ mode only.
      - 14
      - ``clk_sample``
      - out 3.5 ns from the clock pin
-     - Registered, in-phase sample, Q1.13, or the quadrature sample in an inverted burst
+     - Registered, in-phase sample, Q1.13, or the quadrature sample in an inverted
+       burst
    * - ``dac_q[13:0]``
      - out
      - 14
      - ``clk_sample``
      - out 3.5 ns from the clock pin
-     - Registered, quadrature sample, Q1.13, or the in-phase sample in an inverted burst
+     - Registered, quadrature sample, Q1.13, or the in-phase sample in an inverted
+       burst
    * - ``dac_txen``
      - out
      - 1
@@ -622,8 +624,8 @@ burst is sent as with INVERT clear.
 
 Each sample carries the flag of its own burst, whatever the gap between bursts. When
 a burst follows the one before with no gap, the exchange changes between the last
-sample of the first burst and sample 0 of the second, in cycle M + 18 of the second
-burst.
+sample of the first burst and sample 0 of the second, in cycle M + 18 where M is the
+second burst's match cycle.
 
 The flag is not reported in any register, and the register map, ID included, is
 release 3.0's. A descriptor shows its flag at the port only in the burst that it
@@ -646,11 +648,11 @@ starts, so the events of the queue and the resets give these outcomes:
        Descriptors pushed after the flush keep theirs.
    * - DISABLE
      - The active burst, the armed descriptor and a descriptor already in the shadow
-       are sent with their own flags. Descriptors left in the queue keep theirs until
-       they are sent after ENABLE.
+       are sent with their own flags. Descriptors left in the queue are sent with
+       theirs after ENABLE.
    * - sample reset
      - The port falls to zero with the pin and the burst in progress is cut, whatever
-       its flag, in whichever cycle of the burst or of its restart the reset falls.
+       its flag and in whichever cycle the reset falls, its restart cycle included.
        The queue, the shadow, the armed slot and the burst in progress are discarded,
        so each later burst comes from a descriptor pushed after the resync and
        carries that descriptor's flag. No flag of a cut or discarded burst reaches a
@@ -658,7 +660,7 @@ starts, so the events of the queue and the resets give these outcomes:
    * - fabric reset
      - The queue, the armed descriptor and the bursts go on, each with its own flag.
        A push in flight is lost or completed with the words as staged, INVERT
-       included. STAGE6 reads 0 after the reset, so the host must write INVERT
+       included. STAGE6 is cleared after the reset, so the host must write INVERT
        again before the next push that needs it.
    * - ``tref_load``
      - A load changes neither the active burst nor its flag. A descriptor that the

@@ -220,9 +220,9 @@ the path of the samples:
 * The shadow keeps it beside the tag, and the armed slot takes it with the tag.
 * The restart loads it into the active burst's flag in burst control, beside
   ``sample_valid``, where it holds until the next restart.
-* A delay line carries it beside ``sample_valid`` through the same delay as the ramp and
-  gain's valid line (14 cycles) and the mixer's two valid stages, so that it reaches
-  the output end in the same cycle as its sample's valid bit.
+* A delay line carries it beside ``sample_valid`` through the same delay as the ramp
+  and gain's valid line (14 cycles) and the mixer's two valid stages, so that it
+  reaches the output end in the same cycle as its sample's valid bit.
 * The exchange is a 2:1 selection per bit between the two 14-bit results after the
   mixer's round and saturate, 28 selections in one stage, driven by the flag beside
   that stage's valid bit.
