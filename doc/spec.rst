@@ -221,8 +221,8 @@ the path of the samples:
 * The restart loads it into the active burst's flag in burst control, beside
   ``sample_valid``, where it holds until the next restart.
 * A delay line carries it beside ``sample_valid`` through the same delay as the ramp
-  and gain's valid line (14 cycles) and the mixer's two valid stages, so that it
-  reaches the output end in the same cycle as its sample's valid bit.
+  and gain's valid line (14 cycles) and the mixer's valid stages up to the exchange,
+  so that it reaches the exchange in the same cycle as its sample's valid bit.
 * The exchange is a 2:1 selection per bit between the two 14-bit results after the
   mixer's round and saturate, 28 selections in one stage, driven by the flag beside
   that stage's valid bit.
