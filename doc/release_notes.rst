@@ -325,8 +325,9 @@ Input pin buffers
   input-paths`` holds them to 30 um).
 - ``scan_en`` and ``test_mode`` have no timed path in either mode, because each mode
   holds them by case analysis, so their buffers are timed only in the hand-off views.
-- The input buffer ECO of release 1.1 is no longer part of the flow. ``make
-  eco-compare`` stays for the next ECO and is tested on a stand-in.
+- The input buffer ECO of release 1.1 is no longer part of the flow. Its comparison
+  script (``make eco-compare``) was retired with release 3.1, whose ECO is judged by
+  sign-off's frozen check.
 
 Timing and parasitics
 ~~~~~~~~~~~~~~~~~~~~~

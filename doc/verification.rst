@@ -88,7 +88,6 @@ target                      what it checks
 ``make proof-seed-zero``    the seed step's zero test against a zero sum (Yosys SAT)
 ``make power-breakdown``    sign-off's workload power by unit and kind, to 0.01 mW
 ``make test-bench-walk``    the bench's phase-walk assertion on a good and a bad input
-``make eco-compare``        an ECO database against the routed design it started from
 =========================== ==============================================================
 
 The SDC sets no limit on clock-path slew, so no project script reads it. Sign-off's
