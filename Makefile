@@ -611,6 +611,42 @@ eco-source:
 	rm -rf $(ECO_HOME)/src.new
 	echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
+# RELEASE 3.1 CASE DATA
+# The patched model's test, then its generator into a scratch folder. Every case file that it
+# writes must equal the committed one, release 3.0's and release 3.1's alike, and every committed
+# case file must be written.
+ECO_CASES = $(ECO_HOME)/cases
+CASES_COMMITTED ?= tests/cases
+.PHONY: eco-cases test-eco-cases
+eco-cases: eco-source
+	rm -rf $(ECO_CASES)
+	mkdir -p $(ECO_CASES)
+	$(PYTHON) $(ECO_SRC)/model/test_model.py
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES) > $(ECO_CASES)/generator.log
+	status=0; \
+	for file in $(ECO_CASES)/*.hex; do \
+	  name=$${file##*/}; \
+	  if [ ! -f $(CASES_COMMITTED)/$$name ]; then echo "eco-cases: $$name is not in $(CASES_COMMITTED)"; status=1; \
+	  elif ! cmp -s $$file $(CASES_COMMITTED)/$$name; then echo "eco-cases: $$name differs from $(CASES_COMMITTED)"; status=1; fi; \
+	done; \
+	for file in $(CASES_COMMITTED)/*.hex; do \
+	  [ -f $(ECO_CASES)/$${file##*/} ] || { echo "eco-cases: $$file is not written by the generator"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "eco-cases: the $$(ls $(ECO_CASES)/*.hex | wc -l) case files equal $(CASES_COMMITTED)"; \
+	exit $$status
+
+# The bad input is a copy of the committed case files with one sample of release 3.1's changed.
+test-eco-cases:
+	rm -rf $(TEST_HOME)/eco_cases
+	mkdir -p $(TEST_HOME)/eco_cases
+	cp tests/cases/*.hex $(TEST_HOME)/eco_cases/
+	sed -i '3y/0123456789abcdef/123456789abcdef0/' $(TEST_HOME)/eco_cases/invert_params_sample.hex
+	! cmp -s tests/cases/invert_params_sample.hex $(TEST_HOME)/eco_cases/invert_params_sample.hex
+	if $(MAKE) --no-print-directory eco-cases CASES_COMMITTED=$(TEST_HOME)/eco_cases > $(TEST_HOME)/eco_cases.log 2>&1; then \
+	  echo "test-eco-cases: FAIL, a changed case file passed"; exit 1; fi
+	grep -qx 'eco-cases: invert_params_sample.hex differs from $(TEST_HOME)/eco_cases' $(TEST_HOME)/eco_cases.log
+	echo "test-eco-cases: PASS, the changed case file failed the comparison"
+
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command for both grades side by side and
 # then the project's own checks on the routed design with sign-off's extracted parasitics, those that
