@@ -15,10 +15,10 @@ index fa7e900..b885372 100644
      return int'(expect_mem[e][63:32]);
    endfunction
 diff --git a/tb/btx_tb_tests.sv b/tb/btx_tb_tests.sv
-index 18d32c9..274201e 100644
+index 18d32c9..97c766c 100644
 --- a/tb/btx_tb_tests.sv
 +++ b/tb/btx_tb_tests.sv
-@@ -2141,6 +2141,256 @@ package btx_tb_tests_pkg;
+@@ -2141,6 +2141,313 @@ package btx_tb_tests_pkg;
        final_checks("discard limit");
      endtask
  
@@ -94,13 +94,15 @@ index 18d32c9..274201e 100644
 +    localparam int ID_IDLE = 26;       // 26, 27: flushed while idle; 28: next burst
 +    localparam int ID_LATE = 29;       // 29..34: late and next burst, three ways
 +    localparam int ID_LAST = 35;       // 35, 36: back to back, each flag
++    localparam int ID_UNDERRUN = 37;   // inverted, with an underrun; 38: next burst
++    localparam int ID_DISABLE = 39;    // 39..43: disabled with two taken and three queued
 +
 +    task automatic test_invert_discards();
 +      longint start;
 +      int first;
 +
 +      start_again();
-+      check_flag_mix(0, ID_LAST + 1, "invert_discards");
++      check_flag_mix(0, ID_DISABLE + 4, "invert_discards");
 +      load_time(TIME_BASE);
 +      command(CTRL_ENABLE, "enable");
 +      forget_events(0);
@@ -194,6 +196,44 @@ index 18d32c9..274201e 100644
 +      push_okay(ID_LAST, start, SEND);
 +      push_okay(ID_LAST + 1, after(ID_LAST, start, 0), SEND);
 +      wait_bursts(int'(after(ID_LAST + 1, after(ID_LAST, start, 0), 0) - now()) + 300, "both flags afterwards");
++
++      // UNDERRUN IN AN INVERTED BURST
++      // The mapper holds back the symbols from the cut on until the burst has ended, so its
++      // zeros are exchanged with the rest.
++      note("underrun in an inverted burst");
++      first = bursts_finished;
++      start = now() + 1500;
++      push_okay(ID_UNDERRUN, start, SILENT);
++      mapper_append(desc_symbol_offset(ID_UNDERRUN), desc_variant_cut(ID_UNDERRUN));
++      expect_burst(desc_variant(ID_UNDERRUN), ID_UNDERRUN, start);
++      underrun_expected++;
++      wait_finished(first + 1, int'(start - now()) + desc_duration(ID_UNDERRUN) + 500, "underrun burst");
++      mapper_append(desc_symbol_offset(ID_UNDERRUN) + desc_variant_cut(ID_UNDERRUN),
++                    desc_length(ID_UNDERRUN) - desc_variant_cut(ID_UNDERRUN));
++      push_okay(ID_UNDERRUN + 1, now() + desc_length(ID_UNDERRUN) + 800, SEND);
++      wait_bursts(8000, "after the underrun");
++
++      // DISABLE
++      // The armed and shadow descriptors go on with their own flags, and the queued ones are
++      // sent with theirs after ENABLE.
++      note("disable with both flags queued");
++      begin
++        int base = bursts_finished;
++        start = now() + 1500;
++        for (int d = ID_DISABLE; d < ID_DISABLE + 5; d++) begin
++          push_okay(d, start, SEND);
++          start = after(d, start, 0) + (d == ID_DISABLE + 1 ? 4000 : 0);
++        end
++        wait_level(3, "two descriptors taken while enabled");
++        command(CTRL_DISABLE, "disable");
++        wait_finished(base + 2, 6000, "armed and shadow bursts after disable");
++        sample_cycles(200);
++        read_status();
++        if (status_level() != 3)
++          fail($sformatf("LEVEL %0d after the armed and shadow bursts while disabled, expected 3", status_level()));
++        command(CTRL_ENABLE, "enable");
++        wait_bursts(int'(start - now()) + 200, "bursts after enable");
++      end
 +      fabric_cycles(12);
 +      check_events("invert_discards");
 +      final_checks("invert_discards");
@@ -205,13 +245,14 @@ index 18d32c9..274201e 100644
 +    localparam int IR_CUT = 0;       // 0..7: burst cut in mid-burst, one queued, two after the reset; set, then clear
 +    localparam int IR_RESTART = 8;   // set, cut around its restart
 +    localparam int IR_NEXT = 9;      // 9 clear, 10 set: after each reset around the restart
++    localparam int IR_FABRIC = 11;   // 11..14: inverted burst through a fabric reset, both flags queued
 +
 +    task automatic test_invert_reset();
 +      longint start;
 +      int first;
 +
 +      start_again();
-+      check_flag_mix(0, IR_NEXT + 1, "invert_reset");
++      check_flag_mix(0, IR_FABRIC + 3, "invert_reset");
 +      if (!desc_invert(IR_CUT) || !desc_invert(IR_RESTART))
 +        fail("the case's cut bursts do not have the flag set");
 +      load_time(TIME_BASE);
@@ -269,13 +310,29 @@ index 18d32c9..274201e 100644
 +            push_okay(IR_NEXT + 1, after(IR_NEXT, start, 0), SEND);
 +            wait_bursts(int'(after(IR_NEXT + 1, after(IR_NEXT, start, 0), 0) - now()) + 300, what);
 +          end
++
++      // FABRIC RESET DURING AN INVERTED BURST
++      // The bursts go on, each with its own flag, and the staging is cleared, INVERT included.
++      note("fabric reset during an inverted burst");
++      start = now() + 1000;
++      first = bursts_started;
++      for (int d = IR_FABRIC; d < IR_FABRIC + 4; d++) begin
++        push_okay(d, start, SEND);
++        start = after(d, start, d == IR_FABRIC ? 0 : 60);
++      end
++      wait_started_sample(first, desc_duration(IR_FABRIC) / 3, 6000, "fabric reset burst");
++      fabric_reset_aligned("fabric reset during an inverted burst");
++      read_expect(REG_CTRL, 32'h3, 32'h7, "the engine stays enabled and busy through a fabric reset");
++      wait_bursts(int'(start - now()) + 300, "bursts through the fabric reset");
++      fabric_cycles(12);
++      check_events("after the fabric reset during an inverted burst");
 +      final_checks("invert_reset");
 +    endtask
 +
      // MAIN
      function automatic bit load_cases(string name);
        string folder = "tests/cases";
-@@ -2163,47 +2413,71 @@ package btx_tb_tests_pkg;
+@@ -2163,47 +2470,71 @@ package btx_tb_tests_pkg;
        return 1;
      endfunction
  
