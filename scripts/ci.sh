@@ -36,6 +36,8 @@ step proof-seed-zero-bad-input make test-proof-seed-zero CHECKS_HOME=build/ci/ch
 # The patched RTL, model and bench in build/eco/src, judged under both grades' ECO configurations.
 step eco-source make eco-source
 step eco-model python3 build/eco/src/model/test_model.py
+step eco-cases make eco-cases
+step eco-cases-bad-input make test-eco-cases
 step eco-design-files python3 scripts/compare_designs.py designs/btx_eco.json designs/btx128_eco.json
 step signoff-eco signoff run signoff/btx_eco.toml --only lock,design,bench,mutants --out build/ci/eco -j "$cores"
 step signoff-eco-128 signoff run signoff/btx128_eco.toml --only lock,design,bench,mutants --out build/ci/eco128 -j "$cores"
