@@ -44,7 +44,9 @@ and r27 were stopped. Run r28, the first candidate, failed the clocks check on o
 clock pin (172 ps at the typical corner, over 150 ps), and the record was renewed from
 r28. Run r29 then rebuilt the tree step onward on r28's placement, with a
 sg13g2_buf_4 leaf of its own for each register that the tree builder hangs on a
-branch net.
+branch net. Run r30, a clean ``make signoff RELEASE=1`` of the release's sources from
+an empty build folder, repeated r29's database, netlist and figures byte for byte and
+gave SIGNOFF PASS with the release bars at both grades.
 
 Release 2.1
 -----------
@@ -127,9 +129,10 @@ Rebuilding a release
 Every release can be built again from a clean checkout of its commit with ``make
 signoff RELEASE=1``. Release 1.1's run includes its ECO stage, and release 2.0's holds
 the release bars for the 115.2 MHz grade alone. No full run of an older commit has
-been repeated since release 3.0. Release 3.0's own run r29 started from run r28's
-synthesis, floorplan and placement, so a clean ``make signoff RELEASE=1`` of 1ee9d3c
-from an empty build folder is not yet recorded.
+been repeated since release 3.0. Release 3.0's run r29 started from run r28's
+synthesis, floorplan and placement, and run r30 then rebuilt it from a clean checkout
+of commit dcb0c9b, whose sources are 1ee9d3c's, with an empty build folder: every
+database, netlist and report equalled r29's.
 
 Sign-off's lock check compares the checkout with the locked copies of the limits,
 the testbench and the case data as they stand now, not as they stood at the release.

@@ -41,6 +41,7 @@ r26   leaf rule trials         stopped, route +0.351, r26l not read   not read  
 r27   dummy loads out          stopped, place not timed    not timed  not timed  not run   not run not read
 r28   release candidate        GDS, sign-off  +0.391       0.00       +0.050     0         0       1,051,751 + macros
 r29   release 3.0              GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
+r30   3.0 clean rebuild        GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -111,3 +112,7 @@ dummy loads, and r26l, the SRAM lead set on r23's routed database), r27 was stop
 when r25's rtl check failed, and r28 was the first candidate. Its one failing clock
 pin sent r29 back to the tree step on r28's placement, and r29 was signed off as
 release 3.0 with the release bars at both grades.
+
+r30 rebuilt release 3.0 from a clean checkout with an empty build folder, as r29 had
+not: its database, netlist and figures equal r29's byte for byte, and both grades gave
+SIGNOFF PASS with the release bars.
