@@ -611,6 +611,19 @@ eco-source:
 	rm -rf $(ECO_HOME)/src.new
 	echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
+# RELEASE 3.1 SYNTHESIS
+# The patched copy goes through the flow's own synthesis and settings in a variant of its own, so that
+# its registers keep release 3.0's names. Its 1_2_yosys.v is the ECO's synthesized netlist.
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) BTX_LAYOUT_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+.PHONY: eco-synth
+eco-synth: eco-source
+	packages=$$(ls $(ECO_SRC)/rtl/*_pkg.sv | LC_ALL=C sort); \
+	modules=$$(ls $(ECO_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort); \
+	$(ORFS_ECO) synth VERILOG_FILES="$$(echo $$packages $$modules)"
+
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command for both grades side by side and
 # then the project's own checks on the routed design with sign-off's extracted parasitics, those that
