@@ -624,6 +624,65 @@ eco-synth: eco-source
 	modules=$$(ls $(ECO_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort); \
 	$(ORFS_ECO) synth VERILOG_FILES="$$(echo $$packages $$modules)"
 
+# RELEASE 3.1 LOGIC AND PLACEMENT
+# eco/eco_place.py compares the patched synthesis with release 3.0's, adds the new logic of the changed
+# registers to release 3.0's routed database (make finish), places the new cells in free sites, hangs
+# the new registers on the clock tree and in the scan chains, and times the new paths on sign-off's
+# extracted wires. It writes eco_placed.odb, changed_nets.txt, added_sinks.txt and report.txt. The
+# stage runs again only when the content of its inputs changes.
+ECO_PLACE = $(ECO_HOME)/place
+ECO_SPEF_DIR ?= build/signoff/btx/parasitics
+ECO_SCRIPTS = eco/eco_place.py eco/logic.py eco/eco_timing.tcl
+ECO_PLACE_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(ECO_RESULTS)/1_2_yosys.v \
+                   $(ECO_RESULTS)/1_synth.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(ECO_SPEF_DIR)/$(FAST_CORNER).spef \
+                   $(ECO_SCRIPTS) flow/scan_swap.tcl flow/set_rc.tcl flow/btx_common.sdc flow/btx_func.sdc \
+                   flow/btx128_func.sdc flow/btx_shift.sdc flow/config.mk
+ECO_CAP_SCALES = $(foreach corner,SLOW FAST,BTX_$(corner)_CAP_SCALE=$(shell sed -n 's/^export BTX_$(corner)_CAP_SCALE = //p' flow/config.mk))
+ECO_PLACE_COMMAND = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(ECO_CAP_SCALES) \
+  openroad -python -exit -threads $(NUM_CORES) eco/eco_place.py --routed $(RESULTS)/6_final.odb \
+  --base-synth $(RESULTS)/1_synth.odb --liberty $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --scan-swap flow/scan_swap.tcl --spef-slow $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef \
+  --spef-fast $(ECO_SPEF_DIR)/$(FAST_CORNER).spef --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) \
+  --btx-sdc flow/btx_func.sdc --btx128-sdc flow/btx128_func.sdc --shift-sdc flow/btx_shift.sdc \
+  --timing-script eco/eco_timing.tcl --threads $(NUM_CORES)
+.PHONY: eco-place test-eco-place
+eco-place: eco-synth
+	if [ -f $(ECO_PLACE)/report.txt ] && sha256sum $(ECO_PLACE_INPUTS) | cmp -s - $(ECO_PLACE)/inputs.sha256; then \
+	  echo "eco-place: inputs unchanged, $(ECO_PLACE)/eco_placed.odb kept"; exit 0; fi; \
+	rm -rf $(ECO_PLACE) && mkdir -p $(ECO_PLACE) && \
+	$(ECO_PLACE_COMMAND) --eco-synth $(ECO_RESULTS)/1_synth.odb --out $(ECO_PLACE) 2>&1 | tee $(ECO_PLACE)/eco_place.log && \
+	sha256sum $(ECO_PLACE_INPUTS) > $(ECO_PLACE)/inputs.sha256
+
+# The stage's own comparison on three inputs: the unpatched copy, synthesized in a variant of its own,
+# must show no change; a copy of release 3.0's synthesis with one gate swapped for another function
+# must fail the same test; and a routed database with that gate swapped must fail the stage's check
+# of the routed database against release 3.0's synthesis.
+ECO_TEST = $(TEST_HOME)/eco_place
+test-eco-place:
+	rm -rf $(ECO_TEST)
+	mkdir -p $(ECO_TEST)
+	$(MAKE) --no-print-directory eco-synth ECO_HOME=$(ECO_TEST)/unpatched ECO_PATCHES= ECO_VARIANT=eco_unpatched \
+	  > $(ECO_TEST)/unpatched_synth.log 2>&1
+	$(ECO_PLACE_COMMAND) --eco-synth $(WORK_HOME)/results/$(PLATFORM)/btx/eco_unpatched/1_synth.odb \
+	  --out $(ECO_TEST)/unpatched --compare-only --expect-unchanged > $(ECO_TEST)/unpatched.log 2>&1 \
+	  || { tail -n 3 $(ECO_TEST)/unpatched.log; echo "test-eco-place: FAIL, the unpatched copy did not compare equal"; exit 1; }
+	grep -q '^eco_place: 0 endpoints changed, 0 new registers, 0 registers gone$$' $(ECO_TEST)/unpatched.log
+	GOOD_ODB=$(RESULTS)/1_synth.odb BAD_ODB=$(ECO_TEST)/swapped_synth.odb $(OPENROAD_CHECK) tests/cases/eco_swapped_gate.tcl \
+	  > $(ECO_TEST)/swapped_synth.tcl.log 2>&1
+	if $(ECO_PLACE_COMMAND) --eco-synth $(ECO_TEST)/swapped_synth.odb --out $(ECO_TEST)/swapped_synth \
+	    --compare-only --expect-unchanged > $(ECO_TEST)/swapped_synth.log 2>&1; then \
+	  echo "test-eco-place: FAIL, a synthesis with a swapped gate compared equal"; exit 1; fi
+	grep -q '^eco_place: FAIL, the patched synthesis was to equal release 3.0.s, but [1-9][0-9]* endpoints changed' \
+	  $(ECO_TEST)/swapped_synth.log
+	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(ECO_TEST)/swapped_routed.odb $(OPENROAD_CHECK) tests/cases/eco_swapped_gate.tcl \
+	  > $(ECO_TEST)/swapped_routed.tcl.log 2>&1
+	if $(subst --routed $(RESULTS)/6_final.odb,--routed $(ECO_TEST)/swapped_routed.odb,$(ECO_PLACE_COMMAND)) \
+	    --eco-synth $(RESULTS)/1_synth.odb --out $(ECO_TEST)/swapped_routed --compare-only > $(ECO_TEST)/swapped_routed.log 2>&1; then \
+	  echo "test-eco-place: FAIL, a routed database with a swapped gate passed the stage's check"; exit 1; fi
+	grep -q '^eco_place: FAIL, the routed database differs from release 3.0.s synthesis at [1-9][0-9]* endpoints' \
+	  $(ECO_TEST)/swapped_routed.log
+	echo "test-eco-place: PASS, the unpatched copy compared equal, and the swapped gate failed the comparison and the routed database check"
+
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command for both grades side by side and
 # then the project's own checks on the routed design with sign-off's extracted parasitics, those that
