@@ -627,11 +627,24 @@ eco-synth: eco-source
 # RELEASE 3.1 LOGIC AND PLACEMENT
 # eco/eco_place.py compares the patched synthesis with release 3.0's, adds the new logic of the changed
 # registers to release 3.0's routed database (make finish), places the new cells in free sites, hangs
-# the new registers on the clock tree and in the scan chains, and times the new paths on sign-off's
-# extracted wires. It writes eco_placed.odb, changed_nets.txt, added_sinks.txt and report.txt. The
+# the new registers on the clock tree and in the scan chains, and times the new paths on the
+# extracted wires of release 3.0. It writes eco_placed.odb, changed_nets.txt, added_sinks.txt and report.txt. The
 # stage runs again only when the content of its inputs changes.
 ECO_PLACE = $(ECO_HOME)/place
-ECO_SPEF_DIR ?= build/signoff/btx/parasitics
+# The flow's own extraction of release 3.0's routed design, scaled by corner as sign-off scales it
+# (flow/corner_spef.tcl), so that the stage need not wait for release 3.0's sign-off.
+ECO_SPEF_DIR ?= $(ECO_HOME)/spef
+.PHONY: eco-spef
+eco-spef:
+	mkdir -p $(ECO_SPEF_DIR)
+	for corner in SLOW FAST; do \
+	  if [ $$corner = SLOW ]; then name=$(SLOW_CORNER); else name=$(FAST_CORNER); fi; \
+	  scale=$$(sed -n "s/^export BTX_$${corner}_CAP_SCALE = //p" flow/config.mk); \
+	  grep -qx '\*C_UNIT 1 PF' $(RESULTS)/6_final.spef || { echo "eco-spef: FAIL, $(RESULTS)/6_final.spef has no C_UNIT 1 PF line"; exit 1; }; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(RESULTS)/6_final.spef > $(ECO_SPEF_DIR)/$$name.spef.new || exit 1; \
+	  cmp -s $(ECO_SPEF_DIR)/$$name.spef.new $(ECO_SPEF_DIR)/$$name.spef && rm $(ECO_SPEF_DIR)/$$name.spef.new \
+	    || mv $(ECO_SPEF_DIR)/$$name.spef.new $(ECO_SPEF_DIR)/$$name.spef; \
+	done
 ECO_SCRIPTS = eco/eco_place.py eco/logic.py eco/eco_timing.tcl
 ECO_PLACE_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(ECO_RESULTS)/1_2_yosys.v \
                    $(ECO_RESULTS)/1_synth.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(ECO_SPEF_DIR)/$(FAST_CORNER).spef \
@@ -646,7 +659,7 @@ ECO_PLACE_COMMAND = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(ECO_CAP_SC
   --btx-sdc flow/btx_func.sdc --btx128-sdc flow/btx128_func.sdc --shift-sdc flow/btx_shift.sdc \
   --timing-script eco/eco_timing.tcl --threads $(NUM_CORES)
 .PHONY: eco-place test-eco-place
-eco-place: eco-synth
+eco-place: eco-synth eco-spef
 	if [ -f $(ECO_PLACE)/report.txt ] && sha256sum $(ECO_PLACE_INPUTS) | cmp -s - $(ECO_PLACE)/inputs.sha256; then \
 	  echo "eco-place: inputs unchanged, $(ECO_PLACE)/eco_placed.odb kept"; exit 0; fi; \
 	rm -rf $(ECO_PLACE) && mkdir -p $(ECO_PLACE) && \
@@ -682,6 +695,32 @@ test-eco-place:
 	grep -q '^eco_place: FAIL, the routed database differs from release 3.0.s synthesis at [1-9][0-9]* endpoints' \
 	  $(ECO_TEST)/swapped_routed.log
 	echo "test-eco-place: PASS, the unpatched copy compared equal, and the swapped gate failed the comparison and the routed database check"
+
+# RELEASE 3.1 FROZEN TABLE
+# The frozen table and the ECO's own goals, written from the stage's report. The committed
+# signoff/eco_frozen.toml must equal what the stage gives, since an except entry that matches
+# nothing fails sign-off and one that is missing fails the frozen check.
+ECO_FROZEN = $(ECO_PLACE)/eco_frozen.toml
+ECO_FROZEN_START = $(RESULTS)/6_final.odb
+.PHONY: eco-frozen test-eco-frozen
+eco-frozen: eco-place
+	$(PYTHON) eco/frozen_table.py --report $(ECO_PLACE)/report.txt --start $(ECO_FROZEN_START) --out $(ECO_FROZEN)
+	if ! cmp -s $(ECO_FROZEN) signoff/eco_frozen.toml; then \
+	  diff signoff/eco_frozen.toml $(ECO_FROZEN); \
+	  echo "eco-frozen: FAIL, signoff/eco_frozen.toml differs from the stage's $(ECO_FROZEN)"; exit 1; fi
+	echo "eco-frozen: PASS, signoff/eco_frozen.toml is the stage's"
+
+# The bad input is the stage's report with its last added sink taken out.
+test-eco-frozen:
+	mkdir -p $(TEST_HOME)/eco_frozen
+	sed 's/^\(added sinks as the frozen check names them: .*\), [^,]*$$/\1/' $(ECO_PLACE)/report.txt \
+	  > $(TEST_HOME)/eco_frozen/report.txt
+	! cmp -s $(ECO_PLACE)/report.txt $(TEST_HOME)/eco_frozen/report.txt
+	if $(MAKE) --no-print-directory -o eco-place eco-frozen ECO_PLACE=$(TEST_HOME)/eco_frozen \
+	    > $(TEST_HOME)/eco_frozen.log 2>&1; then \
+	  echo "test-eco-frozen: FAIL, a report with one sink less matched signoff/eco_frozen.toml"; exit 1; fi
+	grep -q '^eco-frozen: FAIL, signoff/eco_frozen.toml differs' $(TEST_HOME)/eco_frozen.log
+	echo "test-eco-frozen: PASS, a report with one sink less failed the comparison"
 
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command for both grades side by side and
