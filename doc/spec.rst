@@ -862,18 +862,32 @@ The ECO is a script on release 3.0's routed database, in these steps:
 
 #. Synthesize the patched RTL as release 3.0 is synthesized. Sign-off's equivalence
    check compares the ECO database with this netlist.
-#. Copy into the database the fan-in cones of the registers that the patch adds or
-   changes, back to registers and nets that release 3.0 already has. Register names
-   match between the two netlists, and gate and net names do not. No release 3.0 cell
-   is removed.
-#. Place each new cell in free sites near its logic. Every release 3.0 cell stays where
-   it is, and fill gives way where a new cell goes.
-#. Stitch each new flop into one of the sample clock's chains 0 to 6, next to the
-   nearest flop of that chain, so that no chain mixes domains and the scan ports stay
-   as they are. A new flop takes its clock from the clock net of the release 3.0
-   register that it runs beside (the tag's for the shadow's and the armed slot's
-   bits, the valid bits' for the active flag and the delay line), so the tree gains
-   sinks and no clock cell.
+#. Find the registers that the patch adds or changes. Both synthesized netlists are
+   simulated with random patterns at several densities of ones, endpoint by endpoint
+   over the same registers and ports, and an endpoint that the patterns leave at one
+   value goes to a SAT proof. The routed database is first held to release 3.0's
+   synthesis the same way, at every endpoint. The patch changes the 28 DAC output
+   registers and adds 19.
+#. Build the new logic in the database from nets that it already has. Where a changed
+   register's new input is one cell over such nets, that cell is added. Each DAC
+   output register takes one sg13g2_mux2_1 of the old in-phase and quadrature input
+   nets, selected by the flag, so release 3.0's gates in front of them keep their
+   loads. Otherwise the register's fan-in cone is copied from the patched synthesis
+   back to registers and nets that release 3.0 has (register names match between the
+   netlists, and gate and net names do not). No release 3.0 cell is removed, and none
+   is left without loads.
+#. Place each new cell in the nearest free sites to its logic, counting fill as free.
+   Only the fill under a new cell gives way, and every release 3.0 cell is locked
+   while the new ones are legalized, so none moves.
+#. Stitch each new flop into the link of its clock's chains that costs the least wire,
+   so that no chain mixes domains and the scan ports stay as they are. Links between
+   synchronizer stages and links out of arithmetic stage registers are skipped,
+   because the stage spread has only 0.116 ns left. A new flop takes its clock from
+   the clock net of a release 3.0 register beside it on the same clock or gate (the
+   tag's gates for the shadow's and the armed slot's bits, the nearest free-clock leaf
+   with room for the active flag and the delay line), so the tree gains sinks and no
+   clock cell. The new paths are timed on release 3.0's extracted wires with the new
+   nets estimated, and a scan link under 0.05 ns of hold takes a delay cell.
 #. Route only the new nets and the nets whose connections change. Every other net
    keeps its wiring and is held while the router works, as in release 1.1's stage
    (Release 1.1 ECO), because a router allowed to rework nets also rewires the
@@ -895,16 +909,19 @@ these:
 figure            goal
 ================= ==============================================================
 cells_moved       0
-cells_added       at most twice the patch's synthesized size, which is the number
-                  of cells that step 2 copies
+cells_added       at most twice the patch's synthesized size, the cells of the
+                  changed registers' cones in the patched synthesis
 nets_rerouted     at most the number of nets whose connections the ECO changes,
                   new nets included
 ================= ==============================================================
 
-The ECO script prints the number of cells that it copies and the number of nets whose
+The ECO stage's report gives the patch's synthesized size and the number of nets whose
 connections it changes. The frozen table's ``except`` lists only what the first
-frozen run prints as failing, the clock nets that take the new sinks, and the ECO
-script generates it from its own list of added sinks. The frozen check counts no fill
+frozen run printed as failing, which is each new flop as an added sink of the clock
+tree, by the name that the check prints. ``eco/frozen_table.py`` writes the table and
+the goals into ``signoff/eco_frozen.toml`` from the stage's own list of added sinks,
+and ``make eco-frozen`` fails when the committed file differs from what the stage
+gives. The frozen check counts no fill
 and allows added buffers, and an entry that matches nothing fails, so nothing else is
 listed. Sign-off's frozen check is the ECO's comparison with its start, and the
 project keeps no comparison of its own.
