@@ -17,7 +17,7 @@ STDCELL_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_1
 # A grade names its sign-off configuration and its functional SDC.
 GRADES = btx btx128
 GRADE ?= btx
-FUNC_SDC = flow/$(GRADE)_func.sdc
+FUNC_SDC = flow/$(patsubst %_eco,%,$(GRADE))_func.sdc
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 .PHONY: synth floorplan place cts route finish cts-trial timing check-floorplan test-check-floorplan clean
@@ -335,14 +335,17 @@ test-input-paths:
 # Built from the routed database and sign-off's extracted parasitics, into one folder, with logs
 # and the raw abstract in its work folder. Each written SDC and each corner's Liberty views come
 # from an OpenROAD session of their own.
-# For example: make handoff RESULTS=/path/to/results/ihp-sg13g2/btx/base SIGNOFF_OUT=/path/to/signoff/btx
+# For example, release 3.0's: make handoff HANDOFF_RESULTS=/path/to/results/ihp-sg13g2/btx/base HANDOFF_SIGNOFF=/path/to/signoff/btx
 .PHONY: handoff check-handoff test-check-handoff pin-table
 
+# The views are release 3.1's: the ECO database with the parasitics of its 115.2 MHz sign-off.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_ODB ?= $(RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(RESULTS)/6_final.gds
-HANDOFF_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-HANDOFF_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+HANDOFF_RESULTS ?= $(WORK_HOME)/results/$(PLATFORM)/btx/eco
+HANDOFF_SIGNOFF ?= build/signoff/btx_eco
+HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SPEF_SLOW ?= $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+HANDOFF_SPEF_FAST ?= $(HANDOFF_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 # Each grade's functional view and the shift view that both grades share, named after the project's
 # SDC files. The Liberty views carry no period and serve both grades.
@@ -514,8 +517,9 @@ path-excerpts:
 # The descriptor queue's seed zero flag against a zero seed sum, for every operand, from the RTL as
 # written. The bad input drops the carry into the lowest bit.
 .PHONY: proof-seed-zero test-proof-seed-zero
+SEED_ZERO_RTL ?= rtl/btx_desc_queue.sv
 proof-seed-zero:
-	$(PYTHON) scripts/prove_seed_zero.py --rtl rtl/btx_desc_queue.sv --work $(CHECKS_HOME)/seed_zero
+	$(PYTHON) scripts/prove_seed_zero.py --rtl $(SEED_ZERO_RTL) --work $(CHECKS_HOME)/seed_zero
 
 test-proof-seed-zero:
 	mkdir -p $(TEST_HOME)/seed_zero
@@ -723,35 +727,58 @@ test-eco-frozen:
 	echo "test-eco-frozen: PASS, a report with one sink less failed the comparison"
 
 # SIGN-OFF
-# Rebuilds the layout from the sources, runs the sign-off command for both grades side by side and
-# then the project's own checks on the routed design with sign-off's extracted parasitics, those that
-# depend on the period once for each grade. Every step runs even if one fails. With RELEASE=1 the
+# Rebuilds release 3.0's layout from the sources and signs off both grades side by side while the
+# release 3.1 ECO runs on that routed database; then signs off the ECO at both grades and runs the
+# project's own checks on both databases, those that depend on the period once for each grade,
+# with sign-off's extracted parasitics. Every step runs even if one fails. With RELEASE=1 the
 # sign-off runs also hold the release bars, so nothing may be open.
-# Both grades are released, each with the release bars.
 SIGNOFF_OUT ?= build/signoff/$(GRADE)
 SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-RELEASED_GRADES ?= btx btx128
-.PHONY: signoff
+ECO_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+ECO_GRADES = btx_eco btx128_eco
+RELEASED_GRADES ?= btx btx128 btx_eco btx128_eco
+.PHONY: signoff eco
+eco:
+	$(MAKE) --no-print-directory eco-frozen NUM_CORES=$(ECO_CORES)
+	$(MAKE) --no-print-directory eco-route NUM_CORES=$(ECO_CORES)
+
 signoff: finish
 	mkdir -p build/signoff
-	status=0; pids=; \
-	for grade in $(GRADES); do \
-	  bars=; if [ -n "$(RELEASE)" ] && [[ " $(RELEASED_GRADES) " == *" $$grade "* ]]; then bars=--release; fi; \
-	  signoff run signoff/$$grade.toml $$bars -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do echo "== sign-off $$grade"; tail -n 3 build/signoff/$$grade.log; done; \
-	for grade in $(GRADES); do \
+	status=0; \
+	signoff_grades() { \
+	  local pids= result=0; \
+	  for grade in "$$@"; do \
+	    bars=; if [ -n "$(RELEASE)" ] && [[ " $(RELEASED_GRADES) " == *" $$grade "* ]]; then bars=--release; fi; \
+	    signoff run signoff/$$grade.toml $$bars -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || result=1; done; \
+	  return $$result; \
+	}; \
+	signoff_grades $(GRADES) & base_pid=$$!; \
+	$(MAKE) --no-print-directory eco > build/signoff/eco.log 2>&1 || status=1; \
+	tail -n 3 build/signoff/eco.log; \
+	wait $$base_pid || status=1; \
+	signoff_grades $(ECO_GRADES) || status=1; \
+	for grade in $(GRADES) $(ECO_GRADES); do echo "== sign-off $$grade"; tail -n 3 build/signoff/$$grade.log; done; \
+	for grade in $(GRADES) $(ECO_GRADES); do \
+	  variant=base; case $$grade in *_eco) variant=eco;; esac; \
 	  spef=build/signoff/$$grade/parasitics; \
-	  grade_make="$(MAKE) --no-print-directory GRADE=$$grade CHECKS_HOME=$(CHECKS_HOME)/$$grade"; \
+	  grade_make="$(MAKE) --no-print-directory GRADE=$$grade FLOW_VARIANT=$$variant CHECKS_HOME=$(CHECKS_HOME)/$$grade"; \
 	  $$grade_make path-excerpts || status=1; \
 	  $$grade_make input-paths || status=1; \
 	  $$grade_make clock-report CLOCK_SPEF_SLOW=$$spef/$(SLOW_CORNER).spef CLOCK_SPEF_FAST=$$spef/$(FAST_CORNER).spef || status=1; \
 	  $$grade_make stage-balance BALANCE_SPEF=$$spef/$(SLOW_CORNER).spef || status=1; \
 	  $$grade_make power-breakdown POWER_SIGNOFF=build/signoff/$$grade || status=1; \
 	done; \
-	for check in proof-seed-zero scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
+	for check in proof-seed-zero scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check FLOW_VARIANT=eco CHECKS_HOME=$(CHECKS_HOME)/eco DESIGN=designs/btx_eco.json \
+	    SEED_ZERO_RTL=$(ECO_SRC)/rtl/btx_desc_queue.sv || status=1; \
+	done; \
+	for check in handoff check-handoff; do \
+	  $(MAKE) --no-print-directory $$check HANDOFF_RESULTS=$(RESULTS) HANDOFF_SIGNOFF=build/signoff/btx \
+	    HANDOFF_DIR=build/handoff-3.0 CHECKS_HOME=$(CHECKS_HOME)/3.0 || status=1; \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
