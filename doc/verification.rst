@@ -61,6 +61,51 @@ Release 3.0 runs release 2.1's testbench and case data unchanged, with the same
 plusargs and power settings, so its figures compare with 2.1's. No new run,
 alignment or check in releases 2.1 and 3.0 found a fault in the design.
 
+Release 3.1's testbench
+-----------------------
+
+Release 3.1's testbench is release 3.0's with a patch (``eco/invert_tb.patch``), on
+case data that the patched model writes (``tests/cases/invert_*``). Sign-off takes at
+most twelve runs, and release 3.0 uses all twelve, so the new tests follow three of
+release 3.0's runs in the same simulation, each from both resets and on its own case
+file. The twelve plusargs and release 3.0's part of each run are unchanged, and
+``+test=invert_params`` and the others run a new test alone.
+
+================ =============== ==================================================================
+new test         follows         what it drives
+================ =============== ==================================================================
+invert_params    params          the flag alternated back to back at Fs/4, at Fs/64 and across
+                                 the two limits; ramps of 1, 2, 128, 254 and 255 and none, with
+                                 either flag; bits 63:17 of word 3 all set, all clear, each end bit
+                                 and eight random patterns, with STAGE6, STAGE7 and LAST_TAG read
+invert_discards  overlap         the flag on late, invalid and flushed descriptors, each with the
+                                 opposite flag to the bursts around it; an underrun in an inverted
+                                 burst; DISABLE with flags armed and queued
+invert_reset     sample_reset    a sample reset mid-burst and at every quarter cycle from M-1 to
+                                 M+1 and every cycle to M+19 of an inverted burst, each followed by
+                                 a plain and an inverted burst; a fabric reset during an inverted
+                                 burst, with STAGE6 read back as cleared
+================ =============== ==================================================================
+
+On release 3.0's RTL the nine other runs pass and these three fail at their first
+inverted burst, at both grades (``burst 29 (descriptor 1) sample 1: dac_i 186 dac_q
+-172, expected -172 186`` in params). With the exchange taken out of a scratch copy
+of the model, all three pass on release 3.0's RTL, so they fail on the missing
+exchange alone. ``make eco-cases`` runs the patched model's test and generator and
+fails unless all 56 case files equal the committed ones, release 3.0's 44 included;
+``make test-eco-cases`` shows it failing on one changed sample.
+
+The mutants on the patched design, default and second draw at both grades, gave the
+same figures as release 3.0's (15 of 20 control and 30 of 30 across the modules,
+survivors 100, 102, 103, 108 and 109; 29 of 30 in the second draw, survivor 6, with
+3, 12 and 14 set aside by rule and 5 proved equivalent). No mutant of any draw fell in
+the new logic, so sixteen edits of it were tried by hand on scratch copies, and the
+bench caught eleven: the flag's load enable stuck or inverted, INVERT read from bit
+17, the armed flag stuck at 0, one output fixed to one channel, the flag one cycle
+early in the mixer or in the ramp and gain, two cycles late, and a late, a flushed or
+an invalid descriptor loading the flag. These mutants were run on the RTL patch alone;
+the ECO database has not been signed off yet.
+
 Project checks
 --------------
 
@@ -194,6 +239,21 @@ ports reaches them:
 - 6, ``seed_zero_q`` stuck at 0. The seed step runs only for a valid descriptor,
   whose rate word of 2**26 to 2**30 plus the rounded fraction product (less than the
   rate) never sums to zero modulo 2**32, so the flag is 0 in every derivation.
+
+Release 3.1's flag
+~~~~~~~~~~~~~~~~~~
+
+- A flag one cycle late is not seen at the port. Sample 0 of every burst is (0, 0),
+  because the filter history is empty, so a late switch only exchanges zeros. The
+  bench checks that a burst's last sample carries its own flag and that sample 1 or 2
+  of the next burst carries the next one's, not sample 0 itself. The hand edit that
+  delays the flag by one cycle passed every run.
+- The reset values of the flag registers are not seen at the port, because every
+  restart loads the flag and the port is zero outside bursts. Four such hand edits
+  passed, and they look equivalent rather than missed.
+- A refused push and a time load during an inverted burst are not run with the flag.
+  A refused push cannot carry a different staged word, and the time load's rule is
+  the same as for a plain burst.
 
 What sign-off leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~
