@@ -42,6 +42,7 @@ r27   dummy loads out          stopped, place not timed    not timed  not timed 
 r28   release candidate        GDS, sign-off  +0.391       0.00       +0.050     0         0       1,051,751 + macros
 r29   release 3.0              GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
 r30   3.0 clean rebuild        GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
+r31t  3.1 ECO trials on r30    ECO placed     +0.457, est. 0.00       +0.083     not run   not run 1,052,733 + 52 cells
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -116,3 +117,7 @@ release 3.0 with the release bars at both grades.
 r30 rebuilt release 3.0 from a clean checkout with an empty build folder, as r29 had
 not: its database, netlist and figures equal r29's byte for byte, and both grades gave
 SIGNOFF PASS with the release bars.
+
+r31t ran release 3.1's ECO stage on r30's routed database. Its logic and placement
+half added 52 cells with no release 3.0 cell moved, and routing the 127 changed nets
+with every other wire held did not converge, so no ECO database was signed off.
