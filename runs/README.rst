@@ -42,7 +42,7 @@ r27   dummy loads out          stopped, place not timed    not timed  not timed 
 r28   release candidate        GDS, sign-off  +0.391       0.00       +0.050     0         0       1,051,751 + macros
 r29   release 3.0              GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
 r30   3.0 clean rebuild        GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
-r31t  3.1 ECO trials on r30    ECO placed     +0.457, est. 0.00       +0.083     not run   not run 1,052,733 + 52 cells
+r31t  3.1 ECO trials on r30    ECO placed     +0.457, est. 0.00       +0.050     not run   not run 1,052,733 + 52 cells
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
