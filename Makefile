@@ -656,6 +656,62 @@ release:
 	done; \
 	exit $$status
 
+# RELEASE 3.1 ROUTING
+# The ECO's placed database (build/eco/place) has the new cells placed and the changed nets listed.
+# eco/route_nets.py routes those nets alone while every other net keeps its wiring, and puts diodes
+# on the ones that break the antenna rule. eco/fill.tcl fills the free sites again, and the flow's
+# own final report and GDS steps write the eco variant's 6_final files. Every other net's wiring is
+# then compared with the placed database and with release 3.0's. The stage runs again only when the
+# content of its inputs changes.
+ECO_PLACE = $(ECO_HOME)/place
+ECO_ROUTE = $(ECO_HOME)/route
+ECO_START_ODB ?= $(RESULTS)/6_final.odb
+ECO_VARIANT ?= eco
+ECO_RESULTS ?= $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
+ORFS_ECO ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+            WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) BTX_LAYOUT_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
+ECO_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+           $(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+ECO_ROUTE_INPUTS = $(ECO_PLACE)/eco_placed.odb $(ECO_PLACE)/changed_nets.txt $(ECO_START_ODB) $(RESULTS)/6_final.sdc \
+                   eco/route_nets.py eco/access.py eco/wires.py eco/fill.tcl eco/held_wires.py eco/route_report.py \
+                   flow/config.mk flow/fastroute.tcl flow/global_route_pre.tcl
+OPENROAD_ECO = openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD_ECO_PYTHON = openroad -python -exit -threads $(NUM_CORES)
+.PHONY: eco-route eco-route-stage
+eco-route:
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -f $(ECO_ROUTE)/report.txt ] \
+	    && sha256sum $(ECO_ROUTE_INPUTS) | cmp -s - $(ECO_ROUTE)/inputs.sha256; then \
+	  echo "eco-route: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; \
+	else \
+	  $(MAKE) --no-print-directory eco-route-stage; \
+	fi
+
+# The stage itself, which always runs.
+eco-route-stage:
+	test -n "$(ECO_FILL_CELLS)" || { echo "eco-route: no FILL_CELLS in flow/config.mk"; exit 1; }
+	rm -rf $(ECO_ROUTE) $(ECO_RESULTS)/6_* $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT)/6_*
+	mkdir -p $(ECO_ROUTE) $(ECO_RESULTS)
+	$(OPENROAD_ECO_PYTHON) eco/route_nets.py --placed $(ECO_PLACE)/eco_placed.odb --start $(ECO_START_ODB) \
+	  --nets $(ECO_PLACE)/changed_nets.txt --out $(ECO_ROUTE)/routed.odb --work $(ECO_ROUTE) --lef $(ECO_LEFS) \
+	  --fastroute flow/fastroute.tcl --route-settings flow/global_route_pre.tcl --diode sg13g2_antennanp \
+	  --fill-cells $(ECO_FILL_CELLS) --threads $(NUM_CORES) 2>&1 | tee $(ECO_ROUTE)/route.log
+	FILL_CELLS="$(ECO_FILL_CELLS)" ECO_ROUTED_ODB=$(ECO_ROUTE)/routed.odb ECO_FILLED_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(OPENROAD_ECO) eco/fill.tcl 2>&1 | tee $(ECO_ROUTE)/fill.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	status=0; \
+	$(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_PLACE)/eco_placed.odb --after $(ECO_RESULTS)/6_final.odb \
+	  --nets $(ECO_PLACE)/changed_nets.txt --report $(ECO_ROUTE)/held_wires.txt || status=1; \
+	$(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_START_ODB) --after $(ECO_RESULTS)/6_final.odb \
+	  --nets $(ECO_PLACE)/changed_nets.txt --report $(ECO_ROUTE)/held_wires_start.txt || status=1; \
+	$(PYTHON) eco/route_report.py --placed $(ECO_PLACE)/eco_placed.odb --route-log $(ECO_ROUTE)/route.log \
+	  --summary $(ECO_ROUTE)/route.json --fill-log $(ECO_ROUTE)/fill.log \
+	  --held $(ECO_ROUTE)/held_wires.txt $(ECO_ROUTE)/held_wires_start.txt --out $(ECO_ROUTE)/report.txt || status=1; \
+	[ $$status = 0 ] || { rm -f $(ECO_RESULTS)/6_final.gds; exit 1; }
+	sha256sum $(ECO_ROUTE_INPUTS) > $(ECO_ROUTE)/inputs.sha256
+
 # LANDING CHECKS
 .PHONY: ci test
 ci:
