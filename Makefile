@@ -712,6 +712,24 @@ eco-route-stage:
 	[ $$status = 0 ] || { rm -f $(ECO_RESULTS)/6_final.gds; exit 1; }
 	sha256sum $(ECO_ROUTE_INPUTS) > $(ECO_ROUTE)/inputs.sha256
 
+# The held-wire comparison on the stage's own result must pass, and on a copy whose clk_sample has
+# one segment moved by a track it must fail on that net alone.
+.PHONY: test-eco-route
+test-eco-route:
+	mkdir -p $(TEST_HOME)/eco_route
+	$(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_PLACE)/eco_placed.odb --after $(ECO_RESULTS)/6_final.odb \
+	  --nets $(ECO_PLACE)/changed_nets.txt --report $(TEST_HOME)/eco_route/good.txt > $(TEST_HOME)/eco_route/good.log 2>&1 \
+	  || { tail -n 3 $(TEST_HOME)/eco_route/good.log; echo "test-eco-route: FAIL, the stage's result failed the comparison"; exit 1; }
+	$(OPENROAD_ECO_PYTHON) tests/cases/eco_held_wire_moved.py --good $(ECO_RESULTS)/6_final.odb \
+	  --nets $(ECO_PLACE)/changed_nets.txt --bad $(TEST_HOME)/eco_route/held_wire_moved.odb
+	if $(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_PLACE)/eco_placed.odb \
+	    --after $(TEST_HOME)/eco_route/held_wire_moved.odb --nets $(ECO_PLACE)/changed_nets.txt \
+	    --report $(TEST_HOME)/eco_route/bad.txt > $(TEST_HOME)/eco_route/bad.log 2>&1; then \
+	  echo "test-eco-route: FAIL, a moved clk_sample segment passed"; exit 1; fi
+	grep -q '^miss: net clk_sample: wire changed ' $(TEST_HOME)/eco_route/bad.txt
+	grep -q '^held wires: FAIL, .* 1 changed$$' $(TEST_HOME)/eco_route/bad.txt
+	echo "test-eco-route: PASS, the moved clk_sample segment failed the held-wire comparison"
+
 # LANDING CHECKS
 .PHONY: ci test
 ci:

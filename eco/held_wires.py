@@ -16,6 +16,8 @@ args = parser.parse_args()
 
 
 def load(path):
+    if not os.path.isfile(path):
+        sys.exit(f"held wires: FAIL, {path} is missing")
     database = odb.dbDatabase.create()
     if odb.read_db(database, path) is None or database.getChip() is None:
         sys.exit(f"held wires: FAIL, {path} cannot be read")

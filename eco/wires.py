@@ -172,14 +172,17 @@ def block_via(block, via):
 
 
 def encode(source, target):
+    encode_tokens(decode(source), source.getBlock(), target)
+
+
+def encode_tokens(tokens, source_block, target):
     block = target.getBlock()
     tech = block.getTech()
     if target.getWire() is not None:
         raise WireError(f"net {target.getName()} already has a wire")
     encoder = odb.dbWireEncoder()
     encoder.begin(odb.dbWire_create(target))
-    source_block = source.getBlock()
-    for token in decode(source):
+    for token in tokens:
         kind = token[0]
         if kind == "PATH":
             layer = tech.findLayer(token[1])
@@ -205,5 +208,5 @@ def encode(source, target):
         elif kind == "BTERM":
             encoder.addBTerm(block.findBTerm(token[1]))
         else:
-            raise WireError(f"net {source.getName()} has wire opcode {token}, which is not copied")
+            raise WireError(f"net {target.getName()} has wire opcode {token}, which is not copied")
     encoder.end()
