@@ -91,8 +91,26 @@ tcl(f"read_def {scratch_def}")
 block = design.getBlock()
 
 # HOLD
+# Held wiring is only special wiring to the router, which then keeps new wires at the layer's
+# spacing from it. A segment with a rule (the clock trunks' double spacing) therefore gets a
+# blockage around it as wide as the rule's extra spacing.
 held = 0
 held_shapes = access.ShapeIndex()
+rule_blockages = 0
+
+
+def keep_rule_spacing(layer_name, box, rule):
+    global rule_blockages
+    layer = block.getTech().findLayer(layer_name)
+    extra = rule.getSpacing() - layer.getSpacing()
+    if extra <= 0:
+        return box
+    grown = [box[0] - extra, box[1] - extra, box[2] + extra, box[3] + extra]
+    odb.dbObstruction_create(block, layer, *grown)
+    rule_blockages += 1
+    return grown
+
+
 routed = []
 for net in block.getNets():
     name = net.getName()
@@ -111,11 +129,13 @@ for net in block.getNets():
         if len(net.getITerms()) + len(net.getBTerms()) >= 2:
             stop(f"net {name} has pins but no wire, and is not listed")
         continue
-    for shape in wires.hold(net, wires.decode(net)):
-        if shape[0] == access.LAYER:
-            held_shapes.add(shape[1:])
+    for layer, *box, rule in wires.hold(net, wires.decode(net)):
+        if rule is not None:
+            box = keep_rule_spacing(layer, box, rule)
+        if layer == access.LAYER:
+            held_shapes.add(tuple(box))
     held += 1
-print(f"eco_route: {held} nets held, {len(routed)} to route")
+print(f"eco_route: {held} nets held, {len(routed)} to route, {rule_blockages} blockages for rule spacing")
 summary["nets_held"] = held
 summary["nets_routed"] = len(routed)
 

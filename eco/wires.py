@@ -102,13 +102,15 @@ def measure(tokens):
 # HELD WIRING
 # A held net keeps its shapes as special wiring, which the router takes as fixed. Segments get
 # the width of their layer or of the net's rule, and their ends the extension that the wire gives
-# or half the width, as in DEF. The shapes are also returned by layer name.
+# or half the width, as in DEF. The shapes are also returned by layer name, with the rule of each
+# segment.
 def hold(net, tokens):
     block = net.getBlock()
     tech = block.getTech()
     swire = odb.dbSWire_create(net, "ROUTED")
     shapes = []
     layer = None
+    rule = None
     width = None
     point = None
     for token in tokens:
@@ -116,28 +118,30 @@ def hold(net, tokens):
         if kind == "PATH":
             layer = tech.findLayer(token[1])
             width = layer.getWidth()
+            rule = None
             if token[3]:
-                width = block.findNonDefaultRule(token[3]).getLayerRule(layer).getWidth()
+                rule = block.findNonDefaultRule(token[3]).getLayerRule(layer)
+                width = rule.getWidth()
             point = None
         elif kind in ("POINT", "POINT_EXT"):
             here = (token[1], token[2], token[3] if kind == "POINT_EXT" else None)
             if point is not None and here[:2] != point[:2]:
                 box = segment_box(net, width, point, here)
                 odb.dbSBox_create(swire, layer, *box, "NONE")
-                shapes.append((layer.getName(), *box))
+                shapes.append((layer.getName(), *box, rule))
             point = here
         elif kind in ("VIA", "TECH_VIA"):
             via = tech.findVia(token[1]) if kind == "TECH_VIA" else block.findVia(token[1])
             odb.dbSBox_create(swire, via, point[0], point[1], "NONE")
             for box in via.getBoxes():
                 shapes.append((box.getTechLayer().getName(), point[0] + box.xMin(), point[1] + box.yMin(),
-                               point[0] + box.xMax(), point[1] + box.yMax()))
+                               point[0] + box.xMax(), point[1] + box.yMax(), None))
             layer = tech.findLayer(token[2])
             point = (point[0], point[1], None)
         elif kind == "RECT":
             box = (point[0] + token[1], point[1] + token[2], point[0] + token[3], point[1] + token[4])
             odb.dbSBox_create(swire, layer, *box, "NONE")
-            shapes.append((layer.getName(), *box))
+            shapes.append((layer.getName(), *box, None))
         elif kind not in ("ITERM", "BTERM"):
             raise WireError(f"net {net.getName()} has wire opcode {token}, which cannot be held")
     odb.dbWire_destroy(net.getWire())
