@@ -678,6 +678,7 @@ ECO_ROUTE_INPUTS = $(ECO_PLACE)/eco_placed.odb $(ECO_PLACE)/changed_nets.txt $(E
                    flow/config.mk flow/fastroute.tcl flow/global_route_pre.tcl
 OPENROAD_ECO = openroad -exit -no_init -threads $(NUM_CORES)
 OPENROAD_ECO_PYTHON = openroad -python -exit -threads $(NUM_CORES)
+ECO_ROUTE_TIMEOUT ?= 2400
 .PHONY: eco-route eco-route-stage
 eco-route:
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -f $(ECO_ROUTE)/report.txt ] \
@@ -692,7 +693,7 @@ eco-route-stage:
 	test -n "$(ECO_FILL_CELLS)" || { echo "eco-route: no FILL_CELLS in flow/config.mk"; exit 1; }
 	rm -rf $(ECO_ROUTE) $(ECO_RESULTS)/6_* $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT)/6_*
 	mkdir -p $(ECO_ROUTE) $(ECO_RESULTS)
-	$(OPENROAD_ECO_PYTHON) eco/route_nets.py --placed $(ECO_PLACE)/eco_placed.odb --start $(ECO_START_ODB) \
+	timeout $(ECO_ROUTE_TIMEOUT) $(OPENROAD_ECO_PYTHON) eco/route_nets.py --placed $(ECO_PLACE)/eco_placed.odb --start $(ECO_START_ODB) \
 	  --nets $(ECO_PLACE)/changed_nets.txt --out $(ECO_ROUTE)/routed.odb --work $(ECO_ROUTE) --lef $(ECO_LEFS) \
 	  --fastroute flow/fastroute.tcl --route-settings flow/global_route_pre.tcl --diode sg13g2_antennanp \
 	  --fill-cells $(ECO_FILL_CELLS) --threads $(NUM_CORES) 2>&1 | tee $(ECO_ROUTE)/route.log

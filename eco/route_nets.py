@@ -142,7 +142,9 @@ summary["nets_routed"] = len(routed)
 # PIN ACCESS
 # A new cell put where fill was can sit under held wiring, and a pin whose access points all lie
 # under held Metal2 cannot be reached (two shorts that never cleared on a trial). Such a cell moves
-# to the nearest place in rows of its own orientation where every pin is clear, and fill gives way.
+# to the nearest place in rows of its own orientation, holding only fill, where every access point
+# keeps the layer's spacing from held wiring. Before routing, only a landing that overlaps held
+# wiring moves a cell. After routing, so does every violation that the router leaves at a new cell.
 start = odb.dbDatabase.create()
 odb.read_db(start, args.start)
 start_names = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
@@ -150,41 +152,42 @@ summary["fill_in_start"] = sum(inst.getMaster().getName() in args.fill_cells
                                for inst in start.getChip().getBlock().getInsts())
 summary["fill_in_placed"] = sum(inst.getMaster().getName() in args.fill_cells for inst in block.getInsts())
 start.destroy(start)
-landing = access.landing(block.getTech())
+pad, spacing = access.landing(block.getTech())
+clear_pad = access.grow(pad, spacing)
 moves = {}
 origins = {}
 fill_removed = []
 
 
-def clear_access(cells):
-    for attempt in range(3):
-        tcl("pin_access")
-        taken = []
-        moved = 0
-        for cell in cells:
-            points = access.access_points(cell)
-            pins = access.blocked_pins(points, cell.getLocation(), held_shapes, landing)
-            if not pins:
-                continue
-            place = access.find_place(cell, points, held_shapes, landing, block, args.fill_cells, taken)
-            if place is None:
-                stop(f"cell {cell.getName()} has pins {' '.join(pins)} under held wiring and no clear place nearby")
-            (x, y), fill = place
-            for inst in fill:
-                fill_removed.append(inst.getName())
-                odb.dbInst_destroy(inst)
-            old = cell.getLocation()
-            cell.setLocation(x, y)
-            taken.append((x, y, x + cell.getBBox().getDX(), y + cell.getBBox().getDY()))
-            moves[cell.getName()] = (x, y)
-            origins.setdefault(cell.getName(), old)
-            moved += 1
-            print(f"eco_route: {cell.getName()} pins {' '.join(pins)} under held wiring, moved from "
-                  f"({old[0] / 1000:.2f}, {old[1] / 1000:.2f}) to ({x / 1000:.2f}, {y / 1000:.2f}) um, "
-                  f"{len(fill)} fill cells removed")
-        if moved == 0:
-            return
-    stop(f"cells still have pins under held wiring after {attempt + 1} placements")
+def clear_access(cells, forced=()):
+    forced = {cell.getName() for cell in forced}
+    tcl("pin_access")
+    taken = []
+    moved = []
+    for cell in cells:
+        points = access.access_points(cell)
+        pins = access.blocked_pins(points, cell.getLocation(), held_shapes, pad)
+        if not pins and cell.getName() not in forced:
+            continue
+        exclude = {tuple(cell.getLocation())} if cell.getName() in forced else set()
+        place = access.find_place(cell, points, held_shapes, clear_pad, block, args.fill_cells, taken, exclude)
+        if place is None:
+            stop(f"cell {cell.getName()} has no clear place within {access.SEARCH_SITES} sites and "
+                 f"{access.SEARCH_ROWS} rows")
+        (x, y), fill = place
+        for inst in fill:
+            fill_removed.append(inst.getName())
+            odb.dbInst_destroy(inst)
+        old = cell.getLocation()
+        cell.setLocation(x, y)
+        taken.append((x, y, x + cell.getBBox().getDX(), y + cell.getBBox().getDY()))
+        moves[cell.getName()] = (x, y)
+        origins.setdefault(cell.getName(), old)
+        moved.append(cell)
+        reason = f"pins {' '.join(pins)} under held wiring" if pins else "router violations beside it"
+        print(f"eco_route: {cell.getName()} {reason}, moved from ({old[0] / 1000:.2f}, {old[1] / 1000:.2f}) "
+              f"to ({x / 1000:.2f}, {y / 1000:.2f}) um, {len(fill)} fill cells removed")
+    return moved
 
 
 new_cells = [inst for inst in block.getInsts() if inst.getName() not in start_names]
@@ -201,14 +204,38 @@ if len(adjustments) != 4:
     stop(f"{args.route_settings} gives {len(adjustments)} layer adjustments, expected 4")
 for line in adjustments:
     tcl(line)
-tcl(f"global_route -congestion_report_file {args.work}/congestion.rpt -congestion_iterations 30 -verbose")
 
 # DETAILED ROUTE
-route_command = f"detailed_route -output_drc {args.work}/drc.rpt -droute_end_iter 64 -verbose 1"
+# A new cell beside a violation that the router leaves moves, its nets lose their wires, and the
+# changed nets are routed again, at most three times. The router stops after 8 iterations, because
+# what it has not cleared by then sits against held wiring that it cannot move: on the placed
+# database 13 violations were left after 8 iterations and 11 after 52, at two minutes an iteration.
+route_command = f"detailed_route -output_drc {args.work}/drc.rpt -droute_end_iter 8 -verbose 1"
 router = design.getTritonRoute()
-tcl(route_command)
-if router.getNumDRVs() != 0:
-    stop(f"{router.getNumDRVs()} violations left after detailed routing")
+units = block.getDbUnitsPerMicron()
+for attempt in range(4):
+    tcl(f"global_route -congestion_report_file {args.work}/congestion.rpt -congestion_iterations 30 -verbose")
+    tcl(route_command)
+    if router.getNumDRVs() == 0:
+        break
+    found = access.violations(f"{args.work}/drc.rpt", units)
+    near = [cell for cell in block.getInsts() if cell.getName() not in start_names
+            and any(access.overlap(access.grow((cell.getBBox().xMin(), cell.getBBox().yMin(), cell.getBBox().xMax(),
+                                                cell.getBBox().yMax()), units), box) for box, _ in found)]
+    if not found or not near or attempt == 3:
+        stop(f"{router.getNumDRVs()} violations left after detailed routing, {len(found)} read from "
+             f"{args.work}/drc.rpt, {len(near)} new cells beside them")
+    rerouted = set()
+    for cell in clear_access(near, forced=near):
+        for iterm in cell.getITerms():
+            if iterm.getNet() is not None and iterm.getNet().getName() in changed:
+                rerouted.add(iterm.getNet().getName())
+    for name in sorted(rerouted):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"eco_route: attempt {attempt + 1}, {router.getNumDRVs()} violations, {len(near)} cells moved, "
+          f"{len(rerouted)} nets routed again")
 
 # ANTENNAS
 # Only the listed nets have wires here, so the checker sees them alone. Fill gives way beside each
