@@ -801,13 +801,8 @@ release:
 # own final report and GDS steps write the eco variant's 6_final files. Every other net's wiring is
 # then compared with the placed database and with release 3.0's. The stage runs again only when the
 # content of its inputs changes.
-ECO_PLACE = $(ECO_HOME)/place
 ECO_ROUTE = $(ECO_HOME)/route
 ECO_START_ODB ?= $(RESULTS)/6_final.odb
-ECO_VARIANT ?= eco
-ECO_RESULTS ?= $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
-ORFS_ECO ?= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-            WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) BTX_LAYOUT_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 ECO_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
            $(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
