@@ -70,15 +70,24 @@ DAC registers it routed clean in three iterations, and the held-wire comparison
 passed. On the real change it did not converge:
 
 - The first attempt left 11 to 13 violations after 46 iterations, Metal2 spacing
-  between new wires and held wires at new cells' pins (``eco_16`` against
+  between new wires and held wires at pins (``eco_16`` against
   ``net16228`` at the DAC registers, for example) and one short at
   ``read_capture_q[16]``. New cells whose pins lay under held Metal2 had been moved
   to the nearest clear sites (the mux2 ``u_mixer/eco_1``, for example, by about 17 um).
-- Cells beside the remaining violations were moved again and the router was given
-  guides for pin access. One such attempt rose to 328 violations (307 of them Metal2
-  minimum area on the changed nets' own short patches), and another stayed at 13
-  after eight iterations.
-- One attempt spent 31 minutes in a single iteration on one core and was stopped.
+- The stage now judges a new cell's pins by the router's own access points against
+  the narrowest Via1 landing, searches 250 sites and 12 rows for a clear place, moves
+  a new cell beside a violation left after routing and routes its nets again, and
+  stops the router after 8 iterations (about two minutes each). With it, 22 new cells
+  moved 0.5 to 28 um off held wiring, and 13 violations stayed after 8 iterations (11
+  after 52 in a longer trial), all at release 3.0 pins whose nets the ECO changed.
+  Those pins belong to release 3.0's cells, which stay where they are, so moving new
+  cells does not clear them, and the held wiring beside such a pin leaves the
+  router no room. One trial with pin guides rose to 328 violations (307
+  of them Metal2 minimum area on the changed nets' short patches), and one spent 31
+  minutes in a single iteration on one core and was stopped.
+- Routing those pins needs either the held wire beside them routed again, which
+  counts against the ``nets_rerouted`` goal, or the new wire brought in on another
+  layer or side. Neither is in the stage yet.
 
 Not run
 -------
