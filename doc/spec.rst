@@ -893,6 +893,12 @@ The ECO is a script on release 3.0's routed database, in these steps:
    (Release 1.1 ECO), because a router allowed to rework nets also rewires the
    clock trunks near the DAC corner and would undo the SRAM clock lead that was set on
    release 3.0's routed tree.
+   The router works on a copy read from DEF in which every other net is special
+   wiring with its own shapes, and only the changed nets' wiring is written back. A
+   new cell whose pins the router cannot reach past held Metal2 is moved to the
+   nearest clear sites first, and one beside a violation left after routing is moved
+   and its nets routed again. Every other net's wiring is then compared with the
+   placed database and with release 3.0's, and the stage fails on any difference.
 #. Repair antennas, fill, and write the database, the netlist and the GDS.
 
 Sign-off
