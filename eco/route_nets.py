@@ -207,9 +207,9 @@ for line in adjustments:
 
 # DETAILED ROUTE
 # A new cell beside a violation that the router leaves moves, its nets lose their wires, and the
-# changed nets are routed again, at most three times. The router stops after 8 iterations, because
-# what it has not cleared by then sits against held wiring that it cannot move: on the placed
-# database 13 violations were left after 8 iterations and 11 after 52, at two minutes an iteration.
+# changed nets are routed again, at most three times. The router stops after 8 iterations, so that
+# a violation against held wiring, which it cannot move, comes back here: its later iterations took
+# two minutes each and cleared none (the placed database and the stand-in routed clean in 6 and 3).
 route_command = f"detailed_route -output_drc {args.work}/drc.rpt -droute_end_iter 8 -verbose 1"
 router = design.getTritonRoute()
 units = block.getDbUnitsPerMicron()

@@ -127,7 +127,7 @@ def hold(net, tokens):
             here = (token[1], token[2], token[3] if kind == "POINT_EXT" else None)
             if point is not None and here[:2] != point[:2]:
                 box = segment_box(net, width, point, here)
-                odb.dbSBox_create(swire, layer, *box, "NONE")
+                odb.dbSBox_create(swire, layer, *special_box(box), "NONE")
                 shapes.append((layer.getName(), *box, rule))
             point = here
         elif kind in ("VIA", "TECH_VIA"):
@@ -140,13 +140,28 @@ def hold(net, tokens):
             point = (point[0], point[1], None)
         elif kind == "RECT":
             box = (point[0] + token[1], point[1] + token[2], point[0] + token[3], point[1] + token[4])
-            odb.dbSBox_create(swire, layer, *box, "NONE")
+            odb.dbSBox_create(swire, layer, *special_box(box), "NONE")
             shapes.append((layer.getName(), *box, None))
         elif kind not in ("ITERM", "BTERM"):
             raise WireError(f"net {net.getName()} has wire opcode {token}, which cannot be held")
     odb.dbWire_destroy(net.getWire())
     net.setSpecial()
     return shapes
+
+
+# The router takes a special wiring box as a path along its longer side and extends it by half its
+# width at each end, so the box that holds a wire is that much shorter than the wire. Held as drawn,
+# wire ends stood 0.1 um further out to the router than to sign-off's check of the same wires, and
+# the router kept 11 false spacing markers against them on the placed database.
+def special_box(box):
+    x1, y1, x2, y2 = box
+    dx = x2 - x1
+    dy = y2 - y1
+    if dx > dy:
+        return (x1 + dy // 2, y1, x2 - dy // 2, y2)
+    if dy > dx:
+        return (x1, y1 + dx // 2, x2, y2 - dx // 2)
+    return box
 
 
 def segment_box(net, width, start, end):
