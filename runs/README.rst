@@ -119,5 +119,6 @@ not: its database, netlist and figures equal r29's byte for byte, and both grade
 SIGNOFF PASS with the release bars.
 
 r31t ran release 3.1's ECO stage on r30's routed database. Its logic and placement
-half added 52 cells with no release 3.0 cell moved, and routing the 127 changed nets
-with every other wire held did not converge, so no ECO database was signed off.
+half added 52 cells with no release 3.0 cell moved. Routing the 127 changed nets with
+every other wire held converged once the held wire ends were drawn as the router
+reads them, and no ECO database was signed off yet.

@@ -5,8 +5,8 @@ The trials ran the release 3.1 ECO stage on the routed database of run r30 (rele
 3.0, byte-identical to run r29's), with the RTL patch ``eco/invert_rtl.patch``. The
 logic and placement half ran in a clone of the project at 4 threads (``make
 eco-frozen``, which runs ``eco-synth`` and ``eco-place``); the routing half was tried
-at 3 threads in its own work folder. No ECO database was written clean, so nothing
-was signed off under ``signoff/btx_eco.toml`` or ``signoff/btx128_eco.toml``.
+at 3 threads in its own work folder. Nothing was signed off under
+``signoff/btx_eco.toml`` or ``signoff/btx128_eco.toml``.
 
 Changes found
 -------------
@@ -67,7 +67,7 @@ The routing half reads the placed database in a scratch session from DEF, holds 
 70,903 other nets as special wiring with their own shapes, routes the 127 changed
 nets and splices only their wiring back. On a stand-in of 3 cells and 9 nets near the
 DAC registers it routed clean in three iterations, and the held-wire comparison
-passed. On the real change it did not converge:
+passed. On the real change it took these steps:
 
 - The first attempt left 11 to 13 violations after 46 iterations, Metal2 spacing
   between new wires and held wires at pins (``eco_16`` against
@@ -85,14 +85,25 @@ passed. On the real change it did not converge:
   router no room. One trial with pin guides rose to 328 violations (307
   of them Metal2 minimum area on the changed nets' short patches), and one spent 31
   minutes in a single iteration on one core and was stopped.
-- Routing those pins needs either the held wire beside them routed again, which
-  counts against the ``nets_rerouted`` goal, or the new wire brought in on another
-  layer or side. Neither is in the stage yet.
+- Sign-off's routing check found only the short among those markers. The router
+  extends a special wiring box along its length by half its width, so held wire
+  ends stood 0.1 um further out to the router than to sign-off's check, and 11 of
+  the 13 markers were such ends. With every held segment and patch shortened by
+  half its width at each end (``eco/wires.py``), the placed database routed clean
+  in six iterations (382, 116, 98, 2, 2 and 0 violations), the antenna round put two
+  diodes on one net and routed clean again: 127 nets, 20,344.6 um of wire and 1,655
+  vias. A scratch configuration without the ``except`` list passed sign-off's
+  placement, antenna and routing checks on a routed copy, and its frozen check
+  failed only on the 19 new flops as added clock sinks, which are the entries of
+  ``signoff/eco_frozen.toml``.
 
 Not run
 -------
 
-- No ECO database, netlist or GDS was written clean, so sign-off of release 3.1,
-  the project checks on the ECO database (scan shift, four-state, restart fanout,
-  stage balance, clock report, hand-off views) and the ECO's power were not run.
+- The clean routing came last in these trials, and the stage's fill, the flow's
+  final report and GDS steps and the held-wire comparison had not finished when they
+  ended. The ECO database was therefore not signed off under
+  ``signoff/btx_eco.toml`` or ``signoff/btx128_eco.toml``, and the project checks on
+  it (scan shift, four-state, restart fanout, stage balance, clock report, hand-off
+  views) and its power were not run.
 - The pre-route timing above is an estimate for the new nets.
