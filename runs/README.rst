@@ -42,7 +42,7 @@ r27   dummy loads out          stopped, place not timed    not timed  not timed 
 r28   release candidate        GDS, sign-off  +0.391       0.00       +0.050     0         0       1,051,751 + macros
 r29   release 3.0              GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
 r30   3.0 clean rebuild        GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
-r31t  3.1 ECO trials on r30    ECO placed     +0.457, est. 0.00       +0.050     not run   not run 1,052,733 + 52 cells
+r31t  3.1 ECO trials on r30    ECO routed     +0.457, est. 0.00       +0.050     0         not run 1,054,500 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -121,4 +121,5 @@ SIGNOFF PASS with the release bars.
 r31t ran release 3.1's ECO stage on r30's routed database. Its logic and placement
 half added 52 cells with no release 3.0 cell moved. Routing the 127 changed nets with
 every other wire held converged once the held wire ends were drawn as the router
-reads them, and no ECO database was signed off yet.
+reads them, and sign-off's frozen, placement and antenna checks passed on the ECO
+database; its full sign-off is still to run.

@@ -97,13 +97,41 @@ passed. On the real change it took these steps:
   failed only on the 19 new flops as added clock sinks, which are the entries of
   ``signoff/eco_frozen.toml``.
 
+The whole routing stage then finished on that placed database: fill (74 fill cells
+removed for routing, 164 added), the flow's final report and GDS steps, and the
+held-wire comparison::
+
+    held wires against build/eco/place/eco_placed.odb                      PASS, 70947 signal and 2 special nets compared, 0 changed
+    held wires against build/flow/results/ihp-sg13g2/btx/base/6_final.odb  PASS, 70947 signal and 2 special nets compared, 0 changed
+
+``signoff run signoff/btx_eco.toml --only frozen,goals,placement,antenna`` on that
+ECO database, with the committed ``signoff/eco_frozen.toml``::
+
+    PASS  placement    3 of 3 items passed, 25 s
+    PASS  antenna      1 of 1 items passed, 49 s
+    PASS  frozen       6 of 6 items passed, 87 s
+            note: clock_tree: frozen.except allows 19 changes
+
+========================== ========= ==========
+figure                     r31t      goal
+========================== ========= ==========
+``cells_moved``            0         0
+``cells_added``            52        198
+``cells_removed``          0
+``nets_rerouted``          127       127
+utilization                58.19%    (3.0: 58.12%)
+========================== ========= ==========
+
+The goals check could not finish in that run, because the power and bench goals need
+checks that the run left out.
+
 Not run
 -------
 
-- The clean routing came last in these trials, and the stage's fill, the flow's
-  final report and GDS steps and the held-wire comparison had not finished when they
-  ended. The ECO database was therefore not signed off under
-  ``signoff/btx_eco.toml`` or ``signoff/btx128_eco.toml``, and the project checks on
-  it (scan shift, four-state, restart fanout, stage balance, clock report, hand-off
-  views) and its power were not run.
+- The full sign-off of the ECO database under ``signoff/btx_eco.toml`` and
+  ``signoff/btx128_eco.toml`` (bench, gate-level runs, equiv, rtl, timing, power,
+  IR, DRC, LVS), the project checks on it (scan shift, four-state, restart fanout,
+  stage balance, clock report, hand-off views), and its power. The database was
+  built in a work folder of its own by the stages as landed, not by ``make eco`` in
+  one run.
 - The pre-route timing above is an estimate for the new nets.
