@@ -15,6 +15,9 @@ signoff RELEASE=1`` signed off with the release bars as both grades, on the layo
 that r29's flow steps built from run r28's placement. It is a drop-in for release
 2.1. Function, testbench, ports, pins, outline, supply pins, layers and grades are
 2.1's, and the chip sees the lower power and the renewed views.
+Its power targets were 15% under release 2.1's workload power at each grade, with
+clock insertion kept at least 100 ps under its cap and the setup slack at 7.8125 ns at
+least release 2.1's +0.180 ns, so that no margin was traded for power.
 
 The workload power falls by 21.6% at both grades. The branch filters' pipeline stages
 and the SRAMs' address and data registers are clocked only when their inputs change,
