@@ -17,7 +17,7 @@ STDCELL_LIB = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_1
 # A grade names its sign-off configuration and its functional SDC.
 GRADES = btx btx128
 GRADE ?= btx
-FUNC_SDC = flow/$(patsubst %_eco,%,$(GRADE))_func.sdc
+FUNC_SDC = flow/$(GRADE)_func.sdc
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 .PHONY: synth floorplan place cts route finish cts-trial timing check-floorplan test-check-floorplan clean
@@ -338,10 +338,10 @@ test-input-paths:
 # For example, release 3.0's: make handoff HANDOFF_RESULTS=/path/to/results/ihp-sg13g2/btx/base HANDOFF_SIGNOFF=/path/to/signoff/btx
 .PHONY: handoff check-handoff test-check-handoff pin-table
 
-# The views are release 3.1's: the ECO database with the parasitics of its 115.2 MHz sign-off.
+# The views are of the routed database with the parasitics of its 115.2 MHz sign-off.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_RESULTS ?= $(WORK_HOME)/results/$(PLATFORM)/btx/eco
-HANDOFF_SIGNOFF ?= build/signoff/btx_eco
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_SIGNOFF ?= build/signoff/btx
 HANDOFF_ODB ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_SPEF_SLOW ?= $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
@@ -540,7 +540,7 @@ BENCH_WALK_HOME = $(TEST_HOME)/bench_walk
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_BUS_RUN = $(shell $(PYTHON) -c "import json; print([a for a in json.load(open('design.json'))['bench']['plusargs'] if a.startswith('+test=bus ')][0])")
-test-bench-walk:
+test-bench-walk: bench-source
 	rm -rf $(BENCH_WALK_HOME)
 	mkdir -p $(BENCH_WALK_HOME)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -559,226 +559,91 @@ test-bench-walk:
 clean:
 	rm -rf $(WORK_HOME)
 
-# RELEASE 3.1 SOURCES
-# Release 3.1 is an ECO on release 3.0. Its RTL, model and testbench are the 3.0 sources with the
-# patches in eco/ applied, in a copy under build/eco/src. Files whose content did not change keep
-# their dates, so later steps rerun only on a real change.
-ECO_HOME ?= build/eco
-ECO_SRC = $(ECO_HOME)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-.PHONY: eco-source
-eco-source:
-	rm -rf $(ECO_HOME)/src.new
-	mkdir -p $(ECO_HOME)/src.new
-	cp -r rtl tb model $(ECO_HOME)/src.new/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_HOME)/src.new < $$patch || exit 1; \
+# BENCH SOURCES
+# The testbench files are locked, so the tests added since release 3.0 are patches in tests/bench/,
+# applied in name order to a copy under build/bench/tb that design.json names. Files whose content
+# did not change keep their dates, so later steps rerun only on a real change.
+BENCH_HOME ?= build/bench
+BENCH_PATCHES = $(sort $(wildcard tests/bench/*.patch))
+.PHONY: bench-source
+bench-source:
+	rm -rf $(BENCH_HOME)/tb.new
+	mkdir -p $(BENCH_HOME)
+	cp -r tb $(BENCH_HOME)/tb.new
+	for patch in $(BENCH_PATCHES); do \
+	  patch -p2 --quiet --no-backup-if-mismatch -d $(BENCH_HOME)/tb.new < $$patch || exit 1; \
 	done
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_HOME)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_HOME)/src.new
-	echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+	mkdir -p $(BENCH_HOME)/tb
+	rsync -rc --delete $(BENCH_HOME)/tb.new/ $(BENCH_HOME)/tb/
+	rm -rf $(BENCH_HOME)/tb.new
+	echo "bench-source: $(words $(BENCH_PATCHES)) patches applied in $(BENCH_HOME)/tb"
 
-# RELEASE 3.1 CASE DATA
-# The patched model's test, then its generator into a scratch folder. Every case file that it
-# writes must equal the committed one, release 3.0's and release 3.1's alike, and every committed
-# case file must be written.
-ECO_CASES = $(ECO_HOME)/cases
+# CASE DATA
+# The model's test, then its generator into a scratch folder. Every case file that it writes must
+# equal the committed one, and every committed case file must be written.
+CASES_HOME ?= build/cases
 CASES_COMMITTED ?= tests/cases
-.PHONY: eco-cases test-eco-cases
-eco-cases: eco-source
-	rm -rf $(ECO_CASES)
-	mkdir -p $(ECO_CASES)
-	$(PYTHON) $(ECO_SRC)/model/test_model.py
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES) > $(ECO_CASES)/generator.log
+.PHONY: cases test-cases
+cases:
+	rm -rf $(CASES_HOME)
+	mkdir -p $(CASES_HOME)
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --out $(CASES_HOME) > $(CASES_HOME)/generator.log
 	status=0; \
-	for file in $(ECO_CASES)/*.hex; do \
+	for file in $(CASES_HOME)/*.hex; do \
 	  name=$${file##*/}; \
-	  if [ ! -f $(CASES_COMMITTED)/$$name ]; then echo "eco-cases: $$name is not in $(CASES_COMMITTED)"; status=1; \
-	  elif ! cmp -s $$file $(CASES_COMMITTED)/$$name; then echo "eco-cases: $$name differs from $(CASES_COMMITTED)"; status=1; fi; \
+	  if [ ! -f $(CASES_COMMITTED)/$$name ]; then echo "cases: $$name is not in $(CASES_COMMITTED)"; status=1; \
+	  elif ! cmp -s $$file $(CASES_COMMITTED)/$$name; then echo "cases: $$name differs from $(CASES_COMMITTED)"; status=1; fi; \
 	done; \
 	for file in $(CASES_COMMITTED)/*.hex; do \
-	  [ -f $(ECO_CASES)/$${file##*/} ] || { echo "eco-cases: $$file is not written by the generator"; status=1; }; \
+	  [ -f $(CASES_HOME)/$${file##*/} ] || { echo "cases: $$file is not written by the generator"; status=1; }; \
 	done; \
-	[ $$status = 0 ] && echo "eco-cases: the $$(ls $(ECO_CASES)/*.hex | wc -l) case files equal $(CASES_COMMITTED)"; \
+	[ $$status = 0 ] && echo "cases: the $$(ls $(CASES_HOME)/*.hex | wc -l) case files equal $(CASES_COMMITTED)"; \
 	exit $$status
 
-# The bad input is a copy of the committed case files with one sample of release 3.1's changed.
-test-eco-cases:
-	rm -rf $(TEST_HOME)/eco_cases
-	mkdir -p $(TEST_HOME)/eco_cases
-	cp tests/cases/*.hex $(TEST_HOME)/eco_cases/
-	sed -i '3y/0123456789abcdef/123456789abcdef0/' $(TEST_HOME)/eco_cases/invert_params_sample.hex
-	! cmp -s tests/cases/invert_params_sample.hex $(TEST_HOME)/eco_cases/invert_params_sample.hex
-	if $(MAKE) --no-print-directory eco-cases CASES_COMMITTED=$(TEST_HOME)/eco_cases > $(TEST_HOME)/eco_cases.log 2>&1; then \
-	  echo "test-eco-cases: FAIL, a changed case file passed"; exit 1; fi
-	grep -qx 'eco-cases: invert_params_sample.hex differs from $(TEST_HOME)/eco_cases' $(TEST_HOME)/eco_cases.log
-	echo "test-eco-cases: PASS, the changed case file failed the comparison"
+# The bad input is a copy of the committed case files with one sample changed.
+test-cases:
+	rm -rf $(TEST_HOME)/cases
+	mkdir -p $(TEST_HOME)/cases
+	cp tests/cases/*.hex $(TEST_HOME)/cases/
+	sed -i '3y/0123456789abcdef/123456789abcdef0/' $(TEST_HOME)/cases/invert_params_sample.hex
+	! cmp -s tests/cases/invert_params_sample.hex $(TEST_HOME)/cases/invert_params_sample.hex
+	if $(MAKE) --no-print-directory cases CASES_COMMITTED=$(TEST_HOME)/cases CASES_HOME=$(TEST_HOME)/cases_written \
+	    > $(TEST_HOME)/cases.log 2>&1; then \
+	  echo "test-cases: FAIL, a changed case file passed"; exit 1; fi
+	grep -qx 'cases: invert_params_sample.hex differs from $(TEST_HOME)/cases' $(TEST_HOME)/cases.log
+	echo "test-cases: PASS, the changed case file failed the comparison"
 
-# RELEASE 3.1 SYNTHESIS
-# The patched copy goes through the flow's own synthesis and settings in a variant of its own, so that
-# its registers keep release 3.0's names. Its 1_2_yosys.v is the ECO's synthesized netlist.
-ECO_VARIANT = eco
-ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/btx/$(ECO_VARIANT)
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) BTX_LAYOUT_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
-.PHONY: eco-synth
-eco-synth: eco-source
-	packages=$$(ls $(ECO_SRC)/rtl/*_pkg.sv | LC_ALL=C sort); \
-	modules=$$(ls $(ECO_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$' | LC_ALL=C sort); \
-	$(ORFS_ECO) synth VERILOG_FILES="$$(echo $$packages $$modules)"
-
-# RELEASE 3.1 LOGIC AND PLACEMENT
-# eco/eco_place.py compares the patched synthesis with release 3.0's, adds the new logic of the changed
-# registers to release 3.0's routed database (make finish), places the new cells in free sites, hangs
-# the new registers on the clock tree and in the scan chains, and times the new paths on the
-# extracted wires of release 3.0. It writes eco_placed.odb, changed_nets.txt, added_sinks.txt and report.txt. The
-# stage runs again only when the content of its inputs changes.
-ECO_PLACE = $(ECO_HOME)/place
-# The flow's own extraction of release 3.0's routed design, scaled by corner as sign-off scales it
-# (flow/corner_spef.tcl), so that the stage need not wait for release 3.0's sign-off.
-ECO_SPEF_DIR ?= $(ECO_HOME)/spef
-.PHONY: eco-spef
-eco-spef:
-	mkdir -p $(ECO_SPEF_DIR)
-	for corner in SLOW FAST; do \
-	  if [ $$corner = SLOW ]; then name=$(SLOW_CORNER); else name=$(FAST_CORNER); fi; \
-	  scale=$$(sed -n "s/^export BTX_$${corner}_CAP_SCALE = //p" flow/config.mk); \
-	  grep -qx '\*C_UNIT 1 PF' $(RESULTS)/6_final.spef || { echo "eco-spef: FAIL, $(RESULTS)/6_final.spef has no C_UNIT 1 PF line"; exit 1; }; \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(RESULTS)/6_final.spef > $(ECO_SPEF_DIR)/$$name.spef.new || exit 1; \
-	  cmp -s $(ECO_SPEF_DIR)/$$name.spef.new $(ECO_SPEF_DIR)/$$name.spef && rm $(ECO_SPEF_DIR)/$$name.spef.new \
-	    || mv $(ECO_SPEF_DIR)/$$name.spef.new $(ECO_SPEF_DIR)/$$name.spef; \
-	done
-ECO_SCRIPTS = eco/eco_place.py eco/logic.py eco/eco_timing.tcl
-ECO_PLACE_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(ECO_RESULTS)/1_2_yosys.v \
-                   $(ECO_RESULTS)/1_synth.odb $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef $(ECO_SPEF_DIR)/$(FAST_CORNER).spef \
-                   $(ECO_SCRIPTS) flow/scan_swap.tcl flow/set_rc.tcl flow/btx_common.sdc flow/btx_func.sdc \
-                   flow/btx128_func.sdc flow/btx_shift.sdc flow/config.mk
-ECO_CAP_SCALES = $(foreach corner,SLOW FAST,BTX_$(corner)_CAP_SCALE=$(shell sed -n 's/^export BTX_$(corner)_CAP_SCALE = //p' flow/config.mk))
-ECO_PLACE_COMMAND = PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(ECO_CAP_SCALES) \
-  openroad -python -exit -threads $(NUM_CORES) eco/eco_place.py --routed $(RESULTS)/6_final.odb \
-  --base-synth $(RESULTS)/1_synth.odb --liberty $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
-  --scan-swap flow/scan_swap.tcl --spef-slow $(ECO_SPEF_DIR)/$(SLOW_CORNER).spef \
-  --spef-fast $(ECO_SPEF_DIR)/$(FAST_CORNER).spef --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) \
-  --btx-sdc flow/btx_func.sdc --btx128-sdc flow/btx128_func.sdc --shift-sdc flow/btx_shift.sdc \
-  --timing-script eco/eco_timing.tcl --threads $(NUM_CORES)
-.PHONY: eco-place test-eco-place
-eco-place: eco-synth eco-spef
-	if [ -f $(ECO_PLACE)/report.txt ] && sha256sum $(ECO_PLACE_INPUTS) | cmp -s - $(ECO_PLACE)/inputs.sha256; then \
-	  echo "eco-place: inputs unchanged, $(ECO_PLACE)/eco_placed.odb kept"; exit 0; fi; \
-	rm -rf $(ECO_PLACE) && mkdir -p $(ECO_PLACE) && \
-	$(ECO_PLACE_COMMAND) --eco-synth $(ECO_RESULTS)/1_synth.odb --out $(ECO_PLACE) 2>&1 | tee $(ECO_PLACE)/eco_place.log && \
-	sha256sum $(ECO_PLACE_INPUTS) > $(ECO_PLACE)/inputs.sha256
-
-# The stage's own comparison on three inputs: the unpatched copy, synthesized in a variant of its own,
-# must show no change; a copy of release 3.0's synthesis with one gate swapped for another function
-# must fail the same test; and a routed database with that gate swapped must fail the stage's check
-# of the routed database against release 3.0's synthesis.
-ECO_TEST = $(TEST_HOME)/eco_place
-test-eco-place:
-	rm -rf $(ECO_TEST)
-	mkdir -p $(ECO_TEST)
-	$(MAKE) --no-print-directory eco-synth ECO_HOME=$(ECO_TEST)/unpatched ECO_PATCHES= ECO_VARIANT=eco_unpatched \
-	  > $(ECO_TEST)/unpatched_synth.log 2>&1
-	$(ECO_PLACE_COMMAND) --eco-synth $(WORK_HOME)/results/$(PLATFORM)/btx/eco_unpatched/1_synth.odb \
-	  --out $(ECO_TEST)/unpatched --compare-only --expect-unchanged > $(ECO_TEST)/unpatched.log 2>&1 \
-	  || { tail -n 3 $(ECO_TEST)/unpatched.log; echo "test-eco-place: FAIL, the unpatched copy did not compare equal"; exit 1; }
-	grep -q '^eco_place: 0 endpoints changed, 0 new registers, 0 registers gone$$' $(ECO_TEST)/unpatched.log
-	GOOD_ODB=$(RESULTS)/1_synth.odb BAD_ODB=$(ECO_TEST)/swapped_synth.odb $(OPENROAD_CHECK) tests/cases/eco_swapped_gate.tcl \
-	  > $(ECO_TEST)/swapped_synth.tcl.log 2>&1
-	if $(ECO_PLACE_COMMAND) --eco-synth $(ECO_TEST)/swapped_synth.odb --out $(ECO_TEST)/swapped_synth \
-	    --compare-only --expect-unchanged > $(ECO_TEST)/swapped_synth.log 2>&1; then \
-	  echo "test-eco-place: FAIL, a synthesis with a swapped gate compared equal"; exit 1; fi
-	grep -q '^eco_place: FAIL, the patched synthesis was to equal release 3.0.s, but [1-9][0-9]* endpoints changed' \
-	  $(ECO_TEST)/swapped_synth.log
-	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(ECO_TEST)/swapped_routed.odb $(OPENROAD_CHECK) tests/cases/eco_swapped_gate.tcl \
-	  > $(ECO_TEST)/swapped_routed.tcl.log 2>&1
-	if $(subst --routed $(RESULTS)/6_final.odb,--routed $(ECO_TEST)/swapped_routed.odb,$(ECO_PLACE_COMMAND)) \
-	    --eco-synth $(RESULTS)/1_synth.odb --out $(ECO_TEST)/swapped_routed --compare-only > $(ECO_TEST)/swapped_routed.log 2>&1; then \
-	  echo "test-eco-place: FAIL, a routed database with a swapped gate passed the stage's check"; exit 1; fi
-	grep -q '^eco_place: FAIL, the routed database differs from release 3.0.s synthesis at [1-9][0-9]* endpoints' \
-	  $(ECO_TEST)/swapped_routed.log
-	echo "test-eco-place: PASS, the unpatched copy compared equal, and the swapped gate failed the comparison and the routed database check"
-
-# RELEASE 3.1 FROZEN TABLE
-# The frozen table and the ECO's own goals, written from the stage's report. The committed
-# signoff/eco_frozen.toml must equal what the stage gives, since an except entry that matches
-# nothing fails sign-off and one that is missing fails the frozen check.
-ECO_FROZEN = $(ECO_PLACE)/eco_frozen.toml
-ECO_FROZEN_START = $(RESULTS)/6_final.odb
-.PHONY: eco-frozen test-eco-frozen
-eco-frozen: eco-place
-	$(PYTHON) eco/frozen_table.py --report $(ECO_PLACE)/report.txt --start $(ECO_FROZEN_START) --out $(ECO_FROZEN)
-	if ! cmp -s $(ECO_FROZEN) signoff/eco_frozen.toml; then \
-	  diff signoff/eco_frozen.toml $(ECO_FROZEN); \
-	  echo "eco-frozen: FAIL, signoff/eco_frozen.toml differs from the stage's $(ECO_FROZEN)"; exit 1; fi
-	echo "eco-frozen: PASS, signoff/eco_frozen.toml is the stage's"
-
-# The bad input is the stage's report with its last added sink taken out.
-test-eco-frozen:
-	mkdir -p $(TEST_HOME)/eco_frozen
-	sed 's/^\(added sinks as the frozen check names them: .*\), [^,]*$$/\1/' $(ECO_PLACE)/report.txt \
-	  > $(TEST_HOME)/eco_frozen/report.txt
-	! cmp -s $(ECO_PLACE)/report.txt $(TEST_HOME)/eco_frozen/report.txt
-	if $(MAKE) --no-print-directory -o eco-place eco-frozen ECO_PLACE=$(TEST_HOME)/eco_frozen \
-	    > $(TEST_HOME)/eco_frozen.log 2>&1; then \
-	  echo "test-eco-frozen: FAIL, a report with one sink less matched signoff/eco_frozen.toml"; exit 1; fi
-	grep -q '^eco-frozen: FAIL, signoff/eco_frozen.toml differs' $(TEST_HOME)/eco_frozen.log
-	echo "test-eco-frozen: PASS, a report with one sink less failed the comparison"
 
 # SIGN-OFF
-# Rebuilds release 3.0's layout from the sources and signs off both grades side by side while the
-# release 3.1 ECO runs on that routed database; then signs off the ECO at both grades and runs the
-# project's own checks on both databases, those that depend on the period once for each grade,
-# with sign-off's extracted parasitics. Every step runs even if one fails. With RELEASE=1 the
-# sign-off runs also hold the release bars, so nothing may be open.
+# Builds the layout from the sources and signs off both grades side by side, then runs the project's
+# own checks on the routed database, those that depend on the period once for each grade, with
+# sign-off's extracted parasitics. Every step runs even if one fails. With RELEASE=1 the sign-off
+# runs also hold the release bars, so nothing may be open.
 SIGNOFF_OUT ?= build/signoff/$(GRADE)
 SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-ECO_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-ECO_GRADES = btx_eco btx128_eco
-RELEASED_GRADES ?= btx btx128 btx_eco btx128_eco
-.PHONY: signoff eco
-eco:
-	$(MAKE) --no-print-directory eco-frozen NUM_CORES=$(ECO_CORES)
-	$(MAKE) --no-print-directory eco-route NUM_CORES=$(ECO_CORES)
-
-signoff: finish
+RELEASED_GRADES ?= btx btx128
+.PHONY: signoff
+signoff: finish bench-source
 	mkdir -p build/signoff
-	status=0; \
-	signoff_grades() { \
-	  local pids= result=0; \
-	  for grade in "$$@"; do \
-	    bars=; if [ -n "$(RELEASE)" ] && [[ " $(RELEASED_GRADES) " == *" $$grade "* ]]; then bars=--release; fi; \
-	    signoff run signoff/$$grade.toml $$bars -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || result=1; done; \
-	  return $$result; \
-	}; \
-	signoff_grades $(GRADES) & base_pid=$$!; \
-	$(MAKE) --no-print-directory eco > build/signoff/eco.log 2>&1 || status=1; \
-	tail -n 3 build/signoff/eco.log; \
-	wait $$base_pid || status=1; \
-	signoff_grades $(ECO_GRADES) || status=1; \
-	for grade in $(GRADES) $(ECO_GRADES); do echo "== sign-off $$grade"; tail -n 3 build/signoff/$$grade.log; done; \
-	for grade in $(GRADES) $(ECO_GRADES); do \
-	  variant=base; case $$grade in *_eco) variant=eco;; esac; \
+	status=0; pids=; \
+	for grade in $(GRADES); do \
+	  bars=; if [ -n "$(RELEASE)" ] && [[ " $(RELEASED_GRADES) " == *" $$grade "* ]]; then bars=--release; fi; \
+	  signoff run signoff/$$grade.toml $$bars -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "== sign-off $$grade"; tail -n 3 build/signoff/$$grade.log; done; \
+	for grade in $(GRADES); do \
 	  spef=build/signoff/$$grade/parasitics; \
-	  grade_make="$(MAKE) --no-print-directory GRADE=$$grade FLOW_VARIANT=$$variant CHECKS_HOME=$(CHECKS_HOME)/$$grade"; \
+	  grade_make="$(MAKE) --no-print-directory GRADE=$$grade CHECKS_HOME=$(CHECKS_HOME)/$$grade"; \
 	  $$grade_make path-excerpts || status=1; \
 	  $$grade_make input-paths || status=1; \
 	  $$grade_make clock-report CLOCK_SPEF_SLOW=$$spef/$(SLOW_CORNER).spef CLOCK_SPEF_FAST=$$spef/$(FAST_CORNER).spef || status=1; \
 	  $$grade_make stage-balance BALANCE_SPEF=$$spef/$(SLOW_CORNER).spef || status=1; \
 	  $$grade_make power-breakdown POWER_SIGNOFF=build/signoff/$$grade || status=1; \
 	done; \
-	for check in proof-seed-zero scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	  $(MAKE) --no-print-directory $$check FLOW_VARIANT=eco CHECKS_HOME=$(CHECKS_HOME)/eco DESIGN=designs/btx_eco.json \
-	    SEED_ZERO_RTL=$(ECO_SRC)/rtl/btx_desc_queue.sv || status=1; \
-	done; \
-	for check in handoff check-handoff; do \
-	  $(MAKE) --no-print-directory $$check HANDOFF_RESULTS=$(RESULTS) HANDOFF_SIGNOFF=build/signoff/btx \
-	    HANDOFF_DIR=build/handoff-3.0 CHECKS_HOME=$(CHECKS_HOME)/3.0 || status=1; \
+	for check in proof-seed-zero scan-shift four-state no-topmetal2 utilization restart-fanout unit-picture handoff check-handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -787,82 +652,13 @@ signoff: finish
 # The release bars on the design that make signoff built, for each released grade, in folders of
 # their own so that the sign-off runs' reports stay.
 .PHONY: release
-release:
+release: bench-source
 	status=0; \
 	for grade in $(RELEASED_GRADES); do \
 	  signoff run signoff/$$grade.toml --release --out build/signoff/release-$$grade -j $(NUM_CORES) || status=1; \
 	done; \
 	exit $$status
 
-# RELEASE 3.1 ROUTING
-# The ECO's placed database (build/eco/place) has the new cells placed and the changed nets listed.
-# eco/route_nets.py routes those nets alone while every other net keeps its wiring, and puts diodes
-# on the ones that break the antenna rule. eco/fill.tcl fills the free sites again, and the flow's
-# own final report and GDS steps write the eco variant's 6_final files. Every other net's wiring is
-# then compared with the placed database and with release 3.0's. The stage runs again only when the
-# content of its inputs changes.
-ECO_ROUTE = $(ECO_HOME)/route
-ECO_START_ODB ?= $(RESULTS)/6_final.odb
-ECO_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
-           $(foreach name,$(SRAM_NAMES),$(KIT_SRAM_DIR)/lef/$(name).lef)
-ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
-ECO_ROUTE_INPUTS = $(ECO_PLACE)/eco_placed.odb $(ECO_PLACE)/changed_nets.txt $(ECO_START_ODB) $(RESULTS)/6_final.sdc \
-                   eco/route_nets.py eco/access.py eco/wires.py eco/fill.tcl eco/held_wires.py eco/route_report.py \
-                   flow/config.mk flow/fastroute.tcl flow/global_route_pre.tcl
-OPENROAD_ECO = openroad -exit -no_init -threads $(NUM_CORES)
-OPENROAD_ECO_PYTHON = openroad -python -exit -threads $(NUM_CORES)
-ECO_ROUTE_TIMEOUT ?= 2400
-.PHONY: eco-route eco-route-stage
-eco-route:
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ -f $(ECO_ROUTE)/report.txt ] \
-	    && sha256sum $(ECO_ROUTE_INPUTS) | cmp -s - $(ECO_ROUTE)/inputs.sha256; then \
-	  echo "eco-route: inputs unchanged, $(ECO_RESULTS)/6_final.odb kept"; \
-	else \
-	  $(MAKE) --no-print-directory eco-route-stage; \
-	fi
-
-# The stage itself, which always runs.
-eco-route-stage:
-	test -n "$(ECO_FILL_CELLS)" || { echo "eco-route: no FILL_CELLS in flow/config.mk"; exit 1; }
-	rm -rf $(ECO_ROUTE) $(ECO_RESULTS)/6_* $(WORK_HOME)/logs/$(PLATFORM)/btx/$(ECO_VARIANT)/6_*
-	mkdir -p $(ECO_ROUTE) $(ECO_RESULTS)
-	timeout $(ECO_ROUTE_TIMEOUT) $(OPENROAD_ECO_PYTHON) eco/route_nets.py --placed $(ECO_PLACE)/eco_placed.odb --start $(ECO_START_ODB) \
-	  --nets $(ECO_PLACE)/changed_nets.txt --out $(ECO_ROUTE)/routed.odb --work $(ECO_ROUTE) --lef $(ECO_LEFS) \
-	  --fastroute flow/fastroute.tcl --route-settings flow/global_route_pre.tcl --diode sg13g2_antennanp \
-	  --fill-cells $(ECO_FILL_CELLS) --threads $(NUM_CORES) 2>&1 | tee $(ECO_ROUTE)/route.log
-	FILL_CELLS="$(ECO_FILL_CELLS)" ECO_ROUTED_ODB=$(ECO_ROUTE)/routed.odb ECO_FILLED_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	  $(OPENROAD_ECO) eco/fill.tcl 2>&1 | tee $(ECO_ROUTE)/fill.log
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_ECO) do-6_report do-gds
-	status=0; \
-	$(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_PLACE)/eco_placed.odb --after $(ECO_RESULTS)/6_final.odb \
-	  --nets $(ECO_PLACE)/changed_nets.txt --report $(ECO_ROUTE)/held_wires.txt || status=1; \
-	$(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_START_ODB) --after $(ECO_RESULTS)/6_final.odb \
-	  --nets $(ECO_PLACE)/changed_nets.txt --report $(ECO_ROUTE)/held_wires_start.txt || status=1; \
-	$(PYTHON) eco/route_report.py --placed $(ECO_PLACE)/eco_placed.odb --route-log $(ECO_ROUTE)/route.log \
-	  --summary $(ECO_ROUTE)/route.json --fill-log $(ECO_ROUTE)/fill.log \
-	  --held $(ECO_ROUTE)/held_wires.txt $(ECO_ROUTE)/held_wires_start.txt --out $(ECO_ROUTE)/report.txt || status=1; \
-	[ $$status = 0 ] || { rm -f $(ECO_RESULTS)/6_final.gds; exit 1; }
-	sha256sum $(ECO_ROUTE_INPUTS) > $(ECO_ROUTE)/inputs.sha256
-
-# The held-wire comparison on the stage's own result must pass, and on a copy whose clk_sample has
-# one segment moved by a track it must fail on that net alone.
-.PHONY: test-eco-route
-test-eco-route:
-	mkdir -p $(TEST_HOME)/eco_route
-	$(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_PLACE)/eco_placed.odb --after $(ECO_RESULTS)/6_final.odb \
-	  --nets $(ECO_PLACE)/changed_nets.txt --report $(TEST_HOME)/eco_route/good.txt > $(TEST_HOME)/eco_route/good.log 2>&1 \
-	  || { tail -n 3 $(TEST_HOME)/eco_route/good.log; echo "test-eco-route: FAIL, the stage's result failed the comparison"; exit 1; }
-	$(OPENROAD_ECO_PYTHON) tests/cases/eco_held_wire_moved.py --good $(ECO_RESULTS)/6_final.odb \
-	  --nets $(ECO_PLACE)/changed_nets.txt --bad $(TEST_HOME)/eco_route/held_wire_moved.odb
-	if $(OPENROAD_ECO_PYTHON) eco/held_wires.py --before $(ECO_PLACE)/eco_placed.odb \
-	    --after $(TEST_HOME)/eco_route/held_wire_moved.odb --nets $(ECO_PLACE)/changed_nets.txt \
-	    --report $(TEST_HOME)/eco_route/bad.txt > $(TEST_HOME)/eco_route/bad.log 2>&1; then \
-	  echo "test-eco-route: FAIL, a moved clk_sample segment passed"; exit 1; fi
-	grep -q '^miss: net clk_sample: wire changed ' $(TEST_HOME)/eco_route/bad.txt
-	grep -q '^held wires: FAIL, .* 1 changed$$' $(TEST_HOME)/eco_route/bad.txt
-	echo "test-eco-route: PASS, the moved clk_sample segment failed the held-wire comparison"
 
 # LANDING CHECKS
 .PHONY: ci test

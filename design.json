@@ -30,13 +30,13 @@
   "bench": {
     "top": "btx_tb",
     "files": [
-      "tb/btx_tb_pkg.sv",
-      "tb/btx_tb_if.sv",
-      "tb/btx_tb_ahb_master.sv",
-      "tb/btx_tb_tests.sv",
-      "tb/btx_tb_mapper.sv",
-      "tb/btx_tb_dac_check.sv",
-      "tb/btx_tb.sv"
+      "build/bench/tb/btx_tb_pkg.sv",
+      "build/bench/tb/btx_tb_if.sv",
+      "build/bench/tb/btx_tb_ahb_master.sv",
+      "build/bench/tb/btx_tb_tests.sv",
+      "build/bench/tb/btx_tb_mapper.sv",
+      "build/bench/tb/btx_tb_dac_check.sv",
+      "build/bench/tb/btx_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],

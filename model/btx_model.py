@@ -9,6 +9,7 @@ RATE_MAX = 2 ** 30
 PHASE_MOD = 2 ** 32
 FREQ_MOD = 2 ** 48
 RAMP_ONE = 32768
+RESERVED_BITS = 47      # word 3 bits 63:17
 
 
 # ARITHMETIC
@@ -51,6 +52,8 @@ class Descriptor:
     length: int = 1
     ramp: int = 0
     tag: int = 0
+    invert: int = 0     # word 3 bit 16, I and Q exchanged at the DAC port
+    reserved: int = 0   # word 3 bits 63:17, ignored
 
 
 def pack_words(desc):
@@ -59,7 +62,7 @@ def pack_words(desc):
     word1 = (desc.rate & 0xFFFFFFFF) | (desc.freq & 0xFFFFFFFF) << 32
     word2 = ((desc.doppler & 0xFFFFFF) | (desc.gain & 0xFFFF) << 24
              | (desc.length & 0xFFFF) << 40 | (desc.ramp & 0xFF) << 56)
-    word3 = desc.tag & 0xFFFF
+    word3 = desc.tag & 0xFFFF | (desc.invert & 1) << 16 | (desc.reserved & (2 ** RESERVED_BITS - 1)) << 17
     return [word0, word1, word2, word3]
 
 
@@ -75,6 +78,8 @@ def unpack_words(words):
         length=word2 >> 40 & 0xFFFF,
         ramp=word2 >> 56 & 0xFF,
         tag=word3 & 0xFFFF,
+        invert=word3 >> 16 & 1,
+        reserved=word3 >> 17 & (2 ** RESERVED_BITS - 1),
     )
 
 
@@ -231,6 +236,10 @@ def burst_trace(desc, symbols, span):
         # mixer
         dac_i = sat(rnd(z_i * cos - z_q * sin, 17), 14)
         dac_q = sat(rnd(z_i * sin + z_q * cos, 17), 14)
+
+        # spectral inversion
+        if desc.invert:
+            dac_i, dac_q = dac_q, dac_i
 
         trace.append(Sample(n, strobe, mu, y_i, y_q, rg, z_i, z_q, cos, sin, dac_i, dac_q))
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import math
 import sys
+from dataclasses import replace
 
 import btx_model
 import btx_tables
@@ -8,6 +9,9 @@ from btx_model import Descriptor, derive
 
 WORDS_DESCRIPTOR = Descriptor(start=0x1234_5678_9ABC, frac=0x8000, rate=0x4000_0000, freq=-1, doppler=1,
                               gain=0x8123, length=0x1000, ramp=0x10, tag=0xBEEF)
+INVERT_DESCRIPTOR = Descriptor(frac=0, rate=2 ** 30, freq=0x0123_4567, doppler=-77, gain=0xC000, length=12, ramp=3,
+                               tag=0x1357, invert=1, reserved=0x5555_AAAA_1234)
+INVERT_SYMBOLS = [((37 * k) % 4096 - 2048, (91 * k + 5) % 4096 - 2048) for k in range(12)]
 PHASES = [0, 1 << 29, 1 << 30, 3 << 29, 1 << 31, 3 << 30, 0x1234_5678, 0x9ABC_DEF0, 0xFFFF_FE00, 0x5555_5555]
 
 
@@ -67,6 +71,17 @@ def check_stage_words(stage):
     assert stage[6] == 0xBEEF
 
 
+def check_invert_words(stage, desc):
+    assert stage[6] == desc.tag | desc.invert << 16 | (desc.reserved & 0x7FFF) << 17
+    assert stage[7] == desc.reserved >> 15
+
+
+def check_exchange(inverted, plain):
+    assert len(inverted) == len(plain)
+    assert any(dac_i != dac_q for dac_i, dac_q in plain)
+    assert inverted == [(dac_q, dac_i) for dac_i, dac_q in plain]
+
+
 # TESTS
 
 def test_first_strobe():
@@ -115,6 +130,31 @@ def test_descriptor_words():
     assert btx_model.unpack_words(btx_model.pack_words(WORDS_DESCRIPTOR)) == WORDS_DESCRIPTOR
 
 
+def test_invert_words():
+    stage = btx_model.pack_stage(INVERT_DESCRIPTOR)
+    check_invert_words(stage, INVERT_DESCRIPTOR)
+    assert btx_model.unpack_stage(stage) == INVERT_DESCRIPTOR
+    assert btx_model.unpack_words(btx_model.pack_words(INVERT_DESCRIPTOR)) == INVERT_DESCRIPTOR
+    assert btx_model.pack_words(replace(INVERT_DESCRIPTOR, invert=0, reserved=0))[3] == 0x1357
+    everything = replace(INVERT_DESCRIPTOR, reserved=2 ** btx_model.RESERVED_BITS - 1)
+    assert btx_model.pack_words(everything)[3] == (2 ** 48 - 1) << 16 | 0x1357
+
+
+def test_invert_exchange():
+    plain_desc = replace(INVERT_DESCRIPTOR, invert=0, reserved=0)
+    plain = btx_model.burst_samples(plain_desc, INVERT_SYMBOLS, 6)
+    check_exchange(btx_model.burst_samples(INVERT_DESCRIPTOR, INVERT_SYMBOLS, 6), plain)
+    assert btx_model.burst_samples(replace(INVERT_DESCRIPTOR, invert=0), INVERT_SYMBOLS, 6) == plain
+    assert btx_model.burst_samples(replace(INVERT_DESCRIPTOR, reserved=0), INVERT_SYMBOLS, 6) == [
+        (dac_q, dac_i) for dac_i, dac_q in plain]
+    assert derive(INVERT_DESCRIPTOR, 6) == derive(plain_desc, 6)
+
+    # the stages before the DAC port are release 3.0's
+    inverted_trace = btx_model.burst_trace(INVERT_DESCRIPTOR, INVERT_SYMBOLS, 6)
+    plain_trace = btx_model.burst_trace(plain_desc, INVERT_SYMBOLS, 6)
+    assert [sample[:-2] for sample in inverted_trace] == [sample[:-2] for sample in plain_trace]
+
+
 def test_checks_catch_wrong_inputs():
     # A seed of -f * R is 0 at a fraction of 0 and puts symbol 0 a whole symbol late.
     assert fails(check_first_strobe, 0, 2 ** 30, 1)
@@ -129,6 +169,12 @@ def test_checks_catch_wrong_inputs():
 
     stage = btx_model.pack_stage(WORDS_DESCRIPTOR)
     assert fails(check_stage_words, stage[1::-1] + stage[2:])
+
+    # INVERT one bit too high, and a burst left as it was
+    stage = btx_model.pack_stage(replace(INVERT_DESCRIPTOR, invert=0, reserved=INVERT_DESCRIPTOR.reserved | 1))
+    assert fails(check_invert_words, stage, INVERT_DESCRIPTOR)
+    plain = btx_model.burst_samples(replace(INVERT_DESCRIPTOR, invert=0), INVERT_SYMBOLS, 6)
+    assert fails(check_exchange, plain, plain)
 
 
 if __name__ == "__main__":

@@ -205,6 +205,7 @@ module btx #(
   logic [15:0] shadow_length;
   logic [7:0]  shadow_ramp;
   logic [15:0] shadow_tag;
+  logic        shadow_invert;
   logic [31:0] shadow_seed;
   logic [22:0] shadow_duration;
   logic [24:0] shadow_ramp_step;
@@ -237,6 +238,7 @@ module btx #(
     .shadow_length   (shadow_length),
     .shadow_ramp     (shadow_ramp),
     .shadow_tag      (shadow_tag),
+    .shadow_invert   (shadow_invert),
     .shadow_seed     (shadow_seed),
     .shadow_duration (shadow_duration),
     .shadow_ramp_step(shadow_ramp_step)
@@ -279,6 +281,7 @@ module btx #(
   logic        sym_strobe;
   logic        sym_take;
   logic        sample_valid;
+  logic        sample_invert;
   logic [23:0] sym_head;
   logic        sym_head_valid;
   logic        gap_zero;
@@ -307,6 +310,7 @@ module btx #(
     .shadow_length   (shadow_length),
     .shadow_ramp     (shadow_ramp),
     .shadow_tag      (shadow_tag),
+    .shadow_invert   (shadow_invert),
     .shadow_seed     (shadow_seed),
     .shadow_duration (shadow_duration),
     .shadow_ramp_step(shadow_ramp_step),
@@ -331,6 +335,7 @@ module btx #(
     .sym_strobe      (sym_strobe),
     .sym_take        (sym_take),
     .sample_valid    (sample_valid),
+    .sample_invert   (sample_invert),
     .sym_head_valid  (sym_head_valid),
     .gap_zero        (gap_zero),
     .discard_total   (discard_total),
@@ -374,6 +379,7 @@ module btx #(
   logic [15:0] z_i;
   logic [15:0] z_q;
   logic        z_valid;
+  logic        z_invert;
   logic [15:0] carrier_cos;
   logic [15:0] carrier_sin;
 
@@ -403,11 +409,13 @@ module btx #(
     .duration    (armed_duration),
     .gain        (armed_gain),
     .sample_valid(sample_valid),
+    .sample_invert(sample_invert),
     .y_i         (y_i),
     .y_q         (y_q),
     .z_i         (z_i),
     .z_q         (z_q),
-    .z_valid     (z_valid)
+    .z_valid     (z_valid),
+    .z_invert    (z_invert)
   );
 
   btx_nco u_nco (
@@ -427,6 +435,7 @@ module btx #(
     .z_i     (z_i),
     .z_q     (z_q),
     .z_valid (z_valid),
+    .z_invert(z_invert),
     .cos_in  (carrier_cos),
     .sin_in  (carrier_sin),
     .dac_i   (dac_i),

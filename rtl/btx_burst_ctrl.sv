@@ -19,6 +19,7 @@ module btx_burst_ctrl (
   input  logic [15:0] shadow_length,
   input  logic [7:0]  shadow_ramp,
   input  logic [15:0] shadow_tag,
+  input  logic        shadow_invert,
   input  logic [31:0] shadow_seed,
   input  logic [22:0] shadow_duration,
   input  logic [24:0] shadow_ramp_step,
@@ -45,6 +46,7 @@ module btx_burst_ctrl (
   input  logic        sym_strobe,
   output logic        sym_take,
   output logic        sample_valid,
+  output logic        sample_invert,
 
   input  logic        sym_head_valid,
   input  logic        gap_zero,
@@ -74,8 +76,9 @@ module btx_burst_ctrl (
   localparam int LOAD_UNDERRUN = 80; // underrun_seen_q
   localparam int LOAD_ALLOW    = 81; // restart_allow_q
   localparam int LOAD_HOLD     = 82; // hold_q, 2 bits
+  localparam int LOAD_INVERT   = 84; // sample_invert_q
 
-  localparam int RESTART_LOADS  = 84;
+  localparam int RESTART_LOADS  = 86;
   localparam int RESTART_COPIES = (RESTART_LOADS + 19) / 20;
 
   localparam logic [24:0] DISCARD_MAX = 25'h7F_FFFF; // largest value of either count
@@ -98,11 +101,13 @@ module btx_burst_ctrl (
   logic [15:0] armed_length_q;
   logic [7:0]  armed_ramp_q;
   logic [15:0] armed_tag_q;
+  logic        armed_invert_q;
   logic [22:0] armed_duration_q;
   logic [24:0] armed_ramp_step_q;
 
   logic [22:0] samples_left_q;
   logic        sample_valid_q;
+  logic        sample_invert_q;
   logic [15:0] symbols_left_q;
   logic        taking_q;
   logic        underrun_seen_q;
@@ -252,6 +257,7 @@ module btx_burst_ctrl (
     armed_length_q    <= shadow_length;
     armed_ramp_q      <= shadow_ramp;
     armed_tag_q       <= shadow_tag;
+    armed_invert_q    <= shadow_invert;
     armed_duration_q  <= shadow_duration;
     armed_ramp_step_q <= shadow_ramp_step;
   end
@@ -290,6 +296,19 @@ module btx_burst_ctrl (
 
   assign sample_valid = sample_valid_q;
   assign burst_active = sample_valid_q;
+
+  // SPECTRAL INVERSION FLAG
+  // Loaded at the edge that makes the burst's first sample valid and held to the next restart,
+  // so it travels beside sample_valid and each sample carries its own burst's flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_invert_q <= 1'b0;
+    end else if (restart_load[LOAD_INVERT]) begin
+      sample_invert_q <= armed_invert_q;
+    end
+  end
+
+  assign sample_invert = sample_invert_q;
 
   // SYMBOL COUNT
   // Strobes 1 to L of a burst each take the buffer's head, or a zero when it is

@@ -30,6 +30,7 @@ module btx_desc_queue #(
   output logic [15:0]  shadow_length,
   output logic [7:0]   shadow_ramp,
   output logic [15:0]  shadow_tag,
+  output logic         shadow_invert,
   output logic [31:0]  shadow_seed,
   output logic [22:0]  shadow_duration,
   output logic [24:0]  shadow_ramp_step
@@ -90,6 +91,7 @@ module btx_desc_queue #(
   logic [63:0] word1_q;
   logic [63:0] word2_q;
   logic [15:0] word3_q;
+  logic        word3_invert_q;
   logic [3:0]  word_gclk;
 
   logic [32:0] work_hi_q;
@@ -282,7 +284,8 @@ module btx_desc_queue #(
   end
 
   always_ff @(posedge word_gclk[3]) begin
-    word3_q <= read_capture_q[15:0];
+    word3_q        <= read_capture_q[15:0];
+    word3_invert_q <= read_capture_q[16];
   end
 
   assign frac   = word0_q[63:48];
@@ -425,6 +428,7 @@ module btx_desc_queue #(
   assign shadow_length    = length;
   assign shadow_ramp      = ramp;
   assign shadow_tag       = word3_q;
+  assign shadow_invert    = word3_invert_q;
   assign shadow_seed      = seed_q;
   assign shadow_duration  = work_lo_q;
   assign shadow_ramp_step = ramp_quot_q;

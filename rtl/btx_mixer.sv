@@ -5,6 +5,7 @@ module btx_mixer (
   input  logic [15:0] z_i,
   input  logic [15:0] z_q,
   input  logic        z_valid,
+  input  logic        z_invert,
   input  logic [15:0] cos_in,
   input  logic [15:0] sin_in,
   output logic [13:0] dac_i,
@@ -110,6 +111,20 @@ module btx_mixer (
     end else begin
       mixer_stage1_valid_q <= z_valid;
       mixer_stage2_valid_q <= mixer_stage1_valid_q;
+    end
+  end
+
+  // INVERSION FLAG DELAY
+  // Kept out of the mixer_stageN_ names, so that the stage balance does not count it as an
+  // arithmetic register.
+
+  logic [2:1] invert_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invert_q <= '0;
+    end else begin
+      invert_q <= {invert_q[1], z_invert};
     end
   end
 
@@ -226,10 +241,18 @@ module btx_mixer (
   end
 
   // DAC OUTPUT REGISTERS
+  // I and Q of an inverted burst are exchanged in front of these registers and not in stage 2.
+  // This path starts at registers and had over 5 ns of setup slack at 7.8125 ns in run r29,
+  // against 1.61 ns for stage 2, and the port path after the registers is left as it was.
 
   logic [13:0] dac_i_q;
   logic [13:0] dac_q_q;
   logic        dac_txen_q;
+  logic [13:0] dac_i_next;
+  logic [13:0] dac_q_next;
+
+  assign dac_i_next = invert_q[2] ? mixer_result[1] : mixer_result[0];
+  assign dac_q_next = invert_q[2] ? mixer_result[0] : mixer_result[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,8 +260,8 @@ module btx_mixer (
       dac_q_q <= '0;
       dac_txen_q <= 1'b0;
     end else begin
-      dac_i_q <= mixer_stage2_valid_q ? mixer_result[0] : 14'd0;
-      dac_q_q <= mixer_stage2_valid_q ? mixer_result[1] : 14'd0;
+      dac_i_q <= mixer_stage2_valid_q ? dac_i_next : 14'd0;
+      dac_q_q <= mixer_stage2_valid_q ? dac_q_next : 14'd0;
       dac_txen_q <= mixer_stage2_valid_q;
     end
   end

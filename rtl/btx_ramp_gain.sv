@@ -9,11 +9,13 @@ module btx_ramp_gain (
   input  logic [22:0] duration,
   input  logic [15:0] gain,
   input  logic        sample_valid,
+  input  logic        sample_invert,
   input  logic [15:0] y_i,
   input  logic [15:0] y_q,
   output logic [15:0] z_i,
   output logic [15:0] z_q,
-  output logic        z_valid
+  output logic        z_valid,
+  output logic        z_invert
 );
 
   localparam int LOAD_DOWN = 8;
@@ -457,5 +459,19 @@ module btx_ramp_gain (
   end
 
   assign z_valid = valid_q[VALID_DELAY];
+
+  // INVERSION FLAG DELAY
+
+  logic [VALID_DELAY:1] invert_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invert_q <= '0;
+    end else begin
+      invert_q <= {invert_q[VALID_DELAY-1:1], sample_invert};
+    end
+  end
+
+  assign z_invert = invert_q[VALID_DELAY];
 
 endmodule

@@ -23,24 +23,17 @@ step() {
 }
 
 # SOURCES
+# The bench is the locked testbench with the patches in tests/bench/ applied, in build/bench/tb.
 # Both grades run the bench and the mutants at their own period; coverage follows the RTL, not the period.
-step model python3 model/test_model.py
+step bench-source make bench-source
+step cases make cases
+step cases-bad-input make test-cases CHECKS_HOME=build/ci/checks
 step design-files python3 scripts/compare_designs.py design.json designs/btx128.json
 step signoff-sources signoff run signoff/btx.toml --only lock,design,bench,coverage,mutants --out build/ci/sources -j "$cores"
 step signoff-sources-128 signoff run signoff/btx128.toml --only lock,design,bench,mutants --out build/ci/sources128 -j "$cores"
 step bench-walk-bad-input make test-bench-walk CHECKS_HOME=build/ci/checks CHECK_THREADS="$cores"
 step proof-seed-zero make proof-seed-zero CHECKS_HOME=build/ci/checks
 step proof-seed-zero-bad-input make test-proof-seed-zero CHECKS_HOME=build/ci/checks
-
-# RELEASE 3.1 SOURCES
-# The patched RTL, model and bench in build/eco/src, judged under both grades' ECO configurations.
-step eco-source make eco-source
-step eco-model python3 build/eco/src/model/test_model.py
-step eco-cases make eco-cases
-step eco-cases-bad-input make test-eco-cases
-step eco-design-files python3 scripts/compare_designs.py designs/btx_eco.json designs/btx128_eco.json
-step signoff-eco signoff run signoff/btx_eco.toml --only lock,design,bench,mutants --out build/ci/eco -j "$cores"
-step signoff-eco-128 signoff run signoff/btx128_eco.toml --only lock,design,bench,mutants --out build/ci/eco128 -j "$cores"
 
 # FLOW THROUGH PLACEMENT
 step place make place NUM_CORES="$cores" WORK_HOME="$flow"
