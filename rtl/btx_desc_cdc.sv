@@ -12,7 +12,7 @@ module btx_desc_cdc (
   output logic             sample_in_reset,
   output logic [6:0]       level,
   output logic             full,
-  output logic             ack_done,         // a push or command was acknowledged
+  output logic             ack_done,         // a push, command or resync was acknowledged
   output logic             ack_refused,      // with ack_done: the sample side refused the push
   output logic             ack_snapshot,     // with ack_done: snapshot holds a new time
   output logic [47:0]      snapshot,
@@ -242,7 +242,7 @@ module btx_desc_cdc (
     end
   end
 
-  assign ack_done = ack_done_q && request_kind_q != KIND_RESYNC;
+  assign ack_done = ack_done_q;
   assign ack_refused = ack_done_q && request_kind_q == KIND_PUSH && !ack_ok_q;
   assign ack_snapshot = ack_done_q && request_kind_q == KIND_COMMAND && request_command_q[3];
 

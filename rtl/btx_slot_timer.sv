@@ -16,10 +16,15 @@ module btx_slot_timer (
 
   localparam int RESTART_LOADS  = 9; // started event count and tag capture in the crossing
   localparam int RESTART_COPIES = (RESTART_LOADS + 19) / 20;
+  // The load register selects 48 bits of each multiplexer below, each bit taking up to three gate
+  // inputs, so it is kept in copies of six bits each, within the restart path's 24 sinks.
+  localparam int LOAD_BITS   = 6;
+  localparam int LOAD_COPIES = 48 / LOAD_BITS;
 
   logic        tref_port_load_q;
   logic [47:0] tref_port_time_q;
-  logic        tref_load_q;
+  logic [47:0] tref_load_bits;
+  logic [47:0] tref_ahead_bits;
   logic [47:0] tref_time_q;
   logic [47:0] tref_ahead_q;
   logic [47:0] time_count_q;
@@ -30,16 +35,33 @@ module btx_slot_timer (
   logic        late_next;
 
   (* keep *) logic [RESTART_COPIES-1:0] restart_copy_q;
+  (* keep *) logic [LOAD_COPIES-1:0]    tref_load_q;
+  (* keep *) logic [LOAD_COPIES-1:0]    tref_ahead_load_q;
 
   // TIME REFERENCE INPUT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tref_port_load_q <= 1'b0;
-      tref_load_q      <= 1'b0;
     end else begin
       tref_port_load_q <= tref_load;
-      tref_load_q      <= tref_port_load_q;
     end
+  end
+
+  // Copies of the load register: tref_load_q selects the count's multiplexer in the restart path,
+  // tref_ahead_load_q the incremented count's. The keep attribute on each process stops synthesis
+  // from merging the copies.
+  for (genvar copy = 0; copy < LOAD_COPIES; copy++) begin : gen_load_copy
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tref_load_q[copy]       <= 1'b0;
+        tref_ahead_load_q[copy] <= 1'b0;
+      end else begin
+        tref_load_q[copy]       <= tref_port_load_q;
+        tref_ahead_load_q[copy] <= tref_port_load_q;
+      end
+    end
+    assign tref_load_bits[copy*LOAD_BITS +: LOAD_BITS]  = {LOAD_BITS{tref_load_q[copy]}};
+    assign tref_ahead_bits[copy*LOAD_BITS +: LOAD_BITS] = {LOAD_BITS{tref_ahead_load_q[copy]}};
   end
 
   always_ff @(posedge clk) begin
@@ -52,7 +74,7 @@ module btx_slot_timer (
   // The incremented count is kept in a register of its own, so that the restart path
   // holds only the load multiplexer ahead of the comparison. The loaded value is
   // incremented a stage earlier, so that no multiplexer stands in front of the adder.
-  assign count_next = tref_load_q ? tref_time_q : time_ahead_q;
+  assign count_next = (tref_load_bits & tref_time_q) | (~tref_load_bits & time_ahead_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,7 +82,7 @@ module btx_slot_timer (
       time_ahead_q <= 48'd1;
     end else begin
       time_count_q <= count_next;
-      time_ahead_q <= tref_load_q ? tref_ahead_q : time_ahead_q + 48'd1;
+      time_ahead_q <= (tref_ahead_bits & tref_ahead_q) | (~tref_ahead_bits & (time_ahead_q + 48'd1));
     end
   end
 

@@ -33,7 +33,13 @@ module btx_sym_buffer (
   logic [11:0] occupancy;
 
   logic        read_issue;
+  logic        read_skip;
+  logic        read_step;
   logic        read_credit;
+  logic        read_collide;
+  logic [3:0]  ahead;
+  logic [22:0] gap;
+  logic        read_discard;
   logic [2:0]  read_stage_valid_q;
   logic [2:0][1:0] read_stage_bank_q;
   logic [2:0]  outstanding;
@@ -81,10 +87,20 @@ module btx_sym_buffer (
   assign sym_ready = ready_q;
 
   // BANK ACCESS
-  // A write always wins its bank, and the read waits a cycle.
-  assign outstanding = fifo_count_q + {2'd0, read_stage_valid_q[0]} + {2'd0, read_stage_valid_q[1]} + {2'd0, read_stage_valid_q[2]};
-  assign read_credit = outstanding < 3'd4 | (fifo_pop & outstanding == 3'd4);
-  assign read_issue  = (rd_ptr_q != wr_ptr_q) & read_credit & ~(in_valid_q & wr_ptr_q[1:0] == rd_ptr_q[1:0]);
+  // A write always wins its bank, and the read waits a cycle. A symbol that the gap count will drop
+  // is not read when its bank is busy: it enters the read stages in its turn as a skip, with no bank
+  // access, and is dropped at the head like any other, since a dropped symbol's data is never used.
+  // It will be dropped if the gap count exceeds the symbols ahead of it, which are all in the read
+  // stages, the prefetch FIFO and the head. The gap count only falls by drops from the head.
+  assign outstanding  = fifo_count_q + {2'd0, read_stage_valid_q[0]} + {2'd0, read_stage_valid_q[1]} + {2'd0, read_stage_valid_q[2]};
+  assign ahead        = {1'b0, outstanding} + {3'd0, head_valid_q};
+  assign gap          = total_q - burst_q;
+  assign read_discard = gap > {19'd0, ahead};
+  assign read_credit  = outstanding < 3'd4 | (fifo_pop & outstanding == 3'd4);
+  assign read_collide = in_valid_q & wr_ptr_q[1:0] == rd_ptr_q[1:0];
+  assign read_issue   = (rd_ptr_q != wr_ptr_q) & read_credit & ~read_collide;
+  assign read_skip    = (rd_ptr_q != wr_ptr_q) & read_credit & read_collide & read_discard;
+  assign read_step    = read_issue | read_skip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,10 +111,10 @@ module btx_sym_buffer (
       if (in_valid_q) begin
         wr_ptr_q <= wr_ptr_q + 12'd1;
       end
-      if (read_issue) begin
+      if (read_step) begin
         rd_ptr_q <= rd_ptr_q + 12'd1;
       end
-      read_stage_valid_q <= {read_stage_valid_q[1:0], read_issue};
+      read_stage_valid_q <= {read_stage_valid_q[1:0], read_step};
     end
   end
 
