@@ -10,7 +10,7 @@ in the Specification. Here we give what is seen at the ports and in the register
 including the outcome wherever two requests meet on one address or resource.
 
 The top module has one parameter, ``SPAN`` (filter span in symbols, 6 to 10, default
-8). It changes no port.
+6). It changes no port.
 
 Ports
 -----
@@ -233,9 +233,10 @@ pin is low and up to E3.
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low, ``ahb_hrdata`` zero, and no transfer is taken
      - The first address phase taken is the one sampled at E3 of ``clk_fabric``. The
        registers hold their reset values. From that transfer on, STATUS shows RESYNC
-       and PENDING until the resync acknowledge returns, so writes to PUSH, to STAGE0
-       to STAGE7 and to CTRL with a bit set get ERROR, while reads and the other
-       writes are taken.
+       until the resync acknowledge returns, and PENDING while the resync request is
+       out, which is sent once the sample domain is out of reset. Writes to PUSH and
+       to CTRL with a bit set get ERROR until then, and writes to STAGE0 to STAGE7
+       while PENDING is set. Reads and the other writes are taken.
    * - ``irq``
      - low
      - Follows IRQ_STATUS and IRQ_ENABLE, which are both zero.
@@ -255,8 +256,8 @@ pin is low and up to E3.
 A reset of the sample domain alone empties the queue, the symbol buffer, the shadow
 and armed descriptors and the burst in progress. It clears the discard counts, the
 time counter and the engine enable. The fabric side sees it at the second or third
-edge of ``clk_fabric`` after ``rst_sample_n`` falls, and STATUS shows SAMPLE_RESET and
-RESYNC from then on. SAMPLE_RESET clears once the sample domain is seen out of reset,
+edge of ``clk_fabric`` after ``rst_sample_n`` falls, and STATUS shows SAMPLE_RESET from
+then on and RESYNC from the next cycle. SAMPLE_RESET clears once the sample domain is seen out of reset,
 and RESYNC when the resync acknowledge returns. The fabric registers keep their
 values, and the reset raises no event. After the resync LEVEL reads 0 and ENABLED
 reads 0, so the host must enable the engine again.
@@ -407,6 +408,12 @@ until its acknowledge returns. A write with none of them set gets OKAY and does
 nothing. ENABLE together with DISABLE leaves the enable as it is. The sample side
 handles all bits of one request in the same cycle.
 
+PENDING clears at most 12 ``clk_fabric`` cycles after the data phase of the write
+that set it. For the resync the cycles count from E3 of a fabric reset, or from the
+cycle in which SAMPLE_RESET clears. A flush takes up to 10 ``clk_sample`` cycles for
+each cancelled descriptor, and longer while a cancelled length waits for room in the
+discard counts.
+
 The engine enable is held in the sample domain. It is cleared only by a sample reset
 and by DISABLE, and set only by ENABLE. Disabling stops the taking of new
 descriptors from the queue head, and the armed descriptor and the active burst go
@@ -549,7 +556,8 @@ A push:
    whether the sample side refused the push, in which case LEVEL has dropped it.
 
 Descriptors are sent in push order. A descriptor must reach the armed slot before
-its match cycle, or it is late.
+its match cycle, or it is late. With the shadow and the armed slot free, a descriptor
+is armed within 100 ``clk_sample`` cycles after the data phase of its PUSH write.
 
 A snapshot:
 

@@ -87,15 +87,18 @@ at n = 0. At each strobe the next symbol enters at position 0 and the oldest lea
 Strobes 1 to L take the burst's L symbols from the symbol buffer. Later strobes take
 zero while the tail drains. A strobe that finds no symbol in the buffer, or finds the
 discard count of the gap ahead of the burst not yet zero, takes zero and counts an
-underrun (see Symbol accounting).
+underrun (see Symbol accounting). The strobe of sample n finds a symbol that was
+transferred at ``clk_sample`` edge M + n - 7 or earlier, where M is the match cycle.
 
 Pulse shaper
 ~~~~~~~~~~~~
 
 The pulse is a root-raised-cosine with roll-off 0.20, made causal by a delay of
-SPAN/2 symbols and truncated to SPAN symbols. Each unit segment k (0 to SPAN-1) of
-its support is a cubic in mu, h(k + mu) = c0[k] + c1[k] mu + c2[k] mu**2 + c3[k] mu**3,
-fitted by least squares on 201 evenly spaced points. The pulse is scaled by 0.5625,
+SPAN/2 symbols and truncated to SPAN symbols. h is the root-raised-cosine of unit
+energy at a symbol period of 1, so h(0) = 1 - 0.2 + 0.8/pi, before the 0.5625 scale.
+Each unit segment k (0 to SPAN-1) of its support is a cubic in mu,
+h(k + mu) = c0[k] + c1[k] mu + c2[k] mu**2 + c3[k] mu**3, fitted by least squares on
+mu = i/200 for i = 0 to 200, with the formula's limit at t = +-1.25. The pulse is scaled by 0.5625,
 which keeps the sum of absolute taps near 1 at each span. The coefficients are
 quantized to Q2.14 in 16 bits as C_m[k] = round(0.5625 * c_m[k] * 2**14). The model
 generates them for each span from 6 to 10 (``model/btx_tables.py``).
@@ -342,7 +345,8 @@ and the queue is not empty, the head is read into a shadow and its derived value
 descriptor leaves the queue, and the pop count advances, when it is read into the
 shadow. The shadow moves to the armed slot, or leaves without a burst, only when the
 armed slot is empty, so descriptors leave in queue order and their discards apply
-in stream order.
+in stream order. An invalid descriptor leaves the shadow without being armed and
+raises only the invalid event, whatever its start time.
 
 The duration N is (L + SPAN) * 2**32 - seed divided by R and rounded up. The upper part
 of that numerator is L + SPAN when the seed is zero and L + SPAN - 1 otherwise. The
@@ -368,8 +372,9 @@ A burst may therefore start N samples after the previous one, and a start closer
 than that is late, whatever the counter was loaded with in between. The overlap is
 judged by the active burst's progress and not by time values.
 
-The queue keeps up with back-to-back bursts of at least 64 samples. A shorter burst
-directly after another can miss its start and be late.
+The queue keeps up with back-to-back bursts of at least 64 samples. Each invalid
+descriptor between them takes the shadow for up to 64 cycles, as a valid one does. A
+shorter burst directly after another can miss its start and be late.
 
 Disabling the engine stops only the taking of new descriptors from the queue head.
 The armed descriptor and the active burst go on.
