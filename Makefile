@@ -248,6 +248,7 @@ test-stage-balance:
 	echo "test-stage-balance: PASS, the unbalanced stages failed the check"
 
 # RESTART FANOUT
+# Every register of the restart path: the restart copies and the registers in their data pins' fan-in.
 FANOUT_ODB ?= $(RESULTS)/6_final.odb
 restart-fanout:
 	mkdir -p $(CHECKS_HOME)/restart_fanout
@@ -260,8 +261,13 @@ test-restart-fanout:
 	if $(MAKE) --no-print-directory restart-fanout FANOUT_ODB=$(TEST_HOME)/restart_overload.odb \
 	    CHECKS_HOME=$(TEST_HOME) > $(TEST_HOME)/restart_fanout.log 2>&1; then \
 	  echo "test-restart-fanout: FAIL, an overloaded restart copy passed"; exit 1; fi
-	grep -q ' over$$' $(TEST_HOME)/restart_fanout.log
-	echo "test-restart-fanout: PASS, the overloaded restart copy failed the check"
+	grep -q 'restart_copy_q.* copy .* over$$' $(TEST_HOME)/restart_fanout.log
+	GOOD_ODB=$(FANOUT_ODB) BAD_ODB=$(TEST_HOME)/load_overload.odb $(OPENROAD_CHECK) tests/cases/load_overload.tcl
+	if $(MAKE) --no-print-directory restart-fanout FANOUT_ODB=$(TEST_HOME)/load_overload.odb \
+	    CHECKS_HOME=$(TEST_HOME)/load > $(TEST_HOME)/load_overload.log 2>&1; then \
+	  echo "test-restart-fanout: FAIL, an overloaded copy of the load register passed"; exit 1; fi
+	grep -q 'tref_load_q.* fan-in .* over$$' $(TEST_HOME)/load_overload.log
+	echo "test-restart-fanout: PASS, the overloaded restart copy and the overloaded load register copy failed the check"
 
 # INPUT PATHS
 # Every signal input drives one buffer beside its pin. The paths from the inputs, setup at the slow
