@@ -108,9 +108,12 @@ Plan review
        input, 24 sinks and no margin. At span 10, with about 600 loads, it is 26.
      - medium
      - The comparator feeds ceil(loads / 20) copies, about 28 at span 8, and the
-       fanout count includes scan inputs.
+       fanout count includes scan inputs. The restart path begins at the time
+       counter's load register, which selects 96 multiplexer bits and is kept in 16
+       copies of six bits each (release 3.2).
      - Restart fanout script (``scripts/restart_fanout.tcl``) on the routed netlist
-       after scan stitching.
+       after scan stitching, on the copies and on every register in their data
+       pins' fan-in.
    * - R9
      - With sg13g2_buf_8 every 200 um (0.8 ns/mm), the 2.4 mm worst clock path with
        five levels and a clock gate comes to about 3.05 ns with derate, over the
@@ -379,13 +382,14 @@ that P1 to P3 are about were not built.
 Review of the spectral inversion ECO
 ------------------------------------
 
-The spectral inversion of release 3.1 (Specification, Spectral inversion and Release
-3.1 ECO) was reviewed the same way, with the requirements, the plan and release 3.0's
+The spectral inversion of release 3.1 (Specification, Spectral inversion, and Release
+notes, Release 3.1) was reviewed the same way, with the requirements, the plan and release 3.0's
 documents and RTL, working the flag path, back-to-back bursts, resets, the restart
 fanout and the ECO's checks. The flag path held in every case worked. The exchange
 switches on the second burst's first sample, a flag left from an earlier burst rides
 only with zero samples, and the worst restart copy would go from 21 to at most 23
-sinks.
+sinks. Release 3.2 lays the inversion out with the RTL instead of the ECO (Release
+notes, Release 3.1), so rows E1 and E2 concern only the ECO stage at commit e875212.
 
 .. list-table::
    :header-rows: 1

@@ -521,7 +521,7 @@ reserved.
      - Reported in LAST_TAG when the burst starts.
    * - 16
      - INVERT
-     - From release 3.1, the burst is sent with ``dac_i`` and ``dac_q`` exchanged
+     - From release 3.2, the burst is sent with ``dac_i`` and ``dac_q`` exchanged
        (DAC port, Spectral inversion). Reserved in release 3.0.
    * - 31:17
      - reserved
@@ -620,7 +620,7 @@ and ramps included.
 Spectral inversion
 ~~~~~~~~~~~~~~~~~~
 
-From release 3.1 a burst whose descriptor has INVERT set (word 3 bit 16, STAGE6 bit
+From release 3.2 a burst whose descriptor has INVERT set (word 3 bit 16, STAGE6 bit
 16) is sent with ``dac_i`` and ``dac_q`` exchanged in every one of its N samples,
 ramps and underrun zeros included, so that ``dac_i`` carries the quadrature sample
 and ``dac_q`` the in-phase one (Specification, Spectral inversion). The cycles of the

@@ -51,6 +51,122 @@ branch net. Run r30, a clean ``make signoff RELEASE=1`` of the release's sources
 an empty build folder, repeated r29's database, netlist and figures byte for byte and
 gave SIGNOFF PASS with the release bars at both grades.
 
+Release 3.1
+-----------
+
+Release 3.1 was to add the spectral inversion (Specification, Spectral inversion) as an
+ECO on release 3.0's routed database, so that release 3.0's placement, clock tree and
+wiring would carry over and only the new logic would be placed and routed. The stage
+ran on run r30's database (record r31t) and its database passed sign-off's frozen,
+placement and antenna checks and a separate DRC and LVS run, but the ECO was never
+signed off in full. Release 3.2 lays the inversion out with the RTL instead, so the
+ECO's scripts and patches stay in ``eco/``, and its design files
+(``designs/btx_eco.json``, ``designs/btx128_eco.json``) and sign-off configurations
+(``signoff/btx_eco.toml``, ``signoff/btx128_eco.toml``, ``signoff/eco_frozen.toml``)
+stay in the tree, outside the build and CI. They run at commit e875212 (``make
+signoff`` there rebuilds release 3.0 and runs the ECO on it). The rest of this section
+describes the stage as it stands at that commit.
+
+Sources
+~~~~~~~
+
+``rtl/``, ``tb/``, the flow scripts and release 3.0's case data in ``tests/cases/``
+stay as they are, so ``make`` still rebuilds release 3.0. The changes to the RTL, the
+model and the testbench are patches in ``eco/``. ``make eco-source`` copies ``rtl/``,
+``tb/`` and ``model/`` to ``build/eco/src`` and applies the patches there, and the
+ECO's design files (``designs/btx_eco.json``, ``designs/btx128_eco.json``) read that
+copy.
+
+The patched testbench keeps release 3.0's twelve runs, which leave INVERT clear and
+stay bit-exact at both grades on the ECO's netlist. Its new runs take their case data
+from the patched model and cover back-to-back bursts that alternate the flag at the
+shortest gap and at each rate limit, the flag with ramps of both extreme lengths,
+bits 63:17 of word 3 set at random, the flag on late, invalid and flushed
+descriptors, and a sample reset in an inverted burst and in its restart cycle.
+
+ECO stage
+~~~~~~~~~
+
+The ECO is a script on release 3.0's routed database, in these steps:
+
+#. Synthesize the patched RTL as release 3.0 is synthesized. Sign-off's equivalence
+   check compares the ECO database with this netlist.
+#. Find the registers that the patch adds or changes. Both synthesized netlists are
+   simulated with random patterns at several densities of ones, endpoint by endpoint
+   over the same registers and ports, and an endpoint that the patterns leave at one
+   value goes to a SAT proof. The routed database is first held to release 3.0's
+   synthesis the same way, at every endpoint. The patch changes the 28 DAC output
+   registers and adds 19.
+#. Build the new logic in the database from nets that it already has. Where a changed
+   register's new input is one cell over such nets, that cell is added. Each DAC
+   output register takes one sg13g2_mux2_1 of the old in-phase and quadrature input
+   nets, selected by the flag, so release 3.0's gates in front of them keep their
+   loads. Otherwise the register's fan-in cone is copied from the patched synthesis
+   back to registers and nets that release 3.0 has (register names match between the
+   netlists, and gate and net names do not). No release 3.0 cell is removed, and none
+   is left without loads.
+#. Place each new cell in the nearest free sites to its logic, counting fill as free.
+   Only the fill under a new cell gives way, and every release 3.0 cell is locked
+   while the new ones are legalized, so none moves.
+#. Stitch each new flop into the link of its clock's chains that costs the least wire,
+   so that no chain mixes domains and the scan ports stay as they are. Links between
+   synchronizer stages and links out of arithmetic stage registers are skipped,
+   because the stage spread has only 0.116 ns left. A new flop takes its clock from
+   the clock net of a release 3.0 register beside it on the same clock or gate (the
+   tag's gates for the shadow's and the armed slot's bits, the nearest free-clock leaf
+   with room for the active flag and the delay line), so the tree gains sinks and no
+   clock cell. The new paths are timed on release 3.0's extracted wires with the new
+   nets estimated, and a scan link under 0.05 ns of hold takes a delay cell.
+#. Route only the new nets and the nets whose connections change. Every other net
+   keeps its wiring and is held while the router works, as in release 1.1's stage
+   (Specification, Release 1.1 ECO), because a router allowed to rework nets also rewires the
+   clock trunks near the DAC corner and would undo the SRAM clock lead that was set on
+   release 3.0's routed tree.
+   The router works on a copy read from DEF in which every other net is special
+   wiring with its own shapes, and only the changed nets' wiring is written back. A
+   new cell whose pins the router cannot reach past held Metal2 is moved to the
+   nearest clear sites first, and one beside a violation left after routing is moved
+   and its nets routed again. Every other net's wiring is then compared with the
+   placed database and with release 3.0's, and the stage fails on any difference.
+#. Repair antennas, fill, and write the database, the netlist and the GDS.
+
+Sign-off
+~~~~~~~~
+
+Each grade has its own ECO configuration, ``signoff/btx_eco.toml`` and
+``signoff/btx128_eco.toml``. Each includes that grade's locked limits unchanged, with
+release 3.0's modes, constraints and power goal (53.2 and 59.0 mW). Its ``[frozen]``
+table compares the ECO database with release 3.0's routed database and keeps the pins,
+the pin order, the outline, the placement and the clock tree. The ECO's own goals are
+these:
+
+================= ==============================================================
+figure            goal
+================= ==============================================================
+cells_moved       0
+cells_added       at most twice the patch's synthesized size, the cells of the
+                  changed registers' cones in the patched synthesis
+nets_rerouted     at most the number of nets whose connections the ECO changes,
+                  new nets included
+================= ==============================================================
+
+The ECO stage's report gives the patch's synthesized size and the number of nets whose
+connections it changes. The frozen table's ``except`` lists only what the first
+frozen run printed as failing, which is each new flop as an added sink of the clock
+tree, by the name that the check prints. ``eco/frozen_table.py`` writes the table and
+the goals into ``signoff/eco_frozen.toml`` from the stage's own list of added sinks,
+and ``make eco-frozen`` fails when the committed file differs from what the stage
+gives. The frozen check counts no fill
+and allows added buffers, and an entry that matches nothing fails, so nothing else is
+listed. Sign-off's frozen check is the ECO's comparison with its start, and the
+project keeps no comparison of its own.
+
+``make signoff`` rebuilds release 3.0 from a clean checkout, runs the ECO on its
+routed database, and signs off both releases at both grades. The project's checks
+also run on the ECO database, among them the restart fanout, the stage balance, the
+clock report (the DAC output registers within 0.3 ns of the mean arrival), the scan
+shift through every chain and the four-state simulation.
+
 Release 2.1
 -----------
 

@@ -205,7 +205,7 @@ of each burst. Outside bursts ``dac_i`` and ``dac_q`` are zero.
 Spectral inversion
 ~~~~~~~~~~~~~~~~~~
 
-From release 3.1 bit 16 of descriptor word 3 is INVERT. A burst with INVERT set leaves
+From release 3.2 bit 16 of descriptor word 3 is INVERT. A burst with INVERT set leaves
 with the mixer's two results exchanged, for n = 0 to N - 1:
 
     dac_i(n) = sat(round(z_i(n) * sin(n) + z_q(n) * cos(n), 17), 14)
@@ -218,8 +218,7 @@ Interface document (DAC port).
 The flag takes the path of the other burst parameters as far as the restart, and then
 the path of the samples:
 
-* It crosses with the staged descriptor and is written into the queue SRAM with word 3,
-  as all 64 bits of the word already are in release 3.0.
+* It crosses with the staged descriptor and is written into the queue SRAM with word 3.
 * The shadow keeps it beside the tag, and the armed slot takes it with the tag.
 * The restart loads it into the active burst's flag in burst control, beside
   ``sample_valid``, where it holds until the next restart.
@@ -227,29 +226,20 @@ the path of the samples:
   and gain's valid line (14 cycles) and the mixer's valid stages up to the exchange,
   so that it reaches the exchange in the same cycle as its sample's valid bit.
 * The exchange is a 2:1 selection per bit between the two 14-bit results after the
-  mixer's round and saturate, 28 selections in one stage, driven by the flag beside
-  that stage's valid bit.
+  mixer's round and saturate, in front of the DAC output registers, driven by the flag
+  beside that stage's valid bit.
 
-That is about 20 flops and 28 selections, well under 0.5% of release 3.0's 60,074
-cells. The selection adds no register, so the latency stays 18 cycles. Every DAC output
-comes straight from a register, so the selection sits in front of either the mixer's
-stage 2 result registers or the DAC output registers, never behind them. The place is
-chosen on release 3.0's routed timing at 7.8125 ns. It is the one whose input paths
-keep more setup slack with one more gate level, and the mixer's stage 2 only if the
-stage spread then stays within 1.5 ns (1.384 ns in run r29). The selection is inserted
-between the 14-bit words and the gates or registers that read them in release 3.0, so
-that every release 3.0 gate stays in use and the ECO removes no cell.
+That is 19 flops and 28 selections. The selection adds no register, so the latency
+stays 18 cycles, and every DAC output still comes straight from a register. The DAC
+output registers' input paths had over 5 ns of slack at 7.8125 ns in release 3.0 (run
+r29), so the extra gate level does not touch the stage spread.
 
 The active flag and its delay line are reset with the sample domain, like the valid
 bits beside them, so that no DAC bit depends on an unknown flag after a reset. The
 shadow's and the armed slot's bits have no reset, like the tag. None of the flag's
 registers carries a stage index in its name, because the stage-balance script would
-take such registers for an arithmetic stage of their own.
-
-The flag's load at the restart is one more load on one of burst control's restart
-copies, the copy with the fewest sinks in release 3.0's routed netlist. No copy is
-added, so the restart decision keeps its one cycle, and every copy must stay within
-24 sinks on the routed ECO netlist (21 at most in run r29).
+take such registers for an arithmetic stage of their own. The flag's load at the
+restart is one more load on one of burst control's restart copies.
 
 Word lengths and accuracy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +306,7 @@ word   bits    field    meaning
 2      55:40   length   burst length L in symbols, unsigned
 2      63:56   ramp     ramp length K in samples, unsigned
 3      15:0    tag      reported in LAST_TAG when the burst starts
-3      16      invert   from release 3.1, I and Q exchanged at the DAC port
+3      16      invert   from release 3.2, I and Q exchanged at the DAC port
 3      63:17   reserved written as zero, ignored
 ====== ======= ======== ==================================================
 
@@ -397,6 +387,13 @@ and the burst count collects discards that belong behind the active burst's symb
 * When the active burst has taken its last symbol, the burst count moves into the gap count.
 * The symbol buffer drops one symbol from its head per cycle while the gap count is
   nonzero and no burst is taking symbols, and decrements the gap count each time.
+
+A symbol whose bank the mapper's write takes is read a cycle later. A symbol that will
+be dropped does not wait: when the gap count exceeds the symbols ahead of it in the
+read stages, the prefetch FIFO and the head, it enters the read stages as a skip with
+no bank access and is dropped at the head like any other. The drain therefore keeps
+one symbol per cycle whatever the mapper writes, and the buffer's read pointer never
+falls behind it.
 
 Both counts are 23 bits. The armed descriptor's L is reserved when it is armed, since
 it may still leave late. A descriptor waits in the shadow until gap count + burst
@@ -527,12 +524,17 @@ smallest span, 6, gives about 60,000 synthesized cells (run r01). The planned si
 therefore about 60,000 cells at a span of 6. The size check keeps its planning figure of
 66,000 cells.
 
-The restart path loads the registers that the match must reset or seed, which are the
-history (24 bits per symbol of span), the phase, the ramp counters, the NCO's phase
-and frequency, and the burst parameters. No register in that path drives more than 24
-sinks, counted through buffers and inverters with scan inputs included. The
-comparator therefore feeds ceil(loads / 20) restart copies, each owning 20 loads at
-most.
+The restart path runs from the time counter's load register through the load
+multiplexer and the start comparison to the restart copies, which load the registers
+that the match must reset or seed: the history (24 bits per symbol of span), the
+phase, the ramp counters, the NCO's phase and frequency, and the burst parameters. No
+register in that path drives more than 24 sinks, counted through buffers and
+inverters with scan inputs included. The comparator therefore feeds ceil(loads / 20)
+restart copies, each owning 20 loads at most. The load register selects both 48-bit
+multiplexers of the counter, at up to three gate inputs a bit, so it is kept in eight
+copies for the count and eight for the incremented count, each selecting six bits.
+The other registers that feed the comparison (the loaded time, the incremented count,
+the armed start time and ``restart_allow_q``) drive a few gates a bit.
 
 Power
 -----
@@ -834,111 +836,4 @@ logic and the clock tree. A comparison of the project's own (``make eco-compare`
 required that every cell keep its master, place and orientation, that only the changed
 nets had new wires, and that no clock net changed. It failed every clock net that
 gained a pin, so it could not pass an ECO that adds flops, and it repeated sign-off's
-check, so it was retired with release 3.1 (Release 3.1 ECO).
-
-Release 3.1 ECO
----------------
-
-Release 3.1 adds the spectral inversion (Spectral inversion) as an ECO on release
-3.0's routed database, so that release 3.0's placement, clock tree and wiring carry
-over and only the new logic is placed and routed.
-
-Sources
-~~~~~~~
-
-``rtl/``, ``tb/``, the flow scripts and release 3.0's case data in ``tests/cases/``
-stay as they are, so ``make`` still rebuilds release 3.0. The changes to the RTL, the
-model and the testbench are patches in ``eco/``. ``make eco-source`` copies ``rtl/``,
-``tb/`` and ``model/`` to ``build/eco/src`` and applies the patches there, and the
-ECO's design files (``designs/btx_eco.json``, ``designs/btx128_eco.json``) read that
-copy.
-
-The patched testbench keeps release 3.0's twelve runs, which leave INVERT clear and
-stay bit-exact at both grades on the ECO's netlist. Its new runs take their case data
-from the patched model and cover back-to-back bursts that alternate the flag at the
-shortest gap and at each rate limit, the flag with ramps of both extreme lengths,
-bits 63:17 of word 3 set at random, the flag on late, invalid and flushed
-descriptors, and a sample reset in an inverted burst and in its restart cycle.
-
-ECO stage
-~~~~~~~~~
-
-The ECO is a script on release 3.0's routed database, in these steps:
-
-#. Synthesize the patched RTL as release 3.0 is synthesized. Sign-off's equivalence
-   check compares the ECO database with this netlist.
-#. Find the registers that the patch adds or changes. Both synthesized netlists are
-   simulated with random patterns at several densities of ones, endpoint by endpoint
-   over the same registers and ports, and an endpoint that the patterns leave at one
-   value goes to a SAT proof. The routed database is first held to release 3.0's
-   synthesis the same way, at every endpoint. The patch changes the 28 DAC output
-   registers and adds 19.
-#. Build the new logic in the database from nets that it already has. Where a changed
-   register's new input is one cell over such nets, that cell is added. Each DAC
-   output register takes one sg13g2_mux2_1 of the old in-phase and quadrature input
-   nets, selected by the flag, so release 3.0's gates in front of them keep their
-   loads. Otherwise the register's fan-in cone is copied from the patched synthesis
-   back to registers and nets that release 3.0 has (register names match between the
-   netlists, and gate and net names do not). No release 3.0 cell is removed, and none
-   is left without loads.
-#. Place each new cell in the nearest free sites to its logic, counting fill as free.
-   Only the fill under a new cell gives way, and every release 3.0 cell is locked
-   while the new ones are legalized, so none moves.
-#. Stitch each new flop into the link of its clock's chains that costs the least wire,
-   so that no chain mixes domains and the scan ports stay as they are. Links between
-   synchronizer stages and links out of arithmetic stage registers are skipped,
-   because the stage spread has only 0.116 ns left. A new flop takes its clock from
-   the clock net of a release 3.0 register beside it on the same clock or gate (the
-   tag's gates for the shadow's and the armed slot's bits, the nearest free-clock leaf
-   with room for the active flag and the delay line), so the tree gains sinks and no
-   clock cell. The new paths are timed on release 3.0's extracted wires with the new
-   nets estimated, and a scan link under 0.05 ns of hold takes a delay cell.
-#. Route only the new nets and the nets whose connections change. Every other net
-   keeps its wiring and is held while the router works, as in release 1.1's stage
-   (Release 1.1 ECO), because a router allowed to rework nets also rewires the
-   clock trunks near the DAC corner and would undo the SRAM clock lead that was set on
-   release 3.0's routed tree.
-   The router works on a copy read from DEF in which every other net is special
-   wiring with its own shapes, and only the changed nets' wiring is written back. A
-   new cell whose pins the router cannot reach past held Metal2 is moved to the
-   nearest clear sites first, and one beside a violation left after routing is moved
-   and its nets routed again. Every other net's wiring is then compared with the
-   placed database and with release 3.0's, and the stage fails on any difference.
-#. Repair antennas, fill, and write the database, the netlist and the GDS.
-
-Sign-off
-~~~~~~~~
-
-Each grade has its own ECO configuration, ``signoff/btx_eco.toml`` and
-``signoff/btx128_eco.toml``. Each includes that grade's locked limits unchanged, with
-release 3.0's modes, constraints and power goal (53.2 and 59.0 mW). Its ``[frozen]``
-table compares the ECO database with release 3.0's routed database and keeps the pins,
-the pin order, the outline, the placement and the clock tree. The ECO's own goals are
-these:
-
-================= ==============================================================
-figure            goal
-================= ==============================================================
-cells_moved       0
-cells_added       at most twice the patch's synthesized size, the cells of the
-                  changed registers' cones in the patched synthesis
-nets_rerouted     at most the number of nets whose connections the ECO changes,
-                  new nets included
-================= ==============================================================
-
-The ECO stage's report gives the patch's synthesized size and the number of nets whose
-connections it changes. The frozen table's ``except`` lists only what the first
-frozen run printed as failing, which is each new flop as an added sink of the clock
-tree, by the name that the check prints. ``eco/frozen_table.py`` writes the table and
-the goals into ``signoff/eco_frozen.toml`` from the stage's own list of added sinks,
-and ``make eco-frozen`` fails when the committed file differs from what the stage
-gives. The frozen check counts no fill
-and allows added buffers, and an entry that matches nothing fails, so nothing else is
-listed. Sign-off's frozen check is the ECO's comparison with its start, and the
-project keeps no comparison of its own.
-
-``make signoff`` rebuilds release 3.0 from a clean checkout, runs the ECO on its
-routed database, and signs off both releases at both grades. The project's checks
-also run on the ECO database, among them the restart fanout, the stage balance, the
-clock report (the DAC output registers within 0.3 ns of the mean arrival), the scan
-shift through every chain and the four-state simulation.
+check, so it was retired with the release 3.1 ECO stage (Release notes, Release 3.1).

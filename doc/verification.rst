@@ -61,11 +61,15 @@ Release 3.0 runs release 2.1's testbench and case data unchanged, with the same
 plusargs and power settings, so its figures compare with 2.1's. No new run,
 alignment or check in releases 2.1 and 3.0 found a fault in the design.
 
-Release 3.1's testbench
------------------------
+Spectral inversion tests
+------------------------
 
-Release 3.1's testbench is release 3.0's with a patch (``eco/invert_tb.patch``), on
-case data that the patched model writes (``tests/cases/invert_*``). Sign-off takes at
+The testbench files are locked at release 3.0's, so the tests added since then are
+patches in ``tests/bench/``, which ``make bench-source`` applies in name order to a
+copy in ``build/bench/tb`` that the design files name. The spectral inversion tests
+(``tests/bench/invert.patch``) run on case data that the model writes
+(``tests/cases/invert_*``). They were written for release 3.1's ECO and run unchanged
+on release 3.2. Sign-off takes at
 most twelve runs, and release 3.0 uses all twelve, so the new tests follow three of
 release 3.0's runs in the same simulation, each from both resets and on its own case
 file. The twelve plusargs and release 3.0's part of each run are unchanged, and
@@ -91,11 +95,11 @@ On release 3.0's RTL the nine other runs pass and these three fail at their firs
 inverted burst, at both grades (``burst 29 (descriptor 1) sample 1: dac_i 186 dac_q
 -172, expected -172 186`` in params). With the exchange taken out of a scratch copy
 of the model, all three pass on release 3.0's RTL, so they fail on the missing
-exchange alone. ``make eco-cases`` runs the patched model's test and generator and
-fails unless all 56 case files equal the committed ones, release 3.0's 44 included;
-``make test-eco-cases`` shows it failing on one changed sample.
+exchange alone. ``make cases`` runs the model's test and generator and fails unless
+every case file equals the committed one, release 3.0's 44 included; ``make
+test-cases`` shows it failing on one changed sample.
 
-The mutants on the patched design, default and second draw at both grades, gave the
+The mutants on release 3.1's patched design, default and second draw at both grades, gave the
 same figures as release 3.0's (15 of 20 control and 30 of 30 across the modules,
 survivors 100, 102, 103, 108 and 109; 29 of 30 in the second draw, survivor 6, with
 3, 12 and 14 set aside by rule and 5 proved equivalent). No mutant of any draw fell in
@@ -103,8 +107,7 @@ the new logic, so sixteen edits of it were tried by hand on scratch copies, and 
 bench caught eleven: the flag's load enable stuck or inverted, INVERT read from bit
 17, the armed flag stuck at 0, one output fixed to one channel, the flag one cycle
 early in the mixer or in the ramp and gain, two cycles late, and a late, a flushed or
-an invalid descriptor loading the flag. These mutants were run on the RTL patch alone;
-the ECO database has not been signed off yet.
+an invalid descriptor loading the flag.
 
 Project checks
 --------------
@@ -123,7 +126,7 @@ target                      what it checks
 ``make four-state``         no control output unknown after reset (Icarus)
 ``make clock-report``       insertion, skew and DAC registers per corner and mode
 ``make stage-balance``      arithmetic stages' worst slacks against each other
-``make restart-fanout``     sinks of every restart register
+``make restart-fanout``     sinks of the restart copies and of every register in their fan-in
 ``make no-topmetal2``       no TopMetal2 shape in the GDS
 ``make utilization``        core utilization of a database
 ``make check-floorplan``    the floorplan and scan targets on the placed design
