@@ -372,6 +372,29 @@ def case_invert_reset(case, rng):
         case.add(random_descriptor(rng, FS4, length, invert=invert), symbols(rng, length))
 
 
+# RESYNC AND DISCARD DRAIN
+
+def case_resync(case, rng):
+    # cut by the resets in mid-burst, then the burst after each
+    case.add(random_descriptor(rng, FS4, 600), symbols(rng, 600))
+    case.add(random_descriptor(rng, FS4, 40), symbols(rng, 40))
+
+
+DRAIN_ROUNDS = 10
+
+
+def case_drain(case, rng):
+    # each round: A, short and slow, then Y with fraction 0 and its variant on zero strobes
+    for _ in range(DRAIN_ROUNDS):
+        length = rng.randrange(2, 7)
+        case.add(random_descriptor(rng, rng.randrange(FS16, FS8 + 1), length), symbols(rng, length))
+        length = rng.randrange(4, 13)
+        case.add(random_descriptor(rng, rng.randrange(FS64, FS4 + 1), length, frac=0), symbols(rng, length), cut=0)
+    # X, late in every round, and Z, long enough to keep the mapper writing through X's discards
+    case.add(random_descriptor(rng, FS4, 600), symbols(rng, 600))
+    case.add(random_descriptor(rng, FS4, 3000), symbols(rng, 3000))
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "bus": case_bus,
@@ -387,6 +410,8 @@ CASE_BUILDERS = {
     "invert_params": case_invert_params,
     "invert_discards": case_invert_discards,
     "invert_reset": case_invert_reset,
+    "resync": case_resync,
+    "drain": case_drain,
 }
 
 
