@@ -106,6 +106,70 @@ early in the mixer or in the ramp and gain, two cycles late, and a late, a flush
 an invalid descriptor loading the flag. These mutants were run on the RTL patch alone;
 the ECO database has not been signed off yet.
 
+Resync and drain tests
+----------------------
+
+Two more tests follow release 3.0's runs in the same way. They come from a second
+patch (``tests/bench/resync_drain.patch``), which ``make bench-source`` applies after
+the inversion patch, and ``model/gen_cases.py`` writes their case data
+(``tests/cases/resync_*`` and ``tests/cases/drain_*``). ``+test=resync`` and
+``+test=drain`` run each alone.
+
+============ ============= ===================================================================
+new test     follows       what it drives and checks
+============ ============= ===================================================================
+resync       fabric_reset  both resets, then a sample reset and a fabric reset, each while idle
+                           and in mid-burst. After each reset the test polls STATUS until
+                           PENDING, SAMPLE_RESET and RESYNC are clear and reads IRQ_STATUS,
+                           which must be exactly 0x40. After the fabric reset in mid-burst only
+                           REQ_DONE is judged, since the burst may raise DONE first. With
+                           REQ_DONE enabled, irq must follow it after the idle sample reset.
+drain        discard_wrap  ten rounds with the mapper at a 30% pace: a burst A of 2 to 6 symbols
+                           at Fs/16 to Fs/8, a descriptor X of 600 symbols that is late one
+                           sample before A ends, a burst Y of 4 to 12 symbols with fraction 0,
+                           and a burst Z of 3,000 symbols that keeps the mapper writing while
+                           X's symbols are dropped. Y matches 602 + d cycles after X, for d = -1,
+                           0, 1, 2, 4, 8, 16, 24, 32 and 48. It must carry its data for d >= 0
+                           and go out on zero strobes with one underrun for d = -1, and Z must
+                           be bit-exact in every round.
+============ ============= ===================================================================
+
+The offset of Y follows from the RTL. X is late in its match cycle M, its length
+reaches the gap count at M + 2, and its symbols are dropped from M + 3 to M + 602.
+Y takes its first symbol in the cycle after its own match, and no symbol is dropped
+from then on, so a match at M + 602 is the earliest with data. The test also checks
+that A, X and Y are all buffered at X's match and that the mapper still has symbols
+to write at X's last drop.
+
+We ran both tests at both grades on the RTL before its last change (commit 7c22ddc)
+and on the current RTL. On the earlier RTL the two runs that carry them failed and
+the other ten passed.
+
+========= ======== ================================================ ================================================
+RTL       grade    resync                                           drain
+========= ======== ================================================ ================================================
+7c22ddc   btx      the six checks of REQ_DONE fail, since           Y goes out on zero strobes, with its underrun,
+                   IRQ_STATUS reads 0x00 and irq stays low          for d = 0 to 32, and d = -1 and 48 pass
+7c22ddc   btx128   as under ``btx``                                 as under ``btx``
+current   btx      pass                                             pass
+current   btx128   pass                                             pass
+========= ======== ================================================ ================================================
+
+The first failures were the same at both grades, ``both resets: IRQ_STATUS after the
+resync: 0x00c reads 0x00000000, expected 0x00000040`` in the resync test and, at
+d = 0, ``burst 8 (descriptor 3) sample 1: dac_i 0 dac_q 0, expected -2 1`` in the
+drain test. With the new tests sign-off's bench check took 20.1 s under ``btx`` and
+18.1 s under ``btx128``, against 19.2 s and 17.9 s without them. The discard_wrap run
+is now the longest, at 194,194 sample cycles.
+
+The RTL's last change moved the default mutant draw. Under ``btx`` with the new tests
+it caught 30 of 30 mutants and 17 of 20 in control logic. The survivors 102, 104 and
+105 change the same logic as release 3.0's 100, 102 and 103 (the seed clock enable,
+the crossing's resync wait and its push flag), and no mutant like release 3.0's 108
+or 109 is drawn. Control
+mutant 100 (``read_discard`` stuck at 0, which brings back the earlier drain) passes
+the other eleven runs and is caught only by the drain test.
+
 Project checks
 --------------
 
@@ -254,6 +318,29 @@ Release 3.1's flag
 - A refused push and a time load during an inverted burst are not run with the flag.
   A refused push cannot carry a different staged word, and the time load's rule is
   the same as for a plain burst.
+
+Resync and drain tests
+~~~~~~~~~~~~~~~~~~~~~~
+
+- At d = 0 Y has no cycle to spare. A symbol that is read rather than dropped still
+  waits a cycle when the mapper writes its bank. If that happens to Y's first symbol,
+  four cycles before Y's match (M + 598), the symbol reaches the head in the cycle
+  after Y's first strobe. The strobe takes a zero and raises underrun, Y's symbols go
+  out one strobe late, and its last symbol is dropped after the burst. A scratch copy
+  of the test with nine rounds at d = 0 and one at d = 1, run with 24 seeds of the
+  mapper, failed this way in 16 of 216 rounds at d = 0 at 8.68 ns and in 9 of 216
+  at 7.8125 ns, and in none of the 48 rounds at d = 1. Each grade's run draws d = 0
+  once, so that check passes or fails on the mapper's draw, and both passed in the
+  runs above. The interface's rule that a bank collision never
+  reaches the shaper does not hold at the end of a drain, where the prefetch runs
+  only one symbol ahead of the head.
+- The drain is judged by Y alone, at the ports. A drain that loses k cycles shows only
+  at offsets below k, so a loss of one cycle shows only at d = 0.
+- Y always has fraction 0, so its first strobe comes in the cycle after its restart.
+  Later first strobes leave more time and are not run here.
+- REQ_DONE after a resync is judged after one reset of each kind while idle and in
+  mid-burst. The reset sweeps through a push or a snapshot (reset_push) still mask it,
+  so a resync that meets a request in flight is not judged.
 
 What sign-off leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~
