@@ -33,13 +33,12 @@ module btx_sym_buffer (
   logic [11:0] occupancy;
 
   logic        read_issue;
-  logic        read_skip;
-  logic        read_step;
   logic        read_credit;
-  logic        read_collide;
-  logic [3:0]  ahead;
-  logic [22:0] gap;
-  logic        read_discard;
+  logic [11:0] unread;
+  logic [4:0]  ahead;
+  logic        skip_one;
+  logic        skip_two;
+  logic [3:0]  skipped_q;
   logic [2:0]  read_stage_valid_q;
   logic [2:0][1:0] read_stage_bank_q;
   logic [2:0]  outstanding;
@@ -58,11 +57,16 @@ module btx_sym_buffer (
   logic        head_pop;
   logic        head_gclk;
   logic        drop;
+  logic        drop_head;
+  logic        drop_skipped;
 
   logic [22:0] total_q;
   logic [22:0] burst_q;
+  logic [22:0] gap_q;
   logic [22:0] add_length;
   logic [22:0] total_step;
+  logic [22:0] total_next;
+  logic [22:0] burst_next;
 
   // MAPPER STREAM
   // sym_ready is a register, so it must already leave room for a symbol accepted in
@@ -87,34 +91,36 @@ module btx_sym_buffer (
   assign sym_ready = ready_q;
 
   // BANK ACCESS
-  // A write always wins its bank, and the read waits a cycle. A symbol that the gap count will drop
-  // is not read when its bank is busy: it enters the read stages in its turn as a skip, with no bank
-  // access, and is dropped at the head like any other, since a dropped symbol's data is never used.
-  // It will be dropped if the gap count exceeds the symbols ahead of it, which are all in the read
-  // stages, the prefetch FIFO and the head. The gap count only falls by drops from the head.
-  assign outstanding  = fifo_count_q + {2'd0, read_stage_valid_q[0]} + {2'd0, read_stage_valid_q[1]} + {2'd0, read_stage_valid_q[2]};
-  assign ahead        = {1'b0, outstanding} + {3'd0, head_valid_q};
-  assign gap          = total_q - burst_q;
-  assign read_discard = gap > {19'd0, ahead};
-  assign read_credit  = outstanding < 3'd4 | (fifo_pop & outstanding == 3'd4);
-  assign read_collide = in_valid_q & wr_ptr_q[1:0] == rd_ptr_q[1:0];
-  assign read_issue   = (rd_ptr_q != wr_ptr_q) & read_credit & ~read_collide;
-  assign read_skip    = (rd_ptr_q != wr_ptr_q) & read_credit & read_collide & read_discard;
-  assign read_step    = read_issue | read_skip;
+  // A write always wins its bank, and the read waits a cycle. Symbols that the gap count
+  // will drop are not read but skipped, up to two a cycle, and counted in skipped_q until
+  // their drops are counted. Only the symbols behind them are read, so at the end of a
+  // drain the first kept symbols are already in the read stages, whatever the mapper
+  // writes. A symbol at the read pointer will be dropped when the gap count exceeds the
+  // symbols ahead of it, which are those in the read stages, the prefetch FIFO and the
+  // head, and the skipped ones.
+  assign outstanding = fifo_count_q + {2'd0, read_stage_valid_q[0]} + {2'd0, read_stage_valid_q[1]} + {2'd0, read_stage_valid_q[2]};
+  assign ahead       = {2'd0, outstanding} + {4'd0, head_valid_q} + {1'd0, skipped_q};
+  assign unread      = wr_ptr_q - rd_ptr_q;
+  assign skip_one    = unread != 12'd0 & gap_q > {18'd0, ahead} & skipped_q != 4'd15;
+  assign skip_two    = skip_one & unread != 12'd1 & gap_q > {18'd0, ahead} + 23'd1 & skipped_q != 4'd14;
+  assign read_credit = outstanding < 3'd4 | (fifo_pop & outstanding == 3'd4);
+  assign read_issue  = unread != 12'd0 & ~skip_one & read_credit & ~(in_valid_q & wr_ptr_q[1:0] == rd_ptr_q[1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr_q           <= '0;
       rd_ptr_q           <= '0;
       read_stage_valid_q <= '0;
+      skipped_q          <= '0;
     end else begin
       if (in_valid_q) begin
         wr_ptr_q <= wr_ptr_q + 12'd1;
       end
-      if (read_step) begin
-        rd_ptr_q <= rd_ptr_q + 12'd1;
+      if (read_issue || skip_one) begin
+        rd_ptr_q <= rd_ptr_q + {10'd0, skip_two, ~skip_two};
       end
-      read_stage_valid_q <= {read_stage_valid_q[1:0], read_step};
+      read_stage_valid_q <= {read_stage_valid_q[1:0], read_issue};
+      skipped_q          <= skipped_q + {3'd0, skip_one} + {3'd0, skip_two} - {3'd0, drop_skipped};
     end
   end
 
@@ -197,10 +203,13 @@ module btx_sym_buffer (
   end
 
   // HEAD
-  // One symbol leaves the head per cycle, to a strobe or as a discard. A discard waits
-  // in the cycle of a new discard length, so that each count takes one addend a cycle.
-  assign drop     = head_valid_q & ~gap_zero & ~burst_taking & ~discard_add;
-  assign head_pop = sym_take | drop;
+  // One symbol is dropped per cycle, from the head while it holds one that the gap count
+  // covers, and otherwise from the skipped ones. A drop waits in the cycle of a new
+  // discard length, so that each count takes one addend a cycle.
+  assign drop_head    = head_valid_q & gap_q > {19'd0, skipped_q} & ~burst_taking & ~discard_add;
+  assign drop_skipped = ~drop_head & skipped_q != 4'd0 & ~burst_taking & ~discard_add;
+  assign drop         = drop_head | drop_skipped;
+  assign head_pop     = sym_take | drop_head;
 
   btx_clock_gate u_head_gate (
     .clk    (clk),
@@ -230,18 +239,18 @@ module btx_sym_buffer (
   // moves into the gap count by clearing at the burst's last strobe.
   assign add_length = discard_add ? {7'd0, discard_length} : 23'd0;
   assign total_step = drop ? 23'h7F_FFFF : add_length;
+  assign total_next = total_q + total_step + {22'd0, strobe_missed};
+  assign burst_next = (!burst_taking || burst_last) ? 23'd0 : burst_q + add_length + {22'd0, strobe_missed};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total_q <= '0;
       burst_q <= '0;
+      gap_q   <= '0;
     end else begin
-      total_q <= total_q + total_step + {22'd0, strobe_missed};
-      if (!burst_taking || burst_last) begin
-        burst_q <= '0;
-      end else begin
-        burst_q <= burst_q + add_length + {22'd0, strobe_missed};
-      end
+      total_q <= total_next;
+      burst_q <= burst_next;
+      gap_q   <= total_next - burst_next;
     end
   end
 
