@@ -236,7 +236,9 @@ module btx_sym_buffer (
   // DISCARD COUNTS
   // The total is the gap count plus the burst count, and the burst count is zero while
   // no burst takes symbols, so the gap count is their difference. The burst count then
-  // moves into the gap count by clearing at the burst's last strobe.
+  // moves into the gap count by clearing at the burst's last strobe. gap_q holds the
+  // difference, which stays put while a burst takes symbols, since nothing is dropped then
+  // and both counts take the same addends.
   assign add_length = discard_add ? {7'd0, discard_length} : 23'd0;
   assign total_step = drop ? 23'h7F_FFFF : add_length;
   assign total_next = total_q + total_step + {22'd0, strobe_missed};
@@ -250,7 +252,9 @@ module btx_sym_buffer (
     end else begin
       total_q <= total_next;
       burst_q <= burst_next;
-      gap_q   <= total_next - burst_next;
+      if (!burst_taking || burst_last) begin
+        gap_q <= total_next;
+      end
     end
   end
 
