@@ -369,6 +369,28 @@ workload's idle fraction at 1.09 to 1.27% of the cycles and the saving at 0.2 mW
 restart copies keep their loads (the history gate's enable already existed, and
 ``branch_load_q`` takes it after the OR gate that the history gates share).
 
+Release 3.2 adds the spectral inversion of release 3.1 (commit 7c22ddc, the ECO's RTL
+patch applied to the sources) and mends three faults found at the ports:
+
+- The resync acknowledge did not set REQ_DONE, so a host that waits on REQ_DONE never
+  learned that a resync had ended. It now sets REQ_DONE like every other acknowledge
+  (commit d735b53).
+- The symbol buffer dropped a symbol only from the head, and the bank read behind it
+  waited a cycle whenever the mapper's write took its bank, so a drain lost about 7% of
+  its cycles at a mapper pace of 0.3 and a burst placed by the documented drain rate
+  went out on zero strobes. Symbols that the gap count will drop are now skipped at the
+  read pointer without a bank read, up to two a cycle, and counted until their drops
+  are counted (commits d735b53, b0ab6de, 7b43682, Specification, Symbol accounting).
+  Skipping only on a busy bank (d735b53) still lost the first strobe of a burst placed
+  right at the end of a drain whenever the write took that burst's first bank, in 24
+  of 48 seeded runs of ten rounds. With the skip count the read pointer gets up to 15
+  symbols ahead of the drain, and all 48 runs passed.
+- The time counter's load register selected 96 multiplexer bits of the restart path,
+  187 sinks in synthesis, and the restart fanout check counted only the restart
+  copies. The register is now kept in eight copies for the count and eight for the
+  incremented count, six bits each, and the check counts every register in the fan-in
+  of the restart copies (commits d735b53, e12680c).
+
 Departures from the plan
 ------------------------
 
