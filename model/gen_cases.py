@@ -395,6 +395,24 @@ def case_drain(case, rng):
     case.add(random_descriptor(rng, FS4, 3000), symbols(rng, 3000))
 
 
+DRAIN_BANK_ROUNDS = 4
+
+
+def case_drain_bank(case, rng):
+    # A and Y of the rounds at full pace, then those of a drain of five symbols and one of six.
+    # The first rounds' Y have one length, so that Z's start alone moves the bank written at Y's read.
+    y_length = rng.randrange(4, 13)
+    for round_index in range(DRAIN_BANK_ROUNDS + 2):
+        length = rng.randrange(2, 7)
+        case.add(random_descriptor(rng, rng.randrange(FS16, FS8 + 1), length), symbols(rng, length))
+        length = y_length if round_index < DRAIN_BANK_ROUNDS else rng.randrange(4, 13)
+        case.add(random_descriptor(rng, rng.randrange(FS64, FS4 + 1), length, frac=0), symbols(rng, length))
+    # the late descriptors of five, six and 600 symbols, and Z
+    for length in (5, 6, 600):
+        case.add(random_descriptor(rng, FS4, length), symbols(rng, length))
+    case.add(random_descriptor(rng, FS4, 1000), symbols(rng, 1000))
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "bus": case_bus,
@@ -412,6 +430,7 @@ CASE_BUILDERS = {
     "invert_reset": case_invert_reset,
     "resync": case_resync,
     "drain": case_drain,
+    "drain_bank": case_drain_bank,
 }
 
 
