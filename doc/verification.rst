@@ -112,11 +112,12 @@ an invalid descriptor loading the flag.
 Resync and drain tests
 ----------------------
 
-Two more tests follow release 3.0's runs in the same way. They come from a second
+Three more tests follow release 3.0's runs in the same way. They come from a second
 patch (``tests/bench/resync_drain.patch``), which ``make bench-source`` applies after
 the inversion patch, and ``model/gen_cases.py`` writes their case data
-(``tests/cases/resync_*`` and ``tests/cases/drain_*``). ``+test=resync`` and
-``+test=drain`` run each alone.
+(``tests/cases/resync_*``, ``tests/cases/drain_*`` and ``tests/cases/drain_bank_*``).
+``+test=resync`` and ``+test=drain_bank`` run one test alone, and ``+test=drain`` runs
+the drain test followed by drain_bank.
 
 ============ ============= ===================================================================
 new test     follows       what it drives and checks
@@ -135,6 +136,13 @@ drain        discard_wrap  ten rounds with the mapper at a 30% pace: a burst A o
                            0, 1, 2, 4, 8, 16, 24, 32 and 48. It must carry its data for d >= 0
                            and go out on zero strobes with one underrun for d = -1, and Z must
                            be bit-exact in every round.
+drain_bank   drain         six rounds at d = 0 with the mapper at full pace. In four, X has 600
+                           symbols and the mapper holds Z back until M + k for k = 0 to 3, so
+                           it writes the bank of Y's first symbol at M + 598 in exactly one of
+                           them, which the test checks. Then X of 5 symbols with the mapper
+                           quiet through the drain, and X of 6 with the mapper writing the
+                           512th symbol from X's last at M + 3 and none from M + 4 until after
+                           Y's first strobe. Y and Z must be bit-exact in every round.
 ============ ============= ===================================================================
 
 The offset of Y follows from the RTL. X is late in its match cycle M, its length
@@ -144,9 +152,9 @@ from then on, so a match at M + 602 is the earliest with data. The test also che
 that A, X and Y are all buffered at X's match and that the mapper still has symbols
 to write at X's last drop.
 
-We ran both tests at both grades on the RTL before its last change (commit 7c22ddc)
-and on the current RTL. On the earlier RTL the two runs that carry them failed and
-the other ten passed.
+We ran the resync and drain tests at both grades on the RTL of commits 7c22ddc,
+d735b53 and b0ab6de, with the two runs that carry them and with sign-off's seed
+(``+verilator+seed+1``). On commit 7c22ddc the other ten runs passed.
 
 ========= ======== ================================================ ================================================
 RTL       grade    resync                                           drain
@@ -154,24 +162,99 @@ RTL       grade    resync                                           drain
 7c22ddc   btx      the six checks of REQ_DONE fail, since           Y goes out on zero strobes, with its underrun,
                    IRQ_STATUS reads 0x00 and irq stays low          for d = 0 to 32, and d = -1 and 48 pass
 7c22ddc   btx128   as under ``btx``                                 as under ``btx``
-current   btx      pass                                             pass
-current   btx128   pass                                             pass
+d735b53   btx      pass                                             pass
+d735b53   btx128   pass                                             pass
+b0ab6de   btx      pass                                             pass
+b0ab6de   btx128   pass                                             pass
 ========= ======== ================================================ ================================================
 
-The first failures were the same at both grades, ``both resets: IRQ_STATUS after the
-resync: 0x00c reads 0x00000000, expected 0x00000040`` in the resync test and, at
-d = 0, ``burst 8 (descriptor 3) sample 1: dac_i 0 dac_q 0, expected -2 1`` in the
-drain test. With the new tests sign-off's bench check took 20.1 s under ``btx`` and
-18.1 s under ``btx128``, against 19.2 s and 17.9 s without them. The discard_wrap run
-is now the longest, at 194,194 sample cycles.
+The first failures on commit 7c22ddc were the same at both grades, ``both resets:
+IRQ_STATUS after the resync: 0x00c reads 0x00000000, expected 0x00000040`` in the
+resync test and, at d = 0, ``burst 8 (descriptor 3) sample 1: dac_i 0 dac_q 0,
+expected -2 1`` in the drain test. With Verilator's default seed the drain test also
+failed on commit d735b53 under ``btx``, with the same line, since the mapper's draw
+decides whether a write meets Y's first bank. With the resync and drain tests
+sign-off's bench check took 20.1 s under ``btx`` and 18.1 s under ``btx128``, against
+19.2 s and 17.9 s without them.
 
-The RTL's last change moved the default mutant draw. Under ``btx`` with the new tests
-it caught 30 of 30 mutants and 17 of 20 in control logic. The survivors 102, 104 and
-105 change the same logic as release 3.0's 100, 102 and 103 (the seed clock enable,
-the crossing's resync wait and its push flag), and no mutant like release 3.0's 108
-or 109 is drawn. Control
-mutant 100 (``read_discard`` stuck at 0, which brings back the earlier drain) passes
-the other eleven runs and is caught only by the drain test.
+The drain_bank rounds answer three survivors of the default mutant draw on commit
+b0ab6de, which caught 28 of 30 mutants and 14 of 20 in control logic under ``btx``
+without them. Y's first symbol must be read four cycles before Y's match to reach the
+head for Y's first strobe, which is at M + 598 behind X of 600. There the skip count
+has it read at M + 589, but behind X of 5 and 6 the RTL reads it exactly at its
+deadline (M + 3 and M + 4), so a mutant that costs a cycle there is seen.
+
+====== =========================================== ============ ==========================================
+mutant change                                      caught by    how Y loses its first strobe
+====== =========================================== ============ ==========================================
+16     ``skipped_q != 4'd14`` stuck at 0 in        X of 600,    With single skips the skip count holds only
+       ``skip_two``                                the round    the five symbols prefetched at X's match,
+                                                   with the     so Y's first symbol is read at M + 598 and
+                                                   write at     waits a cycle for the write.
+                                                   M + 598
+25     ``unread[9]`` stuck at 0 in ``skip_one``    X of 6       With 512 symbols unread at M + 3 the symbol
+                                                                there is not skipped and the write takes
+                                                                its bank, so Y's first symbol is read at
+                                                                M + 5.
+94     ``outstanding == 3'd4`` stuck at 0 in       X of 5       With the prefetch full, Y's first symbol is
+       ``read_credit``                                          not read in the cycle of the head's first
+                                                                drop but at M + 4.
+====== =========================================== ============ ==========================================
+
+We built the bench with each mutant applied to a scratch copy of
+``rtl/btx_sym_buffer.sv``, and with commit d735b53's copy, and ran the discard_wrap run,
+which carries the drain test and drain_bank, at both periods with sign-off's seed.
+The drain test passed in every case, and drain_bank failed as follows.
+
+================== ==================================================
+symbol buffer      drain_bank, at 8.68 ns and at 7.8125 ns alike
+================== ==================================================
+b0ab6de            pass
+mutant 16          fails in the round with the write at M + 598
+mutant 25          fails behind X of 6
+mutant 94          fails behind X of 5
+d735b53            as mutant 16
+================== ==================================================
+
+In each failing round Y goes out on zero strobes from its first strobe and the events
+show one underrun. The mapper draws no stall in drain_bank, so its rounds do not
+depend on the seed, and seeds 3 and 7 gave the same results at 8.68 ns.
+
+The drain_bank rounds add 55,569 sample cycles to the discard_wrap run, which is the
+longest, at 249,763 under ``btx``. Sign-off's bench check before and after them, run
+one after the other on one machine:
+
+======================== ============== ============= ================= ================
+sign-off bench check     ``btx`` before ``btx`` after ``btx128`` before ``btx128`` after
+======================== ============== ============= ================= ================
+check time (s)           18.0           19.9          19.1              19.5
+``rtl_simulation_s``     7.47           8.76          8.39              8.59
+discard_wrap run (s)     1.23           1.69          1.29              2.10
+======================== ============== ============= ================= ================
+
+With drain_bank the mutants check on this RTL gave the results below. The first
+column is the default draw on commit b0ab6de with the drain test alone, under ``btx``.
+We did not run the second draw under ``btx128``.
+
+======= ======= ======================================= =======================================
+draw    grade   drain test alone                        with drain_bank
+======= ======= ======================================= =======================================
+default btx     28 of 30; 14 of 20 control, survivors   30 of 30; 15 of 20 control, survivors
+                16 25 94 100 102 103 108 109            100 102 103 108 109
+default btx128  not run                                 as under ``btx``
+second  btx     not run                                 27 of 30, survivors 3 6 10, with 12
+                                                        and 14 set aside by rule and 5 proved
+                                                        equivalent; 20 of 20 control
+======= ======= ======================================= =======================================
+
+The default draw's five survivors are release 3.0's, and the reasons under Known
+weaknesses still hold. So do those of 3 and 6 in the second draw. Mutant 10 of the
+second draw is new, since commit d735b53 split the time counter's load register into
+copies. It inverts copy 5 (``tref_load_q[5]``), so bits 30 to 35 of the count follow
+the registered ``tref_time`` in every cycle but that of a load. Every time that the
+bench loads is below 2**30 and ``tref_time`` is 0 between loads, so those bits are 0
+either way. A load with any of these bits set, or a nonzero ``tref_time`` between
+loads, would change the count, and no run does either.
 
 Project checks
 --------------
@@ -307,6 +390,11 @@ ports reaches them:
   whose rate word of 2**26 to 2**30 plus the rounded fraction product (less than the
   rate) never sums to zero modulo 2**32, so the flag is 0 in every derivation.
 
+On the RTL since commit d735b53 the second draw under ``btx`` also leaves 10, copy 5
+of the time counter's load register inverted. No run loads a time with bits 30 to 35
+set, so it is a gap of the bench rather than an equivalent mutant (see Resync and
+drain tests).
+
 Release 3.1's flag
 ~~~~~~~~~~~~~~~~~~
 
@@ -325,18 +413,20 @@ Release 3.1's flag
 Resync and drain tests
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- At d = 0 Y has no cycle to spare. A symbol that is read rather than dropped still
-  waits a cycle when the mapper writes its bank. If that happens to Y's first symbol,
-  four cycles before Y's match (M + 598), the symbol reaches the head in the cycle
-  after Y's first strobe. The strobe takes a zero and raises underrun, Y's symbols go
-  out one strobe late, and its last symbol is dropped after the burst. A scratch copy
-  of the test with nine rounds at d = 0 and one at d = 1, run with 24 seeds of the
-  mapper, failed this way in 16 of 216 rounds at d = 0 at 8.68 ns and in 9 of 216
-  at 7.8125 ns, and in none of the 48 rounds at d = 1. Each grade's run draws d = 0
-  once, so that check passes or fails on the mapper's draw, and both passed in the
-  runs above. The interface's rule that a bank collision never
-  reaches the shaper does not hold at the end of a drain, where the prefetch runs
-  only one symbol ahead of the head.
+- Behind X of 600 the skip count keeps Y's first symbol nine cycles ahead of its
+  deadline, so a write on its bank costs Y nothing. With commit d735b53's buffer, which
+  skipped a symbol only when its bank was busy, 24 of 48 seeded runs of ten rounds at
+  d = 0 lost Y's first strobe, and with commit b0ab6de's all 48 passed, at both
+  periods.
+- Behind a drain of five or six symbols Y has no cycle to spare. The prefetch holds
+  five symbols at X's match, so X of 5 leaves Y's first symbol to be read at M + 3 and
+  X of 6 leaves it one skip behind, at M + 4. A write on its bank in that cycle delays
+  it a cycle, and Y loses its first strobe at d = 0. A scratch copy of drain_bank with
+  the mapper writing every cycle from four successive starts lost the strobe in one
+  start of four behind each of these drains, at both periods, and in none behind
+  drains of 4, 7, 8, 9, 10, 12, 16, 20, 24 and 32 symbols. drain_bank keeps the mapper
+  off that bank in these two rounds so that they judge the mutants alone. The
+  interface's rule that a bank collision never reaches the shaper does not hold there.
 - The drain is judged by Y alone, at the ports. A drain that loses k cycles shows only
   at offsets below k, so a loss of one cycle shows only at d = 0.
 - Y always has fraction 0, so its first strobe comes in the cycle after its restart.
