@@ -23,6 +23,7 @@ module btx_sym_buffer (
 
   localparam logic [11:0] FILL_ONE_FREE = 12'd2047;
   localparam logic [11:0] FILL_TWO_FREE = 12'd2046;
+  localparam logic [3:0]  READ_CREDIT   = 4'd6;    // reads in the stages and the FIFO
 
   logic        ready_q;
   logic        in_valid_q;
@@ -41,14 +42,14 @@ module btx_sym_buffer (
   logic [3:0]  skipped_q;
   logic [2:0]  read_stage_valid_q;
   logic [2:0][1:0] read_stage_bank_q;
-  logic [2:0]  outstanding;
+  logic [3:0]  outstanding;
   logic [3:0][23:0] bank_read;
   logic [23:0] fifo_in;
 
-  logic [3:0][23:0] fifo_entry;
-  logic [1:0]  fifo_wr_q;
-  logic [1:0]  fifo_rd_q;
-  logic [2:0]  fifo_count_q;
+  logic [7:0][23:0] fifo_entry;
+  logic [2:0]  fifo_wr_q;
+  logic [2:0]  fifo_rd_q;
+  logic [3:0]  fifo_count_q;
   logic        fifo_push;
   logic        fifo_pop;
 
@@ -93,17 +94,17 @@ module btx_sym_buffer (
   // BANK ACCESS
   // A write always wins its bank, and the read waits a cycle. Symbols that the gap count
   // will drop are not read but skipped, up to two a cycle, and counted in skipped_q until
-  // their drops are counted. Only the symbols behind them are read, so at the end of a
-  // drain the first kept symbols are already in the read stages, whatever the mapper
-  // writes. A symbol at the read pointer will be dropped when the gap count exceeds the
-  // symbols ahead of it, which are those in the read stages, the prefetch FIFO and the
-  // head, and the skipped ones.
-  assign outstanding = fifo_count_q + {2'd0, read_stage_valid_q[0]} + {2'd0, read_stage_valid_q[1]} + {2'd0, read_stage_valid_q[2]};
-  assign ahead       = {2'd0, outstanding} + {4'd0, head_valid_q} + {1'd0, skipped_q};
+  // their drops are counted. A symbol at the read pointer will be dropped when the gap
+  // count exceeds the symbols ahead of it, which are those in the read stages, the
+  // prefetch FIFO and the head, and the skipped ones. With six reads in the stages and
+  // the FIFO, the first kept symbol behind a drain of any length is read at least a cycle
+  // before it is due, even when a write makes it wait.
+  assign outstanding = fifo_count_q + {3'd0, read_stage_valid_q[0]} + {3'd0, read_stage_valid_q[1]} + {3'd0, read_stage_valid_q[2]};
+  assign ahead       = {1'd0, outstanding} + {4'd0, head_valid_q} + {1'd0, skipped_q};
   assign unread      = wr_ptr_q - rd_ptr_q;
   assign skip_one    = unread != 12'd0 & gap_q > {18'd0, ahead} & skipped_q != 4'd15;
   assign skip_two    = skip_one & unread != 12'd1 & gap_q > {18'd0, ahead} + 23'd1 & skipped_q != 4'd14;
-  assign read_credit = outstanding < 3'd4 | (fifo_pop & outstanding == 3'd4);
+  assign read_credit = outstanding < READ_CREDIT | (fifo_pop & outstanding == READ_CREDIT);
   assign read_issue  = unread != 12'd0 & ~skip_one & read_credit & ~(in_valid_q & wr_ptr_q[1:0] == rd_ptr_q[1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,15 +167,15 @@ module btx_sym_buffer (
   // PREFETCH FIFO
   assign fifo_in   = bank_read[read_stage_bank_q[2]];
   assign fifo_push = read_stage_valid_q[2];
-  assign fifo_pop  = (fifo_count_q != 3'd0) & (~head_valid_q | head_pop);
+  assign fifo_pop  = (fifo_count_q != 4'd0) & (~head_valid_q | head_pop);
 
-  for (genvar e = 0; e < 4; e++) begin : gen_fifo
+  for (genvar e = 0; e < 8; e++) begin : gen_fifo
     logic        gclk;
     logic [23:0] entry_q;
 
     btx_clock_gate u_gate (
       .clk    (clk),
-      .enable (fifo_push & (fifo_wr_q == 2'(e))),
+      .enable (fifo_push & (fifo_wr_q == 3'(e))),
       .scan_en(scan_en),
       .gclk   (gclk)
     );
@@ -193,12 +194,12 @@ module btx_sym_buffer (
       fifo_count_q <= '0;
     end else begin
       if (fifo_push) begin
-        fifo_wr_q <= fifo_wr_q + 2'd1;
+        fifo_wr_q <= fifo_wr_q + 3'd1;
       end
       if (fifo_pop) begin
-        fifo_rd_q <= fifo_rd_q + 2'd1;
+        fifo_rd_q <= fifo_rd_q + 3'd1;
       end
-      fifo_count_q <= fifo_count_q + {2'd0, fifo_push} - {2'd0, fifo_pop};
+      fifo_count_q <= fifo_count_q + {3'd0, fifo_push} - {3'd0, fifo_pop};
     end
   end
 
