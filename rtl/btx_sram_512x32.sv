@@ -5,6 +5,7 @@ module btx_sram_512x32 #(
   input  logic        clk,
   input  logic        scan_en,
   input  logic        men,
+  input  logic        load,     // pin registers load; set whenever men is
   input  logic        wen,
   input  logic        ren,
   input  logic [8:0]  addr,
@@ -20,14 +21,16 @@ module btx_sram_512x32 #(
   logic        macro_enable;
 
   // PIN REGISTERS
-  // The macro reads its address and data only while enabled, so those registers load only for an
-  // access. The enable, write and read registers stay on the free clock, because the macro enable
-  // must fall in the cycle after an access.
+  // The macro reads its address and data only while enabled, so those registers load only when
+  // an access may come. Their gate takes load, which the caller sets from registers alone, since
+  // the access decision itself is too deep for the gate's early clock. The enable, write and read
+  // registers stay on the free clock, because the macro enable must fall in the cycle after an
+  // access.
   logic pin_clk;
 
   btx_clock_gate u_pin_gate (
     .clk    (clk),
-    .enable (men),
+    .enable (load),
     .scan_en(scan_en),
     .gclk   (pin_clk)
   );

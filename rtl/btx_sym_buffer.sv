@@ -149,6 +149,7 @@ module btx_sym_buffer (
       .clk    (clk),
       .scan_en(scan_en),
       .men    (write | read),
+      .load   (write | (unread != 12'd0 & rd_ptr_q[1:0] == 2'(b))),
       .wen    (write),
       .ren    (read),
       .addr   (write ? wr_ptr_q[10:2] : rd_ptr_q[10:2]),
