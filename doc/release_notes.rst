@@ -380,11 +380,16 @@ patch applied to the sources) and mends three faults found at the ports:
   its cycles at a mapper pace of 0.3 and a burst placed by the documented drain rate
   went out on zero strobes. Symbols that the gap count will drop are now skipped at the
   read pointer without a bank read, up to two a cycle, and counted until their drops
-  are counted (commits d735b53, b0ab6de, 7b43682, Specification, Symbol accounting).
-  Skipping only on a busy bank (d735b53) still lost the first strobe of a burst placed
-  right at the end of a drain whenever the write took that burst's first bank, in 24
-  of 48 seeded runs of ten rounds. With the skip count the read pointer gets up to 15
-  symbols ahead of the drain, and all 48 runs passed.
+  are counted, and the prefetch takes six reads in place of four (commits d735b53,
+  b0ab6de, 7b43682, 0974eda, Specification, Symbol accounting). Skipping only on a
+  busy bank (d735b53) still lost the first strobe of a burst placed right at the end
+  of a drain whenever the write took that burst's first bank, in 24 of 48 seeded runs
+  of ten rounds. With the skip count the read pointer gets up to 15 symbols ahead of
+  the drain, and all 48 runs passed. Behind a drain of five or six symbols, which the
+  four reads of the prefetch already held, no skip gets ahead, and the larger prefetch
+  reads the first kept symbol two cycles early there. The symbol banks' pin registers
+  then take a load enable from registers alone, because the read decision became too
+  deep for their clock gate's enable (commit 6e7abe4, run r34).
 - The time counter's load register selected 96 multiplexer bits of the restart path,
   187 sinks in synthesis, and the restart fanout check counted only the restart
   copies. The register is now kept in eight copies for the count and eight for the

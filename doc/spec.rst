@@ -388,12 +388,16 @@ and the burst count collects discards that belong behind the active burst's symb
 * The symbol buffer drops one symbol from its head per cycle while the gap count is
   nonzero and no burst is taking symbols, and decrements the gap count each time.
 
-A symbol whose bank the mapper's write takes is read a cycle later. A symbol that will
-be dropped does not wait: when the gap count exceeds the symbols ahead of it in the
-read stages, the prefetch FIFO and the head, it enters the read stages as a skip with
-no bank access and is dropped at the head like any other. The drain therefore keeps
-one symbol per cycle whatever the mapper writes, and the buffer's read pointer never
-falls behind it.
+The buffer reads ahead of the head through three read stages and an 8-entry FIFO,
+with up to six reads in the stages and the FIFO. A symbol whose bank the mapper's
+write takes is read a cycle later. Symbols that will be dropped are not read: when the
+gap count exceeds the symbols ahead of the read pointer (in the read stages, the FIFO
+and the head, and those already skipped), the read pointer skips them, up to two a
+cycle, and a skip count of up to 15 holds them until their drops are counted. A drop
+is taken from the head while the head holds a symbol that the gap count covers, and
+from the skip count otherwise. The drain therefore keeps one symbol per cycle whatever
+the mapper writes, and the first symbol kept behind a drain of any length is read at
+least a cycle before the strobe that takes it, even when a write makes its read wait.
 
 Both counts are 23 bits. The armed descriptor's L is reserved when it is armed, since
 it may still leave late. A descriptor waits in the shadow until gap count + burst
@@ -557,7 +561,8 @@ history, one position a gate       6     a strobe or a restart
 branch filter stage 1              8     a history load
 branch filter stage 2              8     a stage 1 load
 branch filter stage 3              8     a stage 2 load
-SRAM address and data              5     an access request (``men``)
+SRAM address and data              5     an access request (``men``) at the queue,
+                                         a write or an unread symbol at a symbol bank
 rate, gain, step, Doppler, armed   32    a command, a burst start or a symbol write,
 burst, descriptor words, crossing        as in release 2.1
 snapshot and tag, AHB stages,
@@ -570,8 +575,13 @@ history gate's enable (``strobe_q`` or the restart copy) registered once for sta
 once more for each later stage (``branch_load_q``). The SRAM enable, write and read
 registers stay on the free clock, because the macro enable must fall in the cycle after
 an access, and the macros read their address and data only while enabled. The gate
-enable of the SRAM pin registers is the access request itself, about ten gate levels
-from registers, and its setup to the gate is timed with every other path.
+enable of the queue SRAM's pin registers is the access request itself, about ten gate
+levels from registers, and its setup to the gate is timed with every other path. A
+symbol bank's gate opens for a write to the bank or whenever an unread symbol waits
+with the read pointer on the bank, both from registers, because the bank's read
+decision runs through the skip count and the read credit and is too deep for the
+gate's early clock (run r34). The pin registers may then load without an access,
+which the macro ignores.
 
 The Horner, ramp and gain, NCO and mixer take a new sample in every cycle of a burst
 and are not gated. On the workload they are idle in about 1.1 to 1.3% of the cycles,
