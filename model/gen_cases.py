@@ -399,8 +399,8 @@ DRAIN_BANK_ROUNDS = 4
 
 
 def case_drain_bank(case, rng):
-    # A and Y of the rounds at full pace, then those of a drain of five symbols and one of six.
-    # The first rounds' Y have one length, so that Z's start alone moves the bank written at Y's read.
+    # A and Y of the sweep behind X of 600, then those of a drain of seven symbols and one of eight.
+    # The sweep's Y have one length, so that the mapper's start alone moves the bank written at Y's read.
     y_length = rng.randrange(4, 13)
     for round_index in range(DRAIN_BANK_ROUNDS + 2):
         length = rng.randrange(2, 7)
@@ -411,6 +411,16 @@ def case_drain_bank(case, rng):
     for length in (5, 6, 600):
         case.add(random_descriptor(rng, FS4, length), symbols(rng, length))
     case.add(random_descriptor(rng, FS4, 1000), symbols(rng, 1000))
+    # A and Y of the sweeps behind X of five to eight, with one length of Y in each sweep
+    for _ in (5, 6, 7, 8):
+        y_length = rng.randrange(4, 13)
+        for _ in range(DRAIN_BANK_ROUNDS):
+            length = rng.randrange(2, 7)
+            case.add(random_descriptor(rng, rng.randrange(FS16, FS8 + 1), length), symbols(rng, length))
+            case.add(random_descriptor(rng, rng.randrange(FS64, FS4 + 1), y_length, frac=0), symbols(rng, y_length))
+    # the late descriptors of seven and eight symbols
+    for length in (7, 8):
+        case.add(random_descriptor(rng, FS4, length), symbols(rng, length))
 
 
 CASE_BUILDERS = {
