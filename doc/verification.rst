@@ -136,13 +136,17 @@ drain        discard_wrap  ten rounds with the mapper at a 30% pace: a burst A o
                            0, 1, 2, 4, 8, 16, 24, 32 and 48. It must carry its data for d >= 0
                            and go out on zero strobes with one underrun for d = -1, and Z must
                            be bit-exact in every round.
-drain_bank   drain         six rounds at d = 0 with the mapper at full pace. In four, X has 600
-                           symbols and the mapper holds Z back until M + k for k = 0 to 3, so
-                           it writes the bank of Y's first symbol at M + 598 in exactly one of
-                           them, which the test checks. Then X of 5 symbols with the mapper
-                           quiet through the drain, and X of 6 with the mapper writing the
-                           512th symbol from X's last at M + 3 and none from M + 4 until after
-                           Y's first strobe. Y and Z must be bit-exact in every round.
+drain_bank   drain         22 rounds at d = 0 with the mapper at full pace. Five sweeps of four
+                           rounds, behind X of 600, 5, 6, 7 and 8 symbols, start the mapper one
+                           cycle later in each round, so that exactly one round of each sweep
+                           writes the bank of Y's first symbol in a given cycle, which the test
+                           checks. Two rounds stand apart, X of 7 with the mapper quiet through
+                           the drain, and X of 8 with the mapper writing the 512th symbol from
+                           X's last at M + 3 and none from M + 4 until after Y's first strobe.
+                           Before the rounds the test loads a time with bits 30 to 47 set and
+                           holds another value on ``tref_time``, and a snapshot is checked
+                           before and after the rounds. Y and Z must be bit-exact in every
+                           round.
 ============ ============= ===================================================================
 
 The offset of Y follows from the RTL. X is late in its match cycle M, its length
@@ -177,84 +181,107 @@ decides whether a write meets Y's first bank. With the resync and drain tests
 sign-off's bench check took 20.1 s under ``btx`` and 18.1 s under ``btx128``, against
 19.2 s and 17.9 s without them.
 
-The drain_bank rounds answer three survivors of the default mutant draw on commit
-b0ab6de, which caught 28 of 30 mutants and 14 of 20 in control logic under ``btx``
-without them. Y's first symbol must be read four cycles before Y's match to reach the
-head for Y's first strobe, which is at M + 598 behind X of 600. There the skip count
-has it read at M + 589, but behind X of 5 and 6 the RTL reads it exactly at its
-deadline (M + 3 and M + 4), so a mutant that costs a cycle there is seen.
+Y's first symbol must be read by M_Y - 4, where M_Y is Y's match cycle, to reach the
+head for Y's first strobe. A write on its bank delays the read by a cycle. The mapper
+writes consecutive symbols to consecutive banks, so a read waits for one write at
+most. Since commit 0974eda the prefetch allows six reads in the stages and the FIFO
+in place of four, so seven symbols wait at X's match, the head included. Y's first
+symbol is then read before M behind X of 5 and 6, is at the read pointer behind X of
+7, and is one skip behind it behind X of 8. The sweeps behind X of 600, 5 and 6 write
+Y's first bank at M_Y - 4, where a credit of four reads that symbol behind the short
+drains. The sweeps behind X of 7 and 8 write it at M_Y - 6, the earliest read with a
+credit of six.
 
-====== =========================================== ============ ==========================================
-mutant change                                      caught by    how Y loses its first strobe
-====== =========================================== ============ ==========================================
-16     ``skipped_q != 4'd14`` stuck at 0 in        X of 600,    With single skips the skip count holds only
-       ``skip_two``                                the round    the five symbols prefetched at X's match,
-                                                   with the     so Y's first symbol is read at M + 598 and
-                                                   write at     waits a cycle for the write.
-                                                   M + 598
-25     ``unread[9]`` stuck at 0 in ``skip_one``    X of 6       With 512 symbols unread at M + 3 the symbol
-                                                                there is not skipped and the write takes
-                                                                its bank, so Y's first symbol is read at
-                                                                M + 5.
-94     ``outstanding == 3'd4`` stuck at 0 in       X of 5       With the prefetch full, Y's first symbol is
-       ``read_credit``                                          not read in the cycle of the head's first
-                                                                drop but at M + 4.
-====== =========================================== ============ ==========================================
+A scratch copy of the bench that logs when each symbol taken by a burst was read gave
+these cycles for Y's first symbol, alike at both periods. "With the write" is the
+round in which the mapper writes Y's first bank in the cycle of that read.
 
-We built the bench with each mutant applied to a scratch copy of
-``rtl/btx_sym_buffer.sv``, and with commit d735b53's copy, and ran the discard_wrap run,
-which carries the drain test and drain_bank, at both periods with sign-off's seed.
-The drain test passed in every case, and drain_bank failed as follows.
+======== ======== ============================== ==============================
+drain    due by   commit 7b43682, credit of four commit 6e7abe4, credit of six
+======== ======== ============================== ==============================
+X of 600 M + 598  M + 589 or M + 590             M + 589 or M + 590
+X of 5   M + 3    M + 3, with the write M + 4    before M
+X of 6   M + 4    M + 4, with the write M + 5    before M
+X of 7   M + 5    M + 4, with the write M + 5    M + 3, with the write M + 4
+X of 8   M + 6    M + 5, with the write M + 6    M + 4, with the write M + 5
+======== ======== ============================== ==============================
 
-================== ==================================================
-symbol buffer      drain_bank, at 8.68 ns and at 7.8125 ns alike
-================== ==================================================
-b0ab6de            pass
-mutant 16          fails in the round with the write at M + 598
-mutant 25          fails behind X of 6
-mutant 94          fails behind X of 5
-d735b53            as mutant 16
-================== ==================================================
+We built the bench with scratch copies of ``rtl/btx_sym_buffer.sv`` and
+``rtl/btx_sram_512x32.sv`` (the bank's ports changed in commit 6e7abe4, so both files
+come from the same commit) and ran drain_bank alone at 8.68 ns and at 7.8125 ns with
+seeds 1, 3 and 7. The mapper draws no stall in drain_bank, and every seed gave the
+same result.
 
-In each failing round Y goes out on zero strobes from its first strobe and the events
-show one underrun. The mapper draws no stall in drain_bank, so its rounds do not
-depend on the seed, and seeds 3 and 7 gave the same results at 8.68 ns.
+=============================== ===================================================
+RTL                             drain_bank, at 8.68 ns and at 7.8125 ns alike
+=============================== ===================================================
+7b43682's buffer                fails rounds 9 and 11, the rounds behind X of 5 and
+                                6 that write Y's first bank at M_Y - 4
+6e7abe4                         pass
+6e7abe4, mutant 16              pass, Y's first symbol read at M + 596 behind X of
+                                600, M + 597 with the write
+6e7abe4, mutant 25              pass, Y's first symbol read at M + 5 behind X of 8
+                                in round 5
+6e7abe4, read_credit's pop      pass, Y's first symbol read at M + 4 behind X of 7,
+term stuck at 0                 M + 5 with a write on its bank at M + 4
+6e7abe4, ``tref_load_q[5]``     fails at the first snapshot and in every round
+inverted
+=============================== ===================================================
 
-The drain_bank rounds add 55,569 sample cycles to the discard_wrap run, which is the
-longest, at 249,763 under ``btx``. Sign-off's bench check before and after them, run
+In each failing round of commit 7b43682's buffer Y goes out on zero strobes from its
+first strobe and the events show one underrun. The first failure is ``burst 28
+(descriptor 23) sample 1: dac_i 0 dac_q 0, expected 63 56``.
+
+On commit b0ab6de the rounds behind X of 600 caught mutant 16 and the rounds behind X
+of 5 and 6 caught mutants 94 and 25, each through one cycle of Y's first read. With a
+credit of six, mutants 25 and 94 cost that read one cycle at most, and mutant 16 makes
+every drain end like one of seven symbols. Y's first symbol is then still read by its
+deadline with a write on its bank, so these mutants pass drain_bank. The default draw
+no longer picks read_credit's pop term, whose expression changed with the credit.
+
+The inverted load select is the second draw's survivor 10 on commit b0ab6de. With it,
+bits 30 to 35 of the count follow the registered ``tref_time`` in every cycle but that
+of a load. The loaded time sets them and ``tref_time`` is 0 there afterwards, so the
+snapshot reads 281406258426976 where the counter holds 281473904161878 or more, and no
+burst matches.
+
+Sign-off's mutants check on commit 6e7abe4 gave the results below, with the bench of
+that commit and with the rounds above.
+
+======= ======= ======================================= =======================================
+draw    grade   bench of commit 6e7abe4                 with the rounds above
+======= ======= ======================================= =======================================
+default btx     28 of 30, survivors 16 25; 15 of 20     as before
+                control, survivors 101 103 104 109 110
+default btx128  as under ``btx``                        as before
+second  btx     not run                                 28 of 30, survivors 3 7, with 12 and 14
+                                                        set aside by rule and 5 proved
+                                                        equivalent; 20 of 20 control
+======= ======= ======================================= =======================================
+
+The default draw set aside 12 across the modules and 94 in control logic by rule,
+without proof. Mutant 94 holds symbol bank 2's pin-register load enable at 1 (``unread
+!= 12'd0`` stuck at 1). The pin registers then load in every cycle, and the macro
+takes their address and data only in a cycle with ``men_q`` high, which this mutant
+does not change, so it only costs power. The control survivors 101, 103, 104, 109 and
+110 are release 3.0's 100, 102, 103, 108 and 109, numbered anew, and the reasons under
+Known weaknesses still hold. Mutants 16 and 25 lie in the symbol buffer's skip logic
+of release 3.2, and no test at the ports catches them (see Known weaknesses). In the
+second draw the discard_wrap run now catches 10, the inverted load select, and the
+survivors 3 and 7 are release 3.0's 3 and 6. We did not run the second draw under
+``btx128``.
+
+The new rounds add 152,859 sample cycles to the discard_wrap run, which is the
+longest, at 402,622 under ``btx``. Sign-off's bench check before and after them, run
 one after the other on one machine:
 
 ======================== ============== ============= ================= ================
 sign-off bench check     ``btx`` before ``btx`` after ``btx128`` before ``btx128`` after
 ======================== ============== ============= ================= ================
-check time (s)           18.0           19.9          19.1              19.5
-``rtl_simulation_s``     7.47           8.76          8.39              8.59
-discard_wrap run (s)     1.23           1.69          1.29              2.10
+check time (s)           22.4           23.1          29.2              24.8
+``rtl_simulation_s``     10.08          10.23         10.06             11.18
+discard_wrap run (s)     2.31           3.43          2.72              3.85
 ======================== ============== ============= ================= ================
-
-With drain_bank the mutants check on this RTL gave the results below. The first
-column is the default draw on commit b0ab6de with the drain test alone, under ``btx``.
-We did not run the second draw under ``btx128``.
-
-======= ======= ======================================= =======================================
-draw    grade   drain test alone                        with drain_bank
-======= ======= ======================================= =======================================
-default btx     28 of 30; 14 of 20 control, survivors   30 of 30; 15 of 20 control, survivors
-                16 25 94 100 102 103 108 109            100 102 103 108 109
-default btx128  not run                                 as under ``btx``
-second  btx     not run                                 27 of 30, survivors 3 6 10, with 12
-                                                        and 14 set aside by rule and 5 proved
-                                                        equivalent; 20 of 20 control
-======= ======= ======================================= =======================================
-
-The default draw's five survivors are release 3.0's, and the reasons under Known
-weaknesses still hold. So do those of 3 and 6 in the second draw. Mutant 10 of the
-second draw is new, since commit d735b53 split the time counter's load register into
-copies. It inverts copy 5 (``tref_load_q[5]``), so bits 30 to 35 of the count follow
-the registered ``tref_time`` in every cycle but that of a load. Every time that the
-bench loads is below 2**30 and ``tref_time`` is 0 between loads, so those bits are 0
-either way. A load with any of these bits set, or a nonzero ``tref_time`` between
-loads, would change the count, and no run does either.
 
 Project checks
 --------------
@@ -358,7 +385,8 @@ Mutant survivors
 ~~~~~~~~~~~~~~~~
 
 No test at the ports reaches the five control survivors of the default draw, at
-8.68 ns and at 7.8125 ns alike:
+8.68 ns and at 7.8125 ns alike. The numbers are those of release 3.0, and on commit
+6e7abe4 the same mutants are 101, 103, 104, 109 and 110.
 
 - 100, the seed clock enable stuck on. It is equivalent. The seed is then negated in
   every derivation step, and the 24 steps after it is loaded negate it an even number
@@ -390,10 +418,9 @@ ports reaches them:
   whose rate word of 2**26 to 2**30 plus the rounded fraction product (less than the
   rate) never sums to zero modulo 2**32, so the flag is 0 in every derivation.
 
-On the RTL since commit d735b53 the second draw under ``btx`` also leaves 10, copy 5
-of the time counter's load register inverted. No run loads a time with bits 30 to 35
-set, so it is a gap of the bench rather than an equivalent mutant (see Resync and
-drain tests).
+On commit 6e7abe4 the second draw numbers them 3 and 7. Its mutant 10, copy 5 of the
+time counter's load register inverted, survived on the RTL of commits d735b53 to
+b0ab6de. The drain_bank test now loads a time with bits 30 to 47 set and catches it.
 
 Release 3.1's flag
 ~~~~~~~~~~~~~~~~~~
@@ -413,20 +440,22 @@ Release 3.1's flag
 Resync and drain tests
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- Behind X of 600 the skip count keeps Y's first symbol nine cycles ahead of its
-  deadline, so a write on its bank costs Y nothing. With commit d735b53's buffer, which
-  skipped a symbol only when its bank was busy, 24 of 48 seeded runs of ten rounds at
-  d = 0 lost Y's first strobe, and with commit b0ab6de's all 48 passed, at both
-  periods.
-- Behind a drain of five or six symbols Y has no cycle to spare. The prefetch holds
-  five symbols at X's match, so X of 5 leaves Y's first symbol to be read at M + 3 and
-  X of 6 leaves it one skip behind, at M + 4. A write on its bank in that cycle delays
-  it a cycle, and Y loses its first strobe at d = 0. A scratch copy of drain_bank with
-  the mapper writing every cycle from four successive starts lost the strobe in one
-  start of four behind each of these drains, at both periods, and in none behind
-  drains of 4, 7, 8, 9, 10, 12, 16, 20, 24 and 32 symbols. drain_bank keeps the mapper
-  off that bank in these two rounds so that they judge the mutants alone. The
-  interface's rule that a bank collision never reaches the shaper does not hold there.
+- Behind X of 600 the skip count reads Y's first symbol eight or nine cycles before it
+  is due.
+  Behind a drain that no skip gets ahead of, the read credit reads it two cycles
+  before, and one cycle before with a write on its bank. A fault that costs that read
+  a single cycle is therefore not seen at the ports, and mutants 16 and 25 are of this
+  kind.
+- Mutant 16 stops the double skip. The read pointer then moves one symbol a cycle, as
+  fast as the drops, and every drain ends like one of seven symbols, with Y's first
+  symbol read at M_Y - 6, or at M_Y - 5 with a write on its bank.
+- Mutant 25 stops a skip only while exactly 512 symbols are unread. It costs a cycle
+  only when the mapper's write takes the bank of the symbol to skip in that cycle. A
+  later write can make Y's first read wait once more at most, so that read still comes
+  by M_Y - 4.
+- Apart from Y's first read, mutants 16 and 25 change only the occupancy behind
+  ``sym_ready``, by a few skipped symbols near a full buffer. The interface gives no
+  exact level at which ``sym_ready`` falls, so the bench does not judge it.
 - The drain is judged by Y alone, at the ports. A drain that loses k cycles shows only
   at offsets below k, so a loss of one cycle shows only at d = 0.
 - Y always has fraction 0, so its first strobe comes in the cycle after its restart.
