@@ -422,8 +422,8 @@ On commit 6e7abe4 the second draw numbers them 3 and 7. Its mutant 10, copy 5 of
 time counter's load register inverted, survived on the RTL of commits d735b53 to
 b0ab6de. The drain_bank test now loads a time with bits 30 to 47 set and catches it.
 
-Release 3.1's flag
-~~~~~~~~~~~~~~~~~~
+The spectral inversion flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A flag one cycle late is not seen at the port. Sample 0 of every burst is (0, 0),
   because the filter history is empty, so a late switch only exchanges zeros. The
@@ -437,8 +437,8 @@ Release 3.1's flag
   A refused push cannot carry a different staged word, and the time load's rule is
   the same as for a plain burst.
 
-Resync and drain tests
-~~~~~~~~~~~~~~~~~~~~~~
+The resync and drain tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Behind X of 600 the skip count reads Y's first symbol eight or nine cycles before it
   is due.
