@@ -625,8 +625,8 @@ test-cases:
 # Builds the layout from the sources and signs off both grades side by side, then runs the project's
 # own checks on the routed database, those that depend on the period once for each grade, with
 # sign-off's extracted parasitics. Every step runs even if one fails. With RELEASE=1 the sign-off
-# runs also hold the release bars, so nothing may be open, and with RECORD=1 they renew
-# runs/signoff.csv.
+# runs also hold the release bars, so nothing may be open. With RECORD=1 they renew
+# runs/signoff.csv instead, which sign-off does only without the release bars.
 SIGNOFF_OUT ?= build/signoff/$(GRADE)
 SIGNOFF_JOBS = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 RELEASED_GRADES ?= btx btx128
@@ -636,7 +636,8 @@ signoff: finish bench-source
 	status=0; pids=; \
 	for grade in $(GRADES); do \
 	  bars=; if [ -n "$(RELEASE)" ] && [[ " $(RELEASED_GRADES) " == *" $$grade "* ]]; then bars=--release; fi; \
-	  signoff run signoff/$$grade.toml $$bars $(if $(RECORD),--record) -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
+	  if [ -n "$(RECORD)" ]; then bars=--record; fi; \
+	  signoff run signoff/$$grade.toml $$bars -j $(SIGNOFF_JOBS) > build/signoff/$$grade.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
