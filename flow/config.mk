@@ -114,6 +114,7 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_DETAIL_ROUTE_TCL = flow/detail_route_post.tcl
 export BTX_ROUTE_HOLD_MARGIN = 0.05
 export BTX_ROUTE_SLEW_MARGIN = 20
+export BTX_ROUTE_STAGE_SPREAD = 1.3
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -25,8 +25,44 @@ puts "detail_route_post: worst hold $worst_hold ns, worst slew [format %.3f $sle
 report_check_types -min_delay -max_slew -violators > $::env(REPORTS_DIR)/5_route_unmended.rpt
 source flow/macro_lead.tcl
 
+# STAGE BALANCE
+# The stage balance asks every arithmetic stage's worst slack within 1.5 ns of the best stage's.
+# On the routed wires a stage register whose data pin lies further than BTX_ROUTE_STAGE_SPREAD
+# below the best stage, behind a slow edge on a long wire, gets a buffer beside the wire's driver
+# (run r37: an sg13g2_xnor2_1 driving 46 fF to horner_stage8, 1.523 ns below ramp_stage12).
+set ::SIGNOFF_MODE func
+source $::env(BTX_SDC)
+set stage_worst {}
+set stage_slacks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} { continue }
+  if {![regexp {(?:^|[./])([a-z]+)_stage([0-9]+)_} [$inst getName] -> section stage]} { continue }
+  if {[string match *_valid_q* [$inst getName]]} { continue }
+  set pin [get_pins -quiet [$inst getName]/D]
+  if {$pin eq ""} { continue }
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e20} { continue }
+  lappend stage_slacks [list $pin $slack]
+  set key ${section}_stage$stage
+  if {![dict exists $stage_worst $key] || $slack < [dict get $stage_worst $key]} {
+    dict set stage_worst $key $slack
+  }
+}
+set stage_best [tcl::mathfunc::max {*}[dict values $stage_worst]]
+set stage_pins {}
+foreach entry $stage_slacks {
+  lassign $entry pin slack
+  if {$slack < $stage_best - $::env(BTX_ROUTE_STAGE_SPREAD) && [get_property $pin slew_max] > 0.25} {
+    lappend stage_pins $pin
+  }
+}
+unset ::SIGNOFF_MODE
+unset_case_analysis [get_ports {scan_en test_mode}]
+source $::env(BTX_SDC)
+puts "detail_route_post: best stage slack [format %.3f $stage_best] ns, [llength $stage_pins] stage registers to buffer"
+
 if {$worst_hold >= $::env(BTX_ROUTE_HOLD_MARGIN) && $slew_ratio >= $::env(BTX_ROUTE_SLEW_MARGIN) / 100.0
-    && ![llength $lead_cells]} {
+    && ![llength $lead_cells] && ![llength $stage_pins]} {
   puts "detail_route_post: nothing to mend"
   return
 }
@@ -71,6 +107,29 @@ foreach inst [$block getInsts] {
 }
 if {[llength $fanout_buffers]} { remove_buffers {*}$fanout_buffers }
 repair_timing -hold -hold_margin $::env(BTX_ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
+
+# The stage buffers are made in odb, because insert_buffer stops in an incremental global route.
+set stage_master [[ord::get_db] findMaster sg13g2_buf_4]
+set index 0
+foreach pin $stage_pins {
+  set load [sta::sta_to_db_pin $pin]
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set buffer [odb::dbInst_create $block $stage_master stage_buffer_$index]
+  set buffered [odb::dbNet_create $block stage_net_$index]
+  $load disconnect
+  $load connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+if {$index} {
+  global_connect
+  puts "detail_route_post: $index stage buffers"
+}
 
 # A resized cell can overlap its neighbours, so it is free to move in legalisation too.
 foreach inst $unlocked {
