@@ -2,26 +2,25 @@ Integration notes
 =================
 
 The burst transmit engine ``btx`` is one flat hard block of 1802.10 x 1441.68 um with
-two clock domains. It holds about 60,000 cells and five SRAM macros, one 256x64 for
-the descriptor queue and four 512x32 for the symbol buffer. The chip connects it to a
-host on AHB-Lite, to the mapper, to the network time reference and to the DAC. The
-ports and registers are in the Interface document, and the floorplan and clock trees
-in the Specification (Floorplan and clocking). These notes cover the views that the
-chip receives and what the chip must provide.
+two clock domains. It holds 60,743 synthesized cells and five SRAM macros, one 256x64
+for the descriptor queue and four 512x32 for the symbol buffer. As placed and routed in
+run r37 it has 72,457 standard cells, at a utilization of 58.69%. The chip connects it
+to a host on AHB-Lite, to the mapper, to the network time reference and to the DAC.
+The ports and registers are in the Interface document, and the floorplan and clock
+trees in the Specification (Floorplan and clocking). These notes cover the views that
+the chip receives and what the chip must provide.
 
-Release 3.0 is one layout, closed with ``clk_sample`` at 7.8125 ns and signed off as
-both grades, 115.2 MHz and 128 MHz, with the release bars in run r29. Sign-off gave
-SIGNOFF PASS for both grades (``btx`` and ``btx128``), with 30 checks passed in each,
-and the ``record`` check passed against the figures recorded from run r28's layout.
-Run r28 was the candidate whose one clock pin failed the 150 ps slew limit at the
-typical corner, and run r29 built the layout again from the clock tree step onward on
-run r28's placement.
+Release 3.2 is one layout, made from the RTL with the spectral inversion and three
+mends (Changes from 3.0), and signed off as both grades, 115.2 MHz and 128 MHz, in run
+r37 on the layout that run r36 built. Sign-off gave SIGNOFF PASS for both grades
+(``btx`` and ``btx128``), with 29 checks passed in each. Run r37 ran without the
+release bars and wrote the record of figures from this layout, so its ``record`` check
+compared nothing.
 
-Every project check that ``make signoff`` runs after sign-off passed in run r29, among
-them the clock report, stage balance, input paths, scan shift, four-state simulation,
-restart fanout and the hand-off views and their check. The measured figures in these
-notes are run r29's unless a paragraph names another run. Release 3.1, an ECO on this
-layout, is not yet built (Changes from 3.0).
+After sign-off, run r37 passed the project's clock report, input paths, path excerpts
+and power breakdown at both grades, and the seed zero proof, scan shift, four-state
+simulation, TopMetal2 check, utilization and restart fanout. The measured figures in
+these notes are run r37's unless a paragraph names another run.
 
 Grades
 ------
@@ -75,37 +74,55 @@ The shift mode uses ``flow/btx_shift.sdc`` in both.
 Changes from 3.0
 ----------------
 
-Release 3.1 is release 3.0's layout with spectral inversion added by an ECO on its
-routed database (Specification, Release 3.1 ECO). The chip sees one descriptor bit
-with a new meaning. Bit 16 of descriptor word 3 (STAGE6 bit 16), reserved and ignored
-in release 3.0, is INVERT, which sends a burst with ``dac_i`` and ``dac_q`` exchanged
-(Interface, DAC port). Software that writes the reserved bits as zero gets release
-3.0's output. The ID register reads 0x42545801 in both releases and a release 3.0 part
-ignores the bit, so the chip's software must know which release it drives before it
-sets INVERT.
+Release 3.2 is a new layout from synthesis on. Its RTL is release 3.0's with the
+spectral inversion and three mends found at the ports. The inversion was first built
+as an ECO on release 3.0's layout, release 3.1, which was never released (Release
+notes, Release 3.1). The chip sees these changes:
 
-Ports, pin positions and pin order, the outline, the supply pins, the register map,
-both grades, the burst latency of 18 cycles, the throughput and the constraints are
-release 3.0's. The ECO adds about 20 scan flops and 28 selections in free sites beside
-the logic that they join, from the descriptor queue to the DAC output registers. Every
-release 3.0 cell keeps its place, and every net that the ECO does not change keeps
-its wiring.
+* Bit 16 of descriptor word 3 (STAGE6 bit 16), reserved and ignored in release 3.0, is
+  INVERT from release 3.2. A burst with INVERT set is sent with ``dac_i`` and
+  ``dac_q`` exchanged (Interface, DAC port). Software that writes the reserved bits as
+  zero gets release 3.0's output.
+* REQ_DONE is now also set when the resync acknowledge returns after a reset, so a
+  host that works on interrupts sees REQ_DONE after every resync (Interface, IRQ_STATUS
+  and IRQ_ENABLE). In release 3.0 only the other acknowledges set it.
+* A burst placed behind discarded symbols now gets its data when the mapper writes
+  during the drain. The symbol buffer drains one symbol a cycle while the mapper
+  writes, by skipping the symbols that will be dropped and keeping a count of them,
+  and its prefetch holds more reads (Specification, Symbol accounting). In release 3.0
+  such a burst could go out with zeros in place of its first symbols.
 
-The chip receives a new GDS, LEF, Liberty views, netlists (``btx.v`` and ``btx_pg.v``)
-and SPEF files, which ``make handoff`` builds from the ECO database. The timing arcs,
-pin loads and clock figures of the views follow that database. The SDC views carry
-release 3.0's constraints unchanged, and each names the register nearest the mean
-clock arrival as its reference (``-reference_pin``), chosen again on the ECO database,
-so a view can differ from release 3.0's in that name alone. Scan chains 0 to 6 grow
-by the new flops, and their lengths are those of the scan shift simulation on the ECO
-netlist.
+Inside the block, the time counter's load register is kept in 16 copies, so that no
+register of the restart path drives more than 24 sinks (21 at most in run r37). Scan
+chains 0 to 6 grow by the new registers (Test).
 
-The figures in these notes stay release 3.0's until the ECO's release run. That run
-will sign off both grades under ``signoff/btx_eco.toml`` and
-``signoff/btx128_eco.toml``, whose ``frozen`` check holds the pins, pin order, outline,
-placement and clock tree to release 3.0's routed database, with the goals
-``cells_moved``, ``cells_added`` and ``nets_rerouted``. It will then build the views
-and check them with ``make check-handoff``, which holds the LEF to the pin table.
+The ID register reads 0x42545801 in both releases, and a release 3.0 part ignores the
+INVERT bit, so the chip's software must know which release it drives before it sets
+INVERT. Ports, pin positions and pin order, the outline, the supply pins, the routing
+layers, the register map, both grades, the burst latency of 18 cycles, the throughput
+and the constraints are release 3.0's.
+
+Because the layout is new, every timing arc, pin load and clock figure of the views
+changes. The chip receives a new GDS, LEF, Liberty views, netlists (``btx.v`` and
+``btx_pg.v``), SPEF files and SDC views. The main figures against release 3.0, with
+setup at the slow corner and hold at the fast corner:
+
+======================================== ======================== ========================
+figure                                   3.0, run r29             3.2, run r37
+======================================== ======================== ========================
+workload power, 115.2 and 128 MHz        49.09 and 54.44 mW       49.54 and 54.94 mW
+``clk_sample`` insertion and skew, slow  1.987 to 2.398, 0.411 ns 1.991 to 2.480, 0.488 ns
+``clk_fabric`` insertion and skew, slow  1.677 to 1.948, 0.271 ns 1.634 to 1.910, 0.277 ns
+setup slack, 115.2 and 128 MHz           +1.325 and +0.457 ns     +1.312 and +0.445 ns
+hold slack                               +0.050 ns                +0.052 ns
+``sym_ready`` setup slack, 128 MHz       2.34 ns                  2.40 ns
+buffered inputs, setup, 115.2 and 128    +1.741 and +0.874 ns     +1.959 and +1.092 ns
+buffered inputs, hold                    +0.055 ns                +0.063 ns
+``VDD`` static IR drop, 115.2 and 128    1.01 and 1.12 mV         1.11 and 1.23 mV
+======================================== ======================== ========================
+
+The worst buffered input for setup is still ``sym_valid``, and for hold ``scan_in[3]``
+(``make input-paths``). The DAC port's figures are in DAC port below.
 
 Changes from 2.1
 ----------------
@@ -424,21 +441,21 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, shared between the block and the chip, because the drops of
-the two levels add. Sign-off's IR analysis of run r29 gave the block's own share, at
+the two levels add. Sign-off's IR analysis of run r37 gave the block's own share, at
 the workload's activity and each grade's clock:
 
 ====== ========== ============= ========== ======================================
 grade  rail       worst drop    of 3.0%    conditions
 ====== ========== ============= ========== ======================================
-115.2  VDD        1.01 mV       0.084%     49.1 mW, typical corner (1.2 V)
-115.2  VSS        0.57 mV       0.047%     as above
-128    VDD        1.12 mV       0.094%     54.4 mW, typical corner (1.2 V)
-128    VSS        0.63 mV       0.053%     as above
+115.2  VDD        1.11 mV       0.092%     49.5 mW, typical corner (1.2 V)
+115.2  VSS        0.44 mV       0.037%     as above
+128    VDD        1.23 mV       0.103%     54.9 mW, typical corner (1.2 V)
+128    VSS        0.49 mV       0.041%     as above
 ====== ========== ============= ========== ======================================
 
-The worst ``VDD`` drop is slightly higher than release 2.1's (0.99 and 1.10 mV in run
-r23) although the power is lower. It sits at a leaf buffer of the ``clk_sample`` tree
-in both grades.
+The worst ``VDD`` drop is about 0.1 mV higher than release 3.0's (1.01 and 1.12 mV in
+run r29). It sits at a leaf buffer of the ``clk_sample`` tree in both grades, and the
+worst ``VSS`` drop at another buffer of the same tree.
 
 The chip therefore has about 2.9% of each rail for its grid down to the TopMetal1
 pins. Sign-off feeds the block along the whole length of every TopMetal1 strap. A
@@ -458,17 +475,17 @@ Clocks
   needs no timing between them.
 * In the shift mode both clocks run at 25 MHz from the tester, in both grades.
 
-Insertion delay per domain, from ``make clock-report`` on run r29 with sign-off's
+Insertion delay per domain, from ``make clock-report`` on run r37 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
 (latest arrival at each register and macro clock pin):
 
 ============== ====== ======= ========= ========= ========== ==========
 clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 ============== ====== ======= ========= ========= ========== ==========
-``clk_sample`` slow   6,360   1.987     2.398     2.233      0.411
-``clk_fabric`` slow   577     1.677     1.948     1.814      0.271
-``clk_sample`` fast   6,360   0.870     1.049     0.973      0.179
-``clk_fabric`` fast   577     0.745     0.879     0.813      0.134
+``clk_sample`` slow   6,520   1.991     2.480     2.274      0.488
+``clk_fabric`` slow   577     1.634     1.910     1.794      0.277
+``clk_sample`` fast   6,520   0.882     1.108     1.015      0.226
+``clk_fabric`` fast   577     0.737     0.855     0.804      0.117
 ============== ====== ======= ========= ========= ========== ==========
 
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
@@ -487,10 +504,12 @@ clock          corner min (ns)      max (ns)
 
 The SRAM clock pins are aimed 0.2 ns ahead of the mean arrival of the free registers
 (Specification, Clock trees). From release 3.0 the aim is set again on the routed,
-extracted tree, and in run r29 this step removed one delay cell from the clock chains
-of symbol banks 1 and 3. The latest sink of ``clk_sample`` is now a branch filter
-register (``u_shaper/gen_rail[0].gen_branch[1].u_branch/v[17]``, 2.398 ns) and no
-longer an SRAM clock pin, 302 ps under the 2.7 ns limit.
+extracted tree. In the layout that run r37 signed off, built by run r36, this step
+removed six delay cells, one from the chain of each SRAM and a second from symbol
+bank 3's. The earliest sink of ``clk_sample`` is symbol bank 1's clock pin (1.991 ns),
+and the latest is a branch filter register
+(``u_shaper/gen_rail[1].gen_branch[0].u_branch/branch_stage1_row_q[77]``, 2.480 ns),
+220 ps under the 2.7 ns limit.
 
 DAC port
 ~~~~~~~~
@@ -499,16 +518,18 @@ The DAC port is timed against ``clk_sample`` at the block's pin, not against the
 arrival inside, because the DAC takes its clock from the same divider. The chip must
 therefore deliver the divider's clock to the DAC and to the block's pin with the same
 phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
-registers sit within 0.035 ns of the mean arrival of ``clk_sample`` (run r29, slow
-corner).
+registers take ``clk_sample`` at 2.273 to 2.296 ns, within 0.022 ns of its mean
+arrival (run r37, slow corner).
 
-Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates and
-sign-off's parasitics of run r29, the DAC outputs change 2.45 to 2.82 ns after the
-clock at the slow corner and 1.06 to 1.21 ns after it at the fast corner. The block
-may use the period less the 3.5 ns output delay and 0.26 ns of uncertainty, which is
-4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns, so 2.10 ns and 1.23 ns of setup slack
-remain at the slow corner. Hold slack at the fast corner is 1.01 ns against a minimum
-delay of 0 ns, and hold does not depend on the grade.
+As sign-off timed them in run r37, with the 5% derates and extracted parasitics, the
+DAC outputs change 2.51 to 2.87 ns after the clock at the slow corner and 1.11 to
+1.26 ns after it at the fast corner. These times count from the ``clk_sample`` pin
+driven by the sg13g2_buf_2 that the SDC assumes, so they include that cell's delay
+into the pin (up to 0.073 ns slow and 0.033 ns fast), which the timing views leave
+out. The block may use the period less the 3.5 ns output delay and 0.26 ns of
+uncertainty, which is 4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns, so 2.05 ns and
+1.19 ns of setup slack remain at the slow corner. Hold slack at the fast corner is
+1.06 ns against a minimum delay of 0 ns, and hold does not depend on the grade.
 
 Timing at the ports
 -------------------
@@ -618,16 +639,16 @@ Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
 domains, so the block has no lockup latches. A chip test controller that joins chains
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
-scan shift simulation of run r29 on the routed netlist, which shifted every chain
+scan shift simulation of run r37 on the routed netlist, which shifted every chain
 without an error:
 
-======== ============== =========
-chain    clock          flops
-======== ============== =========
-0        ``clk_sample`` 907
-1 to 6   ``clk_sample`` 908 each
-7        ``clk_fabric`` 577
-======== ============== =========
+=============== ============== =========
+chain           clock          flops
+=============== ============== =========
+0 and 3         ``clk_sample`` 930 each
+1, 2 and 4 to 6 ``clk_sample`` 931 each
+7               ``clk_fabric`` 577
+=============== ============== =========
 
 The chain order follows placement. It can be read from the netlist by following each
 ``scan_in`` through the SCD pins of the scan flops.
@@ -646,6 +667,6 @@ Not checked
 * The IR-drop share rests on sign-off's feed along the whole of every TopMetal1 strap,
   and on activity from a simulation without cell delays, which leaves out glitch power.
 * The written SDCs name inner pins, so they hold only with this netlist.
-* Sign-off's release run of r29 ran the kit's main DRC rules (590) and left out its
-  extra rules, which sign-off skips in a release of over 10,000 cells. A separate DRC
-  run without the release bars on r29's GDS ran all 862 rules and found nothing.
+* Run r37 ran sign-off without the release bars, so its DRC ran all 862 of the kit's
+  rules and found nothing. The release bars leave out the kit's extra rules in a
+  block of over 10,000 cells.
