@@ -17,10 +17,10 @@ r37 on the layout that run r36 built. Sign-off gave SIGNOFF PASS for both grades
 release bars and wrote the record of figures from this layout, so its ``record`` check
 compared nothing.
 
-After sign-off, run r37 passed the project's clock report, input paths, path excerpts
-and power breakdown at both grades, and the seed zero proof, scan shift, four-state
-simulation, TopMetal2 check, utilization and restart fanout. The measured figures in
-these notes are run r37's unless a paragraph names another run.
+After sign-off, run r37 passed the project's clock report, input paths and power
+breakdown at both grades, and the seed zero proof, scan shift, four-state simulation,
+TopMetal2 check and restart fanout. The measured figures in these notes are run r37's
+unless a paragraph names another run.
 
 Grades
 ------
@@ -355,9 +355,9 @@ Each signal input that the block reads drives one buffer beside its pin, and eve
 signal input presents at most 20 fF in both the slow and the fast view. The two clock pins are bare, because each drives the first
 sg13g2_buf_16 of its clock trunk directly, and a buffer there would only add its delay
 to an insertion delay that is capped at 2.7 ns. They have a bar of their own, 25 fF.
-In run r29 the heaviest signal input is ``sym_data[9]`` at 7.7 fF in the slow view and
-7.3 fF in the fast view, and the clock pins are 19.1 and 18.8 fF in the slow view and
-20.9 and 20.6 fF in the fast view.
+In the views of run r37 the heaviest signal input is ``sym_data[7]`` at 8.1 fF in the
+slow view and 7.7 fF in the fast view, and the clock pins are 19.1 and 18.8 fF in the
+slow view and 20.9 and 20.6 fF in the fast view.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -491,15 +491,15 @@ clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
 and 0.6 ns of skew at the slow corner, are met, and they are the same in both grades.
 The timing views count from an ideal edge at the pin instead, with early and late
-derates, and give these rising-edge clock tree paths:
+derates, and give these rising-edge clock tree paths (views of run r37):
 
 ============== ====== ============= =============
 clock          corner min (ns)      max (ns)
 ============== ====== ============= =============
-``clk_sample`` slow   1.675         2.262
-``clk_fabric`` slow   1.396         1.813
-``clk_sample`` fast   0.742         0.998
-``clk_fabric`` fast   0.628         0.828
+``clk_sample`` slow   1.679         2.344
+``clk_fabric`` slow   1.357         1.776
+``clk_sample`` fast   0.752         1.057
+``clk_fabric`` fast   0.621         0.804
 ============== ====== ============= =============
 
 The SRAM clock pins are aimed 0.2 ns ahead of the mean arrival of the free registers
@@ -521,15 +521,19 @@ phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
 registers take ``clk_sample`` at 2.273 to 2.296 ns, within 0.022 ns of its mean
 arrival (run r37, slow corner).
 
-As sign-off timed them in run r37, with the 5% derates and extracted parasitics, the
-DAC outputs change 2.51 to 2.87 ns after the clock at the slow corner and 1.11 to
-1.26 ns after it at the fast corner. These times count from the ``clk_sample`` pin
-driven by the sg13g2_buf_2 that the SDC assumes, so they include that cell's delay
-into the pin (up to 0.073 ns slow and 0.033 ns fast), which the timing views leave
-out. The block may use the period less the 3.5 ns output delay and 0.26 ns of
-uncertainty, which is 4.92 ns at 8.68 ns and 4.05 ns at 7.8125 ns, so 2.05 ns and
-1.19 ns of setup slack remain at the slow corner. Hold slack at the fast corner is
-1.06 ns against a minimum delay of 0 ns, and hold does not depend on the grade.
+Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates and
+sign-off's parasitics of run r37, the timing views at a 10 fF load give DAC outputs
+that change 2.39 to 2.73 ns after the clock at the slow corner and 1.06 to 1.21 ns
+after it at the fast corner. The block may use the period less the 3.5 ns output
+delay and 0.26 ns of uncertainty, which is 4.92 ns at 8.68 ns and 4.05 ns at
+7.8125 ns, so 2.19 ns and 1.32 ns of setup slack remain at the slow corner. Hold slack
+at the fast corner is 1.01 ns against a minimum delay of 0 ns, and hold does not
+depend on the grade.
+
+Sign-off counts from the sg13g2_buf_2 that the SDC places at the clock pin, whose
+edge reaches the pin up to 0.073 ns later and slower. Its own DAC slacks in run r37
+are therefore smaller for setup, 2.05 ns at 115.2 MHz and 1.19 ns at 128 MHz, and
+1.06 ns for hold.
 
 Timing at the ports
 -------------------
