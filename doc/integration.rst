@@ -115,14 +115,21 @@ workload power, 115.2 and 128 MHz        49.09 and 54.44 mW       49.54 and 54.9
 ``clk_fabric`` insertion and skew, slow  1.677 to 1.948, 0.271 ns 1.634 to 1.910, 0.277 ns
 setup slack, 115.2 and 128 MHz           +1.325 and +0.457 ns     +1.312 and +0.445 ns
 hold slack                               +0.050 ns                +0.052 ns
+DAC clock-to-output, slow                2.45 to 2.82 ns          2.39 to 2.73 ns
+DAC clock-to-output, fast                1.06 to 1.21 ns          1.06 to 1.21 ns
+DAC setup slack, 115.2 and 128 MHz       2.10 and 1.23 ns         2.19 and 1.32 ns
+DAC hold slack                           1.01 ns                  1.01 ns
 ``sym_ready`` setup slack, 128 MHz       2.34 ns                  2.40 ns
+heaviest signal input, slow and fast     7.7 and 7.3 fF           8.1 and 7.7 fF
 buffered inputs, setup, 115.2 and 128    +1.741 and +0.874 ns     +1.959 and +1.092 ns
 buffered inputs, hold                    +0.055 ns                +0.063 ns
 ``VDD`` static IR drop, 115.2 and 128    1.01 and 1.12 mV         1.11 and 1.23 mV
 ======================================== ======================== ========================
 
-The worst buffered input for setup is still ``sym_valid``, and for hold ``scan_in[3]``
-(``make input-paths``). The DAC port's figures are in DAC port below.
+The DAC figures count from an ideal edge at the ``clk_sample`` pin, as the timing
+views do (DAC port). The heaviest signal input is now ``sym_data[7]``, and the clock
+pins keep their loads. The worst buffered input for setup is still ``sym_valid``, and
+for hold ``scan_in[3]`` (``make input-paths``).
 
 Changes from 2.1
 ----------------
@@ -412,8 +419,10 @@ Positions are the centres of the pin shapes, from the block's southwest corner, 
 the capacitance is each input's whole port net, wire included, at each corner. The
 pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table. On run
 r29 every layer, edge, position and pitch in it was found equal. The capacitance
-columns are run r29's. The check does not compare them, because they follow the
-layout.
+columns are still run r29's, from release 3.0's views, because the table has not been
+generated again from release 3.2's. The check does not compare them, because they
+follow the layout. Release 3.2's heaviest input and clock pin loads are given under
+Timing views.
 
 .. include:: pin_table.rst
 
