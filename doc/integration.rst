@@ -19,7 +19,7 @@ compared nothing.
 
 After sign-off, run r37 passed the project's clock report, input paths and power
 breakdown at both grades, and the seed zero proof, scan shift, four-state simulation,
-TopMetal2 check and restart fanout. The measured figures in these notes are run r37's
+TopMetal2 check, restart fanout, and the hand-off views and their check. The measured figures in these notes are run r37's
 unless a paragraph names another run.
 
 Grades
@@ -100,7 +100,8 @@ The ID register reads 0x42545801 in both releases, and a release 3.0 part ignore
 INVERT bit, so the chip's software must know which release it drives before it sets
 INVERT. Ports, pin positions and pin order, the outline, the supply pins, the routing
 layers, the register map, both grades, the burst latency of 18 cycles, the throughput
-and the constraints are release 3.0's.
+and the constraints are release 3.0's, and ``make check-handoff`` on run r37 found the
+LEF's pins equal to the committed pin table.
 
 Because the layout is new, every timing arc, pin load and clock figure of the views
 changes. The chip receives a new GDS, LEF, Liberty views, netlists (``btx.v`` and
@@ -391,18 +392,18 @@ SDC whose fabric clock has lost its port, and an input of 0.5 pF.
   within 2 ps of the project's own mode file (``flow/btx_func.sdc``,
   ``flow/btx128_func.sdc`` or ``flow/btx_shift.sdc``), read as sign-off reads it.
 
-On run r29 the LEF matched the database (222 ports, 291 pin shapes), the frozen
+On run r37 the LEF matched the database (222 ports, 291 pin shapes), the frozen
 outline and the committed pin table of release 1.1 (31 rows), no input was over its
 bar, and the views matched the routed block in all 428 port checks at each corner, to
-within 0.01 ps. The written SDCs of both grades and of the shift mode left no endpoint
+within 0.05 ps. The written SDCs of both grades and of the shift mode left no endpoint
 unconstrained and gave the project's worst slacks, among them these on
 ``clk_sample`` in the functional mode:
 
 =========== ======================== ======================== ======================
 grade       setup, slow corner       hold, slow corner        hold, fast corner
 =========== ======================== ======================== ======================
-115.2 MHz   +1.325 ns                +0.174 ns                +0.050 ns
-128 MHz     +0.457 ns                +0.174 ns                +0.050 ns
+115.2 MHz   +1.312 ns                +0.224 ns                +0.052 ns
+128 MHz     +0.445 ns                +0.224 ns                +0.052 ns
 =========== ======================== ======================== ======================
 
 In the shift mode the reset pins reach the first stages of the reset-level
@@ -418,7 +419,7 @@ by ``scripts/pin_table.py`` (run r29). Signal pins are 0.20 um wide and 0.80 um 
 Positions are the centres of the pin shapes, from the block's southwest corner, and
 the capacitance is each input's whole port net, wire included, at each corner. The
 pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table. On run
-r29 every layer, edge, position and pitch in it was found equal. The capacitance
+r37 every layer, edge, position and pitch in it was found equal. The capacitance
 columns are still run r29's, from release 3.0's views, because the table has not been
 generated again from release 3.2's. The check does not compare them, because they
 follow the layout. Release 3.2's heaviest input and clock pin loads are given under
