@@ -19,8 +19,8 @@ compared nothing.
 
 After sign-off, run r37 passed the project's clock report, input paths and power
 breakdown at both grades, and the seed zero proof, scan shift, four-state simulation,
-TopMetal2 check, restart fanout, and the hand-off views and their check. The measured figures in these notes are run r37's
-unless a paragraph names another run.
+TopMetal2 check, restart fanout, and the hand-off views and their check. The measured
+figures in these notes are run r37's unless a paragraph names another run.
 
 Grades
 ------
