@@ -4,23 +4,24 @@ Integration notes
 The burst transmit engine ``btx`` is one flat hard block of 1802.10 x 1441.68 um with
 two clock domains. It holds 60,743 synthesized cells and five SRAM macros, one 256x64
 for the descriptor queue and four 512x32 for the symbol buffer. As placed and routed in
-run r37 it has 72,457 standard cells, at a utilization of 58.69%. The chip connects it
+run r39 it has 72,460 standard cells, at a utilization of 58.69%. The chip connects it
 to a host on AHB-Lite, to the mapper, to the network time reference and to the DAC.
 The ports and registers are in the Interface document, and the floorplan and clock
 trees in the Specification (Floorplan and clocking). These notes cover the views that
 the chip receives and what the chip must provide.
 
 Release 3.2 is one layout, made from the RTL with the spectral inversion and three
-mends (Changes from 3.0), and signed off as both grades, 115.2 MHz and 128 MHz, in run
-r37 on the layout that run r36 built. Sign-off gave SIGNOFF PASS for both grades
-(``btx`` and ``btx128``), with 29 checks passed in each. Run r37 ran without the
-release bars and wrote the record of figures from this layout, so its ``record`` check
-compared nothing.
+mends (Changes from 3.0), and signed off as both grades, 115.2 MHz and 128 MHz, with
+the release bars in run r40 on the layout that run r39 built. Sign-off gave SIGNOFF
+PASS for both grades (``btx`` and ``btx128``), with 30 checks passed in each, and the
+``record`` check passed against the figures recorded from run r37, the sign-off of
+the same design before r39 added three stage buffers (Release notes, Release 3.2).
 
-After sign-off, run r37 passed the project's clock report, input paths and power
-breakdown at both grades, and the seed zero proof, scan shift, four-state simulation,
-TopMetal2 check, restart fanout, and the hand-off views and their check. The measured
-figures in these notes are run r37's unless a paragraph names another run.
+After sign-off, run r40 passed every project check at both grades, among them the
+clock report, stage balance, input paths, scan shift, four-state simulation, restart
+fanout, and the hand-off views and their check. The measured figures in these notes
+are run r40's unless a paragraph names another run. Where a paragraph names run r37,
+its figure was read on r36's layout and differs from r40's in no printed digit.
 
 Grades
 ------
@@ -93,14 +94,14 @@ notes, Release 3.1). The chip sees these changes:
   such a burst could go out with zeros in place of its first symbols.
 
 Inside the block, the time counter's load register is kept in 16 copies, so that no
-register of the restart path drives more than 24 sinks (21 at most in run r37). Scan
+register of the restart path drives more than 24 sinks (21 at most in run r40). Scan
 chains 0 to 6 grow by the new registers (Test).
 
 The ID register reads 0x42545801 in both releases, and a release 3.0 part ignores the
 INVERT bit, so the chip's software must know which release it drives before it sets
 INVERT. Ports, pin positions and pin order, the outline, the supply pins, the routing
 layers, the register map, both grades, the burst latency of 18 cycles, the throughput
-and the constraints are release 3.0's, and ``make check-handoff`` on run r37 found the
+and the constraints are release 3.0's, and ``make check-handoff`` on run r40 found the
 LEF's pins equal to the committed pin table.
 
 Because the layout is new, every timing arc, pin load and clock figure of the views
@@ -109,9 +110,9 @@ changes. The chip receives a new GDS, LEF, Liberty views, netlists (``btx.v`` an
 setup at the slow corner and hold at the fast corner:
 
 ======================================== ======================== ========================
-figure                                   3.0, run r29             3.2, run r37
+figure                                   3.0, run r29             3.2, run r40
 ======================================== ======================== ========================
-workload power, 115.2 and 128 MHz        49.09 and 54.44 mW       49.54 and 54.94 mW
+workload power, 115.2 and 128 MHz        49.09 and 54.44 mW       49.55 and 54.95 mW
 ``clk_sample`` insertion and skew, slow  1.987 to 2.398, 0.411 ns 1.991 to 2.480, 0.488 ns
 ``clk_fabric`` insertion and skew, slow  1.677 to 1.948, 0.271 ns 1.634 to 1.910, 0.277 ns
 setup slack, 115.2 and 128 MHz           +1.325 and +0.457 ns     +1.312 and +0.445 ns
@@ -363,7 +364,7 @@ Each signal input that the block reads drives one buffer beside its pin, and eve
 signal input presents at most 20 fF in both the slow and the fast view. The two clock pins are bare, because each drives the first
 sg13g2_buf_16 of its clock trunk directly, and a buffer there would only add its delay
 to an insertion delay that is capped at 2.7 ns. They have a bar of their own, 25 fF.
-In the views of run r37 the heaviest signal input is ``sym_data[7]`` at 8.1 fF in the
+In the views of run r40 the heaviest signal input is ``sym_data[7]`` at 8.1 fF in the
 slow view and 7.7 fF in the fast view, and the clock pins are 19.1 and 18.8 fF in the
 slow view and 20.9 and 20.6 fF in the fast view.
 
@@ -392,7 +393,7 @@ SDC whose fabric clock has lost its port, and an input of 0.5 pF.
   within 2 ps of the project's own mode file (``flow/btx_func.sdc``,
   ``flow/btx128_func.sdc`` or ``flow/btx_shift.sdc``), read as sign-off reads it.
 
-On run r37 the LEF matched the database (222 ports, 291 pin shapes), the frozen
+On run r40 the LEF matched the database (222 ports, 291 pin shapes), the frozen
 outline and the committed pin table of release 1.1 (31 rows), no input was over its
 bar, and the views matched the routed block in all 428 port checks at each corner, to
 within 0.05 ps. The written SDCs of both grades and of the shift mode left no endpoint
@@ -419,7 +420,7 @@ by ``scripts/pin_table.py`` (run r29). Signal pins are 0.20 um wide and 0.80 um 
 Positions are the centres of the pin shapes, from the block's southwest corner, and
 the capacitance is each input's whole port net, wire included, at each corner. The
 pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table. On run
-r37 every layer, edge, position and pitch in it was found equal. The capacitance
+r40 every layer, edge, position and pitch in it was found equal. The capacitance
 columns are still run r29's, from release 3.0's views, because the table has not been
 generated again from release 3.2's. The check does not compare them, because they
 follow the layout. Release 3.2's heaviest input and clock pin loads are given under
@@ -451,7 +452,7 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit is 3% per rail, shared between the block and the chip, because the drops of
-the two levels add. Sign-off's IR analysis of run r37 gave the block's own share, at
+the two levels add. Sign-off's IR analysis of run r40 gave the block's own share, at
 the workload's activity and each grade's clock:
 
 ====== ========== ============= ========== ======================================
@@ -485,7 +486,7 @@ Clocks
   needs no timing between them.
 * In the shift mode both clocks run at 25 MHz from the tester, in both grades.
 
-Insertion delay per domain, from ``make clock-report`` on run r37 with sign-off's
+Insertion delay per domain, from ``make clock-report`` on run r40 with sign-off's
 parasitics, counted from the clock pin driven by an sg13g2_buf_2 as the SDC assumes
 (latest arrival at each register and macro clock pin):
 
@@ -501,7 +502,7 @@ clock          corner sinks   min (ns)  max (ns)  mean (ns)  skew (ns)
 The shift mode gives the same figures. The specification's limits, 2.7 ns of insertion
 and 0.6 ns of skew at the slow corner, are met, and they are the same in both grades.
 The timing views count from an ideal edge at the pin instead, with early and late
-derates, and give these rising-edge clock tree paths (views of run r37):
+derates, and give these rising-edge clock tree paths (views of run r40):
 
 ============== ====== ============= =============
 clock          corner min (ns)      max (ns)
@@ -514,8 +515,8 @@ clock          corner min (ns)      max (ns)
 
 The SRAM clock pins are aimed 0.2 ns ahead of the mean arrival of the free registers
 (Specification, Clock trees). From release 3.0 the aim is set again on the routed,
-extracted tree. In the layout that run r37 signed off, built by run r36, this step
-removed six delay cells, one from the chain of each SRAM and a second from symbol
+extracted tree. In run r39's route step, as in run r36's, this step removed six delay
+cells, one from the chain of each SRAM and a second from symbol
 bank 3's. The earliest sink of ``clk_sample`` is symbol bank 1's clock pin (1.991 ns),
 and the latest is a branch filter register
 (``u_shaper/gen_rail[1].gen_branch[0].u_branch/branch_stage1_row_q[77]``, 2.480 ns),
@@ -529,10 +530,10 @@ arrival inside, because the DAC takes its clock from the same divider. The chip 
 therefore deliver the divider's clock to the DAC and to the block's pin with the same
 phase, within the chip's own share of the 3.5 ns output delay. The 29 DAC output
 registers take ``clk_sample`` at 2.273 to 2.296 ns, within 0.022 ns of its mean
-arrival (run r37, slow corner).
+arrival (run r40, slow corner).
 
 Counted from an ideal edge at the ``clk_sample`` pin, with the 5% derates and
-sign-off's parasitics of run r37, the timing views at a 10 fF load give DAC outputs
+sign-off's parasitics of run r40, the timing views at a 10 fF load give DAC outputs
 that change 2.39 to 2.73 ns after the clock at the slow corner and 1.06 to 1.21 ns
 after it at the fast corner. The block may use the period less the 3.5 ns output
 delay and 0.26 ns of uncertainty, which is 4.92 ns at 8.68 ns and 4.05 ns at
@@ -541,7 +542,7 @@ at the fast corner is 1.01 ns against a minimum delay of 0 ns, and hold does not
 depend on the grade.
 
 Sign-off counts from the sg13g2_buf_2 that the SDC places at the clock pin, whose
-edge reaches the pin up to 0.073 ns later and slower. Its own DAC slacks in run r37
+edge reaches the pin up to 0.073 ns later and slower. Its own DAC slacks in run r40
 are therefore smaller for setup, 2.05 ns at 115.2 MHz and 1.19 ns at 128 MHz, and
 1.06 ns for hold.
 
@@ -653,7 +654,7 @@ Full scan uses eight chains, from ``scan_in[k]`` to ``scan_out[k]``. None mixes
 domains, so the block has no lockup latches. A chip test controller that joins chains
 of different domains must add them. A chain takes ``scan_in`` at the rising edge of
 its clock, and ``scan_out`` changes after that edge. The lengths are those of the
-scan shift simulation of run r37 on the routed netlist, which shifted every chain
+scan shift simulation of run r40 on the routed netlist, which shifted every chain
 without an error:
 
 =============== ============== =========

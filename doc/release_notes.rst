@@ -7,49 +7,58 @@ database of the run that built and signed it off. One layout serves both grades,
 ``make handoff`` writes one set of GDS, LEF, Liberty, netlists and SPEF for both, with
 an SDC set for each grade (Integration notes).
 
-Release 3.0
+Release 3.2
 -----------
 
-Release 3.0 is commit 1ee9d3c with the database of run r29, which ``make -o finish
-signoff RELEASE=1`` signed off with the release bars as both grades, on the layout
-that r29's flow steps built from run r28's placement. It is a drop-in for release
-2.1. Function, testbench, ports, pins, outline, supply pins, layers and grades are
-2.1's, and the chip sees the lower power and the renewed views.
-Its power targets were 15% under release 2.1's workload power at each grade, with
-clock insertion kept at least 100 ps under its cap and the setup slack at 7.8125 ns at
-least release 2.1's +0.180 ns, so that no margin was traded for power.
+Release 3.2 is commit 7677187 with the database of run r39, which ``make -o finish
+signoff RELEASE=1`` signed off with the release bars as both grades in run r40. It
+carries release 3.1's spectral inversion, laid out with the RTL in place of the ECO,
+and mends three faults of the delivered design:
 
-The workload power falls by 21.6% at both grades. The branch filters' pipeline stages
-and the SRAMs' address and data registers are clocked only when their inputs change,
-the clock tree's leaves are smaller, the tree has no dummy loads, and the SRAM clock
-lead is set on the routed tree. Against release 2.1:
+- The resync acknowledge now sets REQ_DONE, as every other acknowledge does, so a host
+  that waits on REQ_DONE learns when a resync has ended.
+- The symbol buffer keeps its drain at one symbol per cycle while the mapper writes,
+  so a burst placed behind discards by the documented drain rate gets its data. It
+  skips the symbols to be dropped without a bank read, and reads six symbols ahead in
+  place of four (Specification, Symbol accounting).
+- No register of the restart path drives more than 24 sinks. The time counter's load
+  register is kept in sixteen copies, and the restart fanout check now counts every
+  register in the fan-in of the restart copies (Specification, Sizes and margins).
 
-============================ ===================== ===================== =====================
-figure                       2.1, run r23, 115.2   3.0, run r29, 115.2   3.0, run r29, 128
-============================ ===================== ===================== =====================
-workload power               62.6 mW (69.4 at 128) 49.1 mW               54.4 mW
-setup, slow corner           +1.047 ns             +1.325 ns             +0.457 ns
-hold, fast corner            +0.060 ns             +0.050 ns             +0.050 ns
-clk_sample insertion         2.176 to 2.495 ns     1.987 to 2.398 ns     same
-skew, clk_sample/clk_fabric  0.318/0.296 ns        0.411/0.271 ns        same
-stage spread                 1.237 ns              1.384 ns              same
-synthesized cells            60,039                60,074                same
-cell area                    1,050,900 um2         1,052,733 um2         same
-utilization                  58.05%                58.12%                same
-============================ ===================== ===================== =====================
+Ports, pin positions and pin order, the outline, supply pins, layers, register map,
+both grades, the burst latency of 18 cycles and the constraints are release 3.0's.
+The chip sees INVERT at STAGE6 bit 16, REQ_DONE after each resync, and a new layout
+with new views (Integration notes, Changes from 3.0). Against release 3.0:
 
-Release 3.0 took five layouts. Run r25 built the first gated layout at 49.8 and
-55.2 mW, but the rtl check could not match the symbol banks' constant data bits
-behind the new gate, and the stage balance missed by 11 ps. Run r26 found that the
-tree builder stretched the leaves that clock a gate (gated branches 0.27 ns late), and
-its trials took the dummy loads out and set the SRAM lead on the routed tree. Runs r26
-and r27 were stopped. Run r28, the first candidate, failed the clocks check on one
-clock pin (172 ps at the typical corner, over 150 ps), and the record was renewed from
-r28. Run r29 then rebuilt the tree step onward on r28's placement, with a
-sg13g2_buf_4 leaf of its own for each register that the tree builder hangs on a
-branch net. Run r30, a clean ``make signoff RELEASE=1`` of the release's sources from
-an empty build folder, repeated r29's database, netlist and figures byte for byte and
-gave SIGNOFF PASS with the release bars at both grades.
+=========================== ===================== =================== =================
+figure                      3.0, run r30, 115.2   3.2, run r40, 115.2 3.2, run r40, 128
+=========================== ===================== =================== =================
+setup, slow corner          +1.325 ns             +1.312 ns           +0.445 ns
+hold, fast corner           +0.050 ns             +0.052 ns           same
+workload power              49.1 mW (54.4 at 128) 49.5 mW             54.9 mW
+clk_sample insertion        1.987 to 2.398 ns     1.991 to 2.480 ns   same
+skew, clk_sample/clk_fabric 0.411/0.271 ns        0.488/0.277 ns      same
+stage spread                1.384 ns              1.219 ns            same
+restart path, most sinks    21 (restart copies)   21 (restart copies) same
+synthesized cells           60,074                60,743              same
+cell area                   1,052,733 um2         1,067,030 um2       same
+utilization                 58.12%                58.69%              same
+=========================== ===================== =================== =================
+
+The load register's copies drive 13 sinks at most, among 153 registers in the restart
+copies' fan-in.
+
+Run r36 built the layout from a clean checkout of commit 6e7abe4 up to GDS. Its
+sign-off with ``--record`` (run r37, commit d3c357b) passed at both grades, and so did
+the release sign-off on it (run r38), but its stage balance failed at both grades:
+ramp_stage12 lay 1.523 ns above horner_stage8, whose last gate, an sg13g2_xnor2_1,
+drove 46 fF to its register. Commit 623eab5 lets the router's session put a buffer
+beside such a driver when a stage register lies more than 1.3 ns below the best
+stage, and run r39 repeated the flow from detailed routing on r36's global route. It
+buffered three horner_stage8 registers, and the stage spread fell to 1.219 ns.
+No clean rebuild of commit 7677187 from an empty build folder has been run. The
+release rests on r36's stages up to global routing, whose inputs are the same, and on
+the flow's determinism at a fixed thread count (run r30).
 
 Release 3.1
 -----------
@@ -166,6 +175,50 @@ routed database, and signs off both releases at both grades. The project's check
 also run on the ECO database, among them the restart fanout, the stage balance, the
 clock report (the DAC output registers within 0.3 ns of the mean arrival), the scan
 shift through every chain and the four-state simulation.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 1ee9d3c with the database of run r29, which ``make -o finish
+signoff RELEASE=1`` signed off with the release bars as both grades, on the layout
+that r29's flow steps built from run r28's placement. It is a drop-in for release
+2.1. Function, testbench, ports, pins, outline, supply pins, layers and grades are
+2.1's, and the chip sees the lower power and the renewed views.
+Its power targets were 15% under release 2.1's workload power at each grade, with
+clock insertion kept at least 100 ps under its cap and the setup slack at 7.8125 ns at
+least release 2.1's +0.180 ns, so that no margin was traded for power.
+
+The workload power falls by 21.6% at both grades. The branch filters' pipeline stages
+and the SRAMs' address and data registers are clocked only when their inputs change,
+the clock tree's leaves are smaller, the tree has no dummy loads, and the SRAM clock
+lead is set on the routed tree. Against release 2.1:
+
+============================ ===================== ===================== =====================
+figure                       2.1, run r23, 115.2   3.0, run r29, 115.2   3.0, run r29, 128
+============================ ===================== ===================== =====================
+workload power               62.6 mW (69.4 at 128) 49.1 mW               54.4 mW
+setup, slow corner           +1.047 ns             +1.325 ns             +0.457 ns
+hold, fast corner            +0.060 ns             +0.050 ns             +0.050 ns
+clk_sample insertion         2.176 to 2.495 ns     1.987 to 2.398 ns     same
+skew, clk_sample/clk_fabric  0.318/0.296 ns        0.411/0.271 ns        same
+stage spread                 1.237 ns              1.384 ns              same
+synthesized cells            60,039                60,074                same
+cell area                    1,050,900 um2         1,052,733 um2         same
+utilization                  58.05%                58.12%                same
+============================ ===================== ===================== =====================
+
+Release 3.0 took five layouts. Run r25 built the first gated layout at 49.8 and
+55.2 mW, but the rtl check could not match the symbol banks' constant data bits
+behind the new gate, and the stage balance missed by 11 ps. Run r26 found that the
+tree builder stretched the leaves that clock a gate (gated branches 0.27 ns late), and
+its trials took the dummy loads out and set the SRAM lead on the routed tree. Runs r26
+and r27 were stopped. Run r28, the first candidate, failed the clocks check on one
+clock pin (172 ps at the typical corner, over 150 ps), and the record was renewed from
+r28. Run r29 then rebuilt the tree step onward on r28's placement, with a
+sg13g2_buf_4 leaf of its own for each register that the tree builder hangs on a
+branch net. Run r30, a clean ``make signoff RELEASE=1`` of the release's sources from
+an empty build folder, repeated r29's database, netlist and figures byte for byte and
+gave SIGNOFF PASS with the release bars at both grades.
 
 Release 2.1
 -----------

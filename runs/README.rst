@@ -43,6 +43,15 @@ r28   release candidate        GDS, sign-off  +0.391       0.00       +0.050    
 r29   release 3.0              GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
 r30   3.0 clean rebuild        GDS, sign-off  +0.457       0.00       +0.050     0         0       1,052,733 + macros
 r31t  3.1 ECO trials on r30    ECO routed     +0.457, est. 0.00       +0.050     0         not run 1,054,500 + macros
+r32   mends, first layout      placement      not timed    not timed  not timed  not run   not run not read
+r33   drain skip count         global route   +0.358, tree not timed  not timed  not run   not run not read
+r34   gap count register       global route   -1.199, tree not timed  not timed  not run   not run not read
+r35   prefetch of six          synthesis      not timed    not timed  not timed  not run   not run not read
+r36   release 3.2 candidate    GDS, sign-off  +0.445       0.00       +0.052     0         0       1,066,987 + macros
+r37   r36 signed off, record   sign-off       +0.445       0.00       +0.052     0         0       1,066,987 + macros
+r38   r36, release bars        sign-off       +0.445       0.00       +0.052     0         0       1,066,987 + macros
+r39   route step, stage buffer GDS            +0.445       0.00       +0.052     0         0       1,067,030 + macros
+r40   release 3.2              sign-off       +0.445       0.00       +0.052     0         0       1,067,030 + macros
 ===== ======================== ============== ============ ========== ========== ========= ======= ===================
 
 WNS of r02 is read in the functional mode with placement parasitics and ideal
@@ -123,3 +132,14 @@ half added 52 cells with no release 3.0 cell moved. Routing the 127 changed nets
 every other wire held converged once the held wire ends were drawn as the router
 reads them, and sign-off's frozen, placement and antenna checks passed on the ECO
 database; its full sign-off is still to run.
+
+r32 to r35 were clean layout runs of the mends, each stopped once its tree step or a
+testbench finding sent the RTL back (record r32t). Their WNS is the tree step's last
+setup repair at 7.8125 ns on placement estimates.
+
+r36 built release 3.2's layout. r37 signed it off with ``--record`` and r38 with the
+release bars, and both failed only the stage balance (1.523 ns against 1.5). r39 ran
+the flow again from detailed routing on r36's global route with a stage buffer step,
+and r40 signed it off as release 3.2 with the release bars at both grades, every
+project check passing. WNS, TNS and hold of r36 to r40 are sign-off's at 7.8125 ns.
+
