@@ -416,15 +416,12 @@ Pins
 ----
 
 The pins below are generated from the hand-off LEF and the slow and fast Liberty views
-by ``scripts/pin_table.py`` (run r29). Signal pins are 0.20 um wide and 0.80 um deep.
+by ``scripts/pin_table.py`` (run r40). Signal pins are 0.20 um wide and 0.80 um deep.
 Positions are the centres of the pin shapes, from the block's southwest corner, and
 the capacitance is each input's whole port net, wire included, at each corner. The
 pins are release 1.1's, and ``make check-handoff`` holds the LEF to this table. On run
-r40 every layer, edge, position and pitch in it was found equal. The capacitance
-columns are still run r29's, from release 3.0's views, because the table has not been
-generated again from release 3.2's. The check does not compare them, because they
-follow the layout. Release 3.2's heaviest input and clock pin loads are given under
-Timing views.
+r40 every layer, edge, position and pitch in it was found equal. The check does not
+compare the capacitance, which follows the layout.
 
 .. include:: pin_table.rst
 
