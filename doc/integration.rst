@@ -679,6 +679,6 @@ Not checked
 * The IR-drop share rests on sign-off's feed along the whole of every TopMetal1 strap,
   and on activity from a simulation without cell delays, which leaves out glitch power.
 * The written SDCs name inner pins, so they hold only with this netlist.
-* Run r37 ran sign-off without the release bars, so its DRC ran all 862 of the kit's
-  rules and found nothing. The release bars leave out the kit's extra rules in a
-  block of over 10,000 cells.
+* The release bars leave out the kit's extra DRC rules in a block of over 10,000
+  cells, so run r40's DRC ran 590 rules. A separate DRC run without the bars ran all
+  862 rules on the same GDS and found nothing.

@@ -88,6 +88,7 @@ Not run
 - No clean rebuild of commit 7677187 from an empty build folder. The release rests on
   r36's stages up to global routing, whose inputs are the same as r39's, and on the
   flow's determinism at a fixed thread count (run r30).
-- The release bars leave out the kit's extra DRC rules on r39's GDS. They ran on r36's
-  GDS in r37 and passed.
+- The release bars leave out the kit's extra DRC rules. A separate ``signoff run
+  signoff/btx128.toml --only drc`` without the bars ran all 862 rules on r39's GDS in
+  32 minutes and passed, as r37 had on r36's.
 - r35 was stopped in synthesis and r32 to r34 before routing (record r32t).
